@@ -1,0 +1,51 @@
+# Tool command lines
+
+export FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x28.lib
+
+# RTL and constraints
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+COMMON_SDC := constraints/hurley_ssbi.common.sdc
+FUNC_SDC := constraints/hurley_ssbi.func.sdc
+SHIFT_SDC := constraints/hurley_ssbi.shift.sdc
+
+# Simulator
+SIM := poppy sim --threads 4
+SIM_VERILATE := poppy verilate -j 4
+
+# Router, with OpenROAD's command line
+PNR := laypnr -threads 4 -no_init -no_splash -exit
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/hurley_ssbi.v
+SYNTH_VT ?= LVT
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl design.json
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(SYNTH_VT) cells, constraints $(FUNC_SDC)"
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_VT="$(SYNTH_VT)" $(SYNTH) tools/synthesize.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# Equivalence of the last netlist of the CI flow with the RTL, scan held off
+EQUIV := eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
+EQUIV_NETLIST ?= $(BUILD)/place/hurley_ssbi.placed.v
+
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: reference from $(words $(RTL_FILES)) RTL files"
+	$(SYNTH) ref --top hurley_ssbi --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	tclsh tools/equivalence_job.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ASAP7_LIB_DIR)
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -E "Verdict" eqcheck.out; exit $$status
