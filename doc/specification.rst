@@ -206,10 +206,10 @@ Slice
 ~~~~~
 
 A slice pass handles bins k = 1 to 63, one a cycle. F[k] is the value that
-the preceding FFT left at position k. C[k] is the equalizer coefficient and
-H[k] the channel coefficient, both 12-bit complex with 10 fractional bits.
-The bit-loading code b[k] (0 to 3) is taken from the copy, A or B, that the
-symbol sampled at its first beat.
+the preceding FFT left at position k. C[k] is the equalizer coefficient,
+12-bit complex with 6 fractional bits, and H[k] is the channel coefficient,
+12-bit complex. The bit-loading code b[k] (0 to 3) is taken from the copy,
+A or B, that the symbol sampled at its first beat.
 
 The first slice stores the received spectrum::
 
@@ -222,7 +222,7 @@ Later slices subtract the SSBI estimate::
 
 Every slice then equalizes, slices and remodulates::
 
-   E[k] = rs(Z[k] * C[k], 10)
+   E[k] = rs(Z[k] * C[k], 6)
 
 For code b = 0 the decision d and the label are zero. For b from 1 to 3
 each axis has L = 2^b levels, and for the real and imaginary parts of E
@@ -237,7 +237,7 @@ The label is (gray_I << b) | gray_Q, so 2, 4 or 6 bits for codes 1, 2 and
 1024 in E.
 
 The remodulated value is exact and needs no rounding, since
-|re|, |im| <= 7 (2047 + 2048) < 2^15::
+\|re\| and \|im\| <= 7 (2047 + 2048) < 2^15::
 
    X[k] = H[k] * d = (Hr dI - Hi dQ, Hr dQ + Hi dI)
 
@@ -247,6 +247,41 @@ label of each bin.
 
 The first pass of an IFFT reads positions 0 and 64 to 127 as zero, because
 the slice writes only bins 1 to 63.
+
+Table scaling
+~~~~~~~~~~~~~
+
+The table words follow from the received signal. Apart from a constant, let
+the intensity in ADC steps be r[n] = \|A + f[n]\|^2, with a real carrier A
+and the field f[n] = sum G[k] d[k] exp(j 2 pi n k / 128) over bins 1 to 63,
+both in square-root ADC steps. The FFT then gives
+F[k] = 256 (A G[k] d[k] + B[k]), where B[k] is the transform (gain 1/128)
+of \|f\|^2 and is the beating term that the iterations remove.
+
+The IFFT of a slice's output has the magnitude of
+(1/128) sum X[k] exp(j 2 pi n k / 128). The estimate matches B[k] when this
+field is 256 f[n], because the squarer divides by 256 and the input is
+scaled by 256. That fixes the channel word at::
+
+   H[k] = 2^15 G[k]
+
+The carrier's linear term then lands on the slicer grid (E = 1024 d) when::
+
+   C[k] = 2^23 / (A H[k])
+
+The 12-bit words therefore bound G[k] to at most 1/16 and A \|H[k]\| to at
+least about 4,100. An 8-bit input with an AC level of 12 to 24 steps rms and
+a carrier-to-signal power ratio of 14 to 19 dB needs an equalizer gain of
+about 7 to 32 across a channel with 6 dB of roll-off. That is why C[k] has
+6 fractional bits and not 10, which would limit the gain to 2.
+
+Not every scaling point can saturate. A radix-4 or radix-2 result is never
+larger in magnitude than the largest input of its pass, so the transform
+stays within range except at exactly full scale. For a real input, bins 1
+to 63 of the FFT are at most 2^16 / pi (about 20,900) in magnitude, so
+Y[k] never saturates. The squared field is at most 2^15 - 1, its bins 1 to
+63 are at most 2^15 / pi, and Z[k] never saturates either. The squarer and
+E[k] do saturate in use.
 
 Working memory
 --------------
