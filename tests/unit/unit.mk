@@ -30,3 +30,52 @@ unit-register-interface:
 
 unit-decision-egress:
 	$(call periphery_unit_run,decision_egress,$(PERIPHERY_EGRESS_FILES))
+
+# Datapath: transform datapath, squarer, canceller and their leaves
+PYTHON ?= python3
+DATAPATH_UNIT_DIR := $(BUILD)/datapath/unit
+DATAPATH_SEED ?= 1
+DATAPATH_VECTORS := tests/unit/datapath_vectors.py
+DATAPATH_LINT := verilator --lint-only -Wall tests/unit/datapath.vlt
+DATAPATH_TRANSFORM_FILES := rtl/transform_datapath.sv rtl/radix4_butterfly.sv rtl/round_saturate.sv \
+	rtl/complex_multiplier.sv rtl/twiddle_rom.sv
+DATAPATH_SQUARER_FILES := rtl/squarer.sv rtl/round_saturate.sv
+DATAPATH_SLICER_FILES := rtl/qam_slicer.sv
+DATAPATH_CANCELLER_FILES := rtl/canceller.sv rtl/round_saturate.sv rtl/complex_multiplier.sv rtl/qam_slicer.sv \
+	rtl/coefficient_ram.sv rtl/models/fakeram7_64x28.sv
+
+# Lint a unit, write its vectors from the model, run its testbench and require a clean summary
+define datapath_unit_run
+	@mkdir -p $(DATAPATH_UNIT_DIR)/$(1)
+	@echo "unit: $(1), lint"
+	$(DATAPATH_LINT) --top-module $(1) $(2)
+	$(PYTHON) $(DATAPATH_VECTORS) $(1) $(DATAPATH_UNIT_DIR)/$(1) --seed $(DATAPATH_SEED)
+	@echo "unit: $(1), simulation"
+	$(SIM) --top $(1)_tb tests/unit/$(1)_tb.sv $(2) +vectors=$(DATAPATH_UNIT_DIR)/$(1)/vectors.hex \
+		+tables=$(DATAPATH_UNIT_DIR)/$(1)/tables.hex 2>&1 | tee $(DATAPATH_UNIT_DIR)/$(1)/$(1).log; \
+		test $${PIPESTATUS[0]} -eq 0
+	@grep -qE '^[0-9]+ passed, 0 failed$$' $(DATAPATH_UNIT_DIR)/$(1)/$(1).log || \
+		{ echo "unit: $(1) gave no passing summary"; exit 1; }
+endef
+
+.PHONY: unit-transform-datapath unit-squarer unit-qam-slicer unit-canceller unit-twiddle-rom
+unit-test: unit-twiddle-rom unit-qam-slicer unit-transform-datapath unit-squarer unit-canceller
+
+unit-transform-datapath:
+	$(call datapath_unit_run,transform_datapath,$(DATAPATH_TRANSFORM_FILES))
+
+unit-squarer:
+	$(call datapath_unit_run,squarer,$(DATAPATH_SQUARER_FILES))
+
+unit-qam-slicer:
+	$(call datapath_unit_run,qam_slicer,$(DATAPATH_SLICER_FILES))
+
+unit-canceller:
+	$(call datapath_unit_run,canceller,$(DATAPATH_CANCELLER_FILES))
+
+# The committed twiddle table must equal what the model gives now
+unit-twiddle-rom:
+	@mkdir -p $(DATAPATH_UNIT_DIR)
+	$(PYTHON) tests/unit/gen_twiddle_rom.py $(DATAPATH_UNIT_DIR)/twiddle_rom.sv
+	diff rtl/twiddle_rom.sv $(DATAPATH_UNIT_DIR)/twiddle_rom.sv
+	@echo "unit: twiddle_rom matches the model"
