@@ -278,6 +278,7 @@ module register_interface_tb;
     logic        error;
     logic        abandoned;
     logic [31:0] read_data;
+    int          wait_states;
   } result_t;
 
   transfer_t transfer_queue [$];
@@ -291,6 +292,8 @@ module register_interface_tb;
   logic      sampled_hreadyout = 1'b1;
   logic      sampled_hresp = 1'b0;
   logic [31:0] sampled_hrdata = 32'd0;
+  int        data_cycles = 0;
+  int        maximum_wait_states = 0;
   event      pulse_go;
 
   function automatic int issue(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -325,6 +328,7 @@ module register_interface_tb;
       result.error = 1'b0;
       result.abandoned = 1'b1;
       result.read_data = 32'd0;
+      result.wait_states = 0;
       if (data_active) begin
         results[data_transfer.id] = result;
       end
@@ -335,19 +339,26 @@ module register_interface_tb;
       address_active = 1'b0;
     end else begin
       fab_rst_n = 1'b1;
+      data_cycles++;
       if (sampled_hreadyout) begin
         if (data_active) begin
           result.error = sampled_hresp;
           result.abandoned = 1'b0;
           result.read_data = sampled_hrdata;
+          result.wait_states = data_cycles - 1;
           results[data_transfer.id] = result;
+          if (!sampled_hresp && data_cycles - 1 > maximum_wait_states) begin
+            maximum_wait_states = data_cycles - 1;
+          end
         end
+        data_cycles = 0;
         data_active = address_active & address_transfer.trans[1];
         data_transfer = address_transfer;
         if (address_active & !address_transfer.trans[1]) begin
           result.error = 1'b0;
           result.abandoned = 1'b0;
           result.read_data = 32'd0;
+          result.wait_states = 0;
           results[address_transfer.id] = result;
         end
         address_active = 1'b0;
@@ -382,6 +393,7 @@ module register_interface_tb;
       result.error = 1'b1;
       result.abandoned = 1'b1;
       result.read_data = 32'hX;
+      result.wait_states = 0;
     end
   endtask
 
@@ -550,7 +562,17 @@ module register_interface_tb;
 
   task automatic test_registers();
     logic [31:0] status;
+    result_t     result;
     $display("register_interface_tb: CONTROL, STATUS and counters");
+
+    // Report the wait states of single transfers
+    wait_result(issue(1'b0, CONTROL, 32'd0), result);
+    $display("register_interface_tb: register read takes %0d wait states", result.wait_states);
+    wait_result(issue(1'b1, CONTROL, 32'h0000_0002), result);
+    $display("register_interface_tb: register write takes %0d wait states", result.wait_states);
+    wait_result(issue(1'b0, EQUALIZER, 32'd0), result);
+    $display("register_interface_tb: table read at an idle port takes %0d wait states", result.wait_states);
+
     write_okay(CONTROL, 32'h0000_0013);
     read_expect(CONTROL, 32'h0000_0013);
     check("CONTROL outputs follow", control_iterations == 2'd3 && control_copy_select == 1'b1);
@@ -670,6 +692,8 @@ module register_interface_tb;
     ids.push_back(issue(1'b0, CONTROL, 32'd0));
     wait_result(ids[1], result);
     check("read behind write sees it", result.read_data == 32'h0000_0011);
+    $display("register_interface_tb: register read right behind a write takes %0d wait states",
+             result.wait_states);
     wait_result(ids[3], result);
     check("table read behind register write", result.read_data == 32'h0A5A_5A57);
     wait_result(ids[4], result);
@@ -678,6 +702,7 @@ module register_interface_tb;
 
   int error_writes = 0;
   int maximum_errors_after_core_reset = 0;
+  int maximum_first_wait_states = 0;
 
   // A core_rst_n pulse at a swept time around a register write and four reads
   task automatic test_core_reset_pulse(input realtime width, input realtime delay);
@@ -778,6 +803,9 @@ module register_interface_tb;
     ids[1] = issue(1'b0, address, 32'd0);
     wait_result(ids[0], result);
     check("first write after fab_rst_n ends OKAY", result.error == 1'b0);
+    if (result.wait_states > maximum_first_wait_states) begin
+      maximum_first_wait_states = result.wait_states;
+    end
     wait_result(ids[1], result);
     check("first read after fab_rst_n ends OKAY", result.error == 1'b0);
     check("first read after fab_rst_n returns the write", result.read_data == value);
@@ -797,6 +825,8 @@ module register_interface_tb;
         end
       end
     end
+    $display("register_interface_tb: first write after fab_rst_n takes at most %0d wait states",
+             maximum_first_wait_states);
   endtask
 
   // A table access held off by the port while fab_rst_n pulses, then other transfers
@@ -920,7 +950,8 @@ module register_interface_tb;
              maximum_errors_after_core_reset);
     wait_bus_idle();
 
-    $display("register_interface_tb: %0d ERROR responses seen", error_responses);
+    $display("register_interface_tb: %0d ERROR responses seen, at most %0d wait states", error_responses,
+             maximum_wait_states);
     $display("register_interface_tb: %0d passed, %0d failed", passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
