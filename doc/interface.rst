@@ -198,3 +198,76 @@ or table takes wait states while it crosses to the core_clk domain.
 Bits not named read as zero and are ignored on writes. A table word is
 always written whole, so to change one bit-loading copy you must write the
 other copy and the coefficient back with their current values.
+
+Register access outcomes
+------------------------
+
+The front end serves one transfer at a time. A transfer to a register or a
+table crosses to the core_clk domain and back, and the core handles the
+accesses in the order of the transfers, so a read always returns the value
+left by every earlier write. With both clocks at their functional periods
+you can expect these wait states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Wait states
+   * - register read or write
+     - 5
+   * - table read or write, memory free
+     - 7
+   * - register read right behind another transfer
+     - 7, while the handshake returns to zero
+   * - table access while slices read that memory
+     - up to about 60 (126 core_clk cycles of slices)
+
+Where a transfer meets other activity, the outcomes are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CONTROL write while a symbol's first beat is accepted
+     - The new value is in force in the core_clk domain before the OKAY
+       response. A symbol whose first beat is accepted after the response
+       uses it, and one accepted during the transfer may use either value.
+   * - counter or STATUS read while the counted events occur
+     - The value at some core_clk cycle between the start of the transfer
+       and its response.
+   * - table access while slices read the same memory
+     - The access waits for a cycle in which no slice reads that memory. A
+       read returns the word as stored then. A write takes effect at the
+       next slice that reads the word.
+
+Each reset alone has these outcomes at the register port. The effect on the
+rest of the engine is given in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``core_rst_n`` falls while a transfer is pending
+     - Within three fab_clk cycles the transfer ends with ERROR, unless the
+       core had already answered it, in which case it may end OKAY. A write
+       that ends with ERROR may have reached a table, but never a register.
+   * - transfer while ``core_rst_n`` is low
+     - ERROR, with no effect.
+   * - first transfers after ``core_rst_n`` rises
+     - A transfer whose address phase comes within five fab_clk cycles of
+       the rise may end with ERROR and has no effect then. Every later one
+       ends OKAY, and the registers show their reset values.
+   * - ``fab_rst_n`` falls while a transfer is pending
+     - The master abandons the transfer. A write may or may not take
+       effect, and a table access that had not started is cancelled. The
+       core_clk domain keeps its registers, counters, tables and symbols.
+   * - transfer in the first cycle after ``fab_rst_n`` rises
+     - Taken, and answered correctly, after 7 or 8 wait states for a
+       register.
+   * - write and read in the first two cycles after ``fab_rst_n`` rises
+     - Both end OKAY, and the read returns the written value.
+   * - a table access held off by slices when ``fab_rst_n`` pulses
+     - The access is cancelled or, if it had started, finishes in the
+       memory without an answer. The next transfer gets its own answer.

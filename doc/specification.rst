@@ -417,9 +417,13 @@ every new one with an ERROR response. A write that ended with ERROR because
 of a core reset may already have reached a table, but never a register.
 
 After either reset, each half of the handshake waits for the other side's
-signal to be low before it takes a new one. The core half cancels an access
-that it has not yet acknowledged when the request falls. After its own
-reset the front end keeps the request low for four fab_clk cycles, so that a
+signal to be low before it takes a new one. After a core reset the core half
+also waits until it has seen the front end's core-in-reset mark rise and fall
+again. A short reset can end before the mark reaches the front end, and a
+request raised in that time will end with ERROR, so the core must not take
+it. The core half cancels an access that it has not yet acknowledged when
+the request falls. After its own reset, and again after the mark clears, the
+front end keeps the request low for four fab_clk cycles, so that a
 cancellation or a late acknowledge has passed both synchronizers before the
 first new request. A transfer that the master issues in the first cycle
 after ``fab_rst_n`` rises is taken, with wait states.
