@@ -82,14 +82,12 @@ module cdc_handshake (
           end
         end
         ACCESS: begin
-          if (access_done & request_seen) begin
-            state <= ACKNOWLEDGED;
-            acknowledge <= 1'b1;
-          end else if (access_done) begin
-            state <= IDLE;
-          end else if (!request_seen) begin
+          if (!request_seen) begin
             state <= IDLE;
             access_cancel <= 1'b1;
+          end else if (access_done) begin
+            state <= ACKNOWLEDGED;
+            acknowledge <= 1'b1;
           end
         end
         ACKNOWLEDGED: begin
