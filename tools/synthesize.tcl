@@ -41,6 +41,9 @@ set_tie_cells -per_port
 # Keep the units as modules for the count, optimising across them
 set_keep_hierarchy -all -across
 
+# Join the levels of names with a slash, as the router does when it flattens a hierarchy, so that one SDC serves both
+set_flatten_separator /
+
 # Read the design and its constraints
 read_rtl -top hurley_ssbi {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
