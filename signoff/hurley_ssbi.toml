@@ -28,3 +28,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains after global placement"
+
+# Crossings from fab_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave/request$*"]
+reason = "the front end's request, which u_cdc_handshake/u_request_sync takes into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave/request_*"]
+reason = "direction, target, index and write data, held while the request is high and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control/u_mark_sync/stage*"]
+reason = "the front end's core-in-reset mark, which u_cdc_handshake/u_mark_sync takes into core_clk"
+
+# Crossings from core_clk to fab_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake/acknowledge$*"]
+reason = "the core's acknowledge, which u_ahb_slave/u_acknowledge_sync takes into fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake/acknowledge_read_data*"]
+reason = "read data, held while the acknowledge is high and taken once the synchronized acknowledge is seen"
+
+# Asynchronous reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the engine reset, asserted asynchronously and released by u_core_reset_sync on core_clk and u_fab_reset_sync on fab_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pin through both synchronizers, and the tester holds it still while the chains shift"
