@@ -171,8 +171,7 @@ module register_interface_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // Table port model: a cycle-true stand-in for the canceller's port
+  // Model the canceller's table port
 
   logic [27:0] table_memory [2][64];
   int          table_busy_mode = 0;
@@ -261,8 +260,7 @@ module register_interface_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // AHB-Lite master model
+  // Model the AHB-Lite master
 
   typedef struct {
     int          id;
@@ -429,8 +427,7 @@ module register_interface_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // Bus and handshake monitors
+  // Check the bus and the handshake
 
   logic        previous_hreadyout = 1'b1;
   logic        previous_hresp = 1'b0;
@@ -486,8 +483,7 @@ module register_interface_tb;
     previous_read_data = acknowledge_read_data;
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // Core reset pulse and core-side events
+  // Drive core_rst_n pulses and core events
 
   realtime pulse_delay = 0.0;
   realtime pulse_width = 0.0;
@@ -535,7 +531,6 @@ module register_interface_tb;
     check("bus drains", cycles < 4000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Test sequences
 
   task automatic reset_both();
