@@ -341,13 +341,16 @@ Memories
        read back but unused
 
 Each 64x28 memory has a single port. A slice reads ``u_equalizer`` and
-``u_channel`` once for each bin. A table access from the AHB-Lite port
-waits for a cycle in which no slice reads that memory, which is at most
-two slices (126 cycles) away. A coefficient write takes effect at the next
-slice that reads the word, so a symbol whose slices overlap a write may use
-either value in each of its slices. The bit-loading copy in use by a slot
-is never changed by the hardware; software writes the inactive copy and then
-switches the selection.
+``u_channel`` once for each bin. A table access from the AHB-Lite port waits
+for a cycle in which no slice reads that memory, which is at most two slices
+(126 cycles) away. The access then takes two more cycles, so the canceller
+answers a table request at most 128 core_clk cycles after it is raised. A
+request that falls before the access starts is dropped, and one that falls
+later completes in the memory without an answer. A coefficient write takes
+effect at the next slice that reads the word, so a symbol whose slices
+overlap a write may use either value in each of its slices. The bit-loading
+copy in use by a slot is never changed by the hardware; software writes the
+inactive copy and then switches the selection.
 
 The kit's simulation models of both macros do not match their LEF pins, so
 the project has its own models with the LEF pin names, which sign-off
