@@ -142,7 +142,7 @@ module canceller (
   assign table_done = table_kept & table_request & ~table_cancel;
   assign table_read_data = table_done_channel ? channel_word : equalizer_word;
 
-  // Spectrum memories: read Y on later slices at the issue, write it on the first slice at stage 1
+  // Read Y on later slices at the issue, and write it on the first slice at stage 1
   for (genvar s = 0; s < 2; s++) begin : spectrum
     assign spectrum_read[s] = issue_valid & (issue_slot == 1'(s)) & ~issue_first;
     assign spectrum_write[s] = tag_valid[2] & tag[2].first & (tag[2].slot == 1'(s));
@@ -166,7 +166,7 @@ module canceller (
     .read_data    (spectrum_read_data[1])
   );
 
-  // Equalizer memory, read one cycle after the issue so that C arrives at stage 2
+  // Read the equalizer one cycle after the issue, so that C arrives at stage 2
   coefficient_ram u_equalizer (
     .clk          (clk),
     .enable       (tag_valid[0] | equalizer_table_access),
@@ -176,7 +176,7 @@ module canceller (
     .read_data    (equalizer_read_data)
   );
 
-  // Channel memory, read five cycles after the issue so that H arrives at stage 6
+  // Read the channel five cycles after the issue, so that H arrives at stage 6
   coefficient_ram u_channel (
     .clk          (clk),
     .enable       (tag_valid[4] | channel_table_access),
@@ -298,7 +298,7 @@ module canceller (
   assign out_label_valid = tag_valid[8] & tag[8].final_slice;
   assign out_sample = {remodulated_conjugate_imag, remodulated_real};
 
-  // The schedule never reads and writes one spectrum memory in the same cycle.
+  // Check that no spectrum memory is read and written in one cycle
   for (genvar s = 0; s < 2; s++) begin : spectrum_check
     assert property (@(posedge clk) disable iff (rst) !(spectrum_read[s] && spectrum_write[s]));
   end

@@ -18,7 +18,7 @@ module qam_slicer (
   logic [2:0]        gray_real;
   logic [2:0]        gray_imag;
 
-  // Levels per axis: 2, 4 or 8 for codes 1 to 3
+  // Take half the levels of an axis, 1, 2 or 4 for codes 1 to 3
   always_comb begin
     case (code)
       2'd1: half_levels = 6'sd1;

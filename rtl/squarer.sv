@@ -99,7 +99,7 @@ module squarer (
     intensity_delay <= intensity;
   end
 
-  // Output register with a zero imaginary part, stage 7
+  // Register the output with a zero imaginary part, stage 7
   always_ff @(posedge clk) begin
     result <= intensity_delay;
   end

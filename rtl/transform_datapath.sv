@@ -68,7 +68,7 @@ module transform_datapath (
     {rounded_imag[0], rounded_real[0]} <= lane0_delay[1];
   end
 
-  // Radix-4 twiddle index base, (b mod S) 4^s; zero on the radix-2 pass
+  // Form the twiddle index base (b mod S) 4^s, zero on the radix-2 pass
   always_comb begin
     case (in_stage)
       2'd0: index_base = {2'd0, in_position};
@@ -134,7 +134,7 @@ module transform_datapath (
     end
   end
 
-  // Output register, stage 7
+  // Register the output, stage 7
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       result[m] <= {rounded_imag[m], rounded_real[m]};
