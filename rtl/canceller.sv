@@ -300,7 +300,7 @@ module canceller (
 
   // Check that no spectrum memory is read and written in one cycle
   for (genvar s = 0; s < 2; s++) begin : spectrum_check
-    assert property (@(posedge clk) disable iff (rst) !(spectrum_read[s] && spectrum_write[s]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(spectrum_read[s] && spectrum_write[s]));
   end
 
 endmodule
