@@ -1,0 +1,177 @@
+# Common stage set-up
+
+set flow_dir [file dirname [file normalize [info script]]]
+set layout_dir [file normalize $::env(LAYOUT_DIR)]
+set stage_start [clock milliseconds]
+source $flow_dir/settings/design.tcl
+set_thread_count $thread_count
+
+# Read the slow corner
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# Tell whether a macro master has its signal pins on its west edge when unturned
+proc pins_on_west {master} {
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  return [expr {$sum / $count < [$master getWidth] / 2.0}]
+}
+
+# The orientation that turns a macro's pins to the centre from its edge
+proc facing_orientation {master edge} {
+  set west [pins_on_west $master]
+  if {$edge eq "west"} {
+    return [expr {$west ? "MY" : "R0"}]
+  }
+  return [expr {$west ? "R0" : "MY"}]
+}
+
+# Read the pin order file into a list of pins for each short edge
+proc read_pin_order {path} {
+  set pin_edges {south {} north {}}
+  set order_file [open $path]
+  foreach line [split [read $order_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set edge [lindex $line 0]
+    if {![dict exists $pin_edges $edge]} {
+      error "pins: unknown edge $edge in $path"
+    }
+    foreach word [lrange $line 1 end] {
+      if {[regexp {^(.+)\[(\d+):(\d+)\]$} $word -> bus first last]} {
+        set step [expr {$last >= $first ? 1 : -1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+          dict lappend pin_edges $edge "$bus\[$bit\]"
+        }
+      } else {
+        dict lappend pin_edges $edge $word
+      }
+    }
+  }
+  close $order_file
+  return $pin_edges
+}
+
+# Read the constraints, stopping on a line that matches nothing or an endpoint left unconstrained
+proc read_constraints {} {
+  with_output_to_variable sdc_log { read_sdc $::env(SDC) }
+  puts $sdc_log
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_log]
+  if {$unmatched > 0} {
+    error "constraints: $unmatched objects in $::env(SDC) match nothing"
+  }
+  source $::rc_script
+  with_output_to_variable setup_log { check_setup -unconstrained_endpoints -verbose }
+
+  # Leave out scan inputs that are not stitched yet, since they have no path at all
+  set open_inputs {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        dict set open_inputs "[get_full_name [sta::db_inst_to_sta $inst]]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  set unconstrained {}
+  foreach line [split $setup_log \n] {
+    if {[regexp {^  (\S+)$} $line -> pin_name] && ![dict exists $open_inputs $pin_name]} {
+      lappend unconstrained $pin_name
+    }
+  }
+  if {[llength $unconstrained] > 0} {
+    puts [join [lrange $unconstrained 0 49] \n]
+    error "constraints: [llength $unconstrained] endpoints are unconstrained"
+  }
+}
+
+# Stop on a macro outside the core, off the manufacturing grid or over another one
+proc check_macros {} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [[block] getCoreArea]
+  set macros {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      error "macros: [$inst getName] is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macros: [$inst getName] lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      error "macros: [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros: [$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  puts "macros: [llength $macros] legal"
+}
+
+# Stop on a supply pin without its net or a supply net that does not reach the grid
+proc check_supply_pins {report_prefix} {
+  set unconnected {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected] > 0} {
+    error "grid: [llength $unconnected] supply pins are unconnected, such as [lrange $unconnected 0 4]"
+  }
+  foreach net [list $::power_net $::ground_net] {
+    check_power_grid -net $net -error_file ${report_prefix}_$net.rpt
+  }
+}
+
+# Open the database of an earlier stage
+proc open_stage {name} {
+  read_db $::layout_dir/$name.odb
+  read_constraints
+}
+
+# Save the database, the DEF and the stage's figures
+proc save_stage {name args} {
+  write_db $::layout_dir/$name.odb
+  write_def $::layout_dir/$name.def
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  set figures [open $::layout_dir/$name.figures w]
+  puts $figures "runtime_s [format %.1f $seconds]"
+  foreach {key value} $args {
+    puts $figures "$key $value"
+  }
+  close $figures
+  puts "stage $name saved after [format %.1f $seconds] s"
+}
