@@ -13,6 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 # Shift the chains with the clock gates open and the reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# Hold the engine reset off while the chains shift, since test_mode passes it straight to the outputs' gating
+set_case_analysis 1 [get_ports core_rst_n]
 
 # Drivers, loads, derates, reset and crossings
 source [file join [file dirname [info script]] hurley_ssbi.common.sdc]

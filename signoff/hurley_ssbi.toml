@@ -62,9 +62,3 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the engine reset, asserted asynchronously and released by u_core_reset_sync on core_clk and u_fab_reset_sync on fab_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the reset pin through both synchronizers, and the tester holds it still while the chains shift"
