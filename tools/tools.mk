@@ -38,7 +38,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl de
 # Equivalence of the last netlist of the CI flow with the RTL, scan held off
 EQUIV := eqcheck
 EQUIV_DIR := $(BUILD)/equivalence
-EQUIV_NETLIST ?= $(BUILD)/place/hurley_ssbi.placed.v
+EQUIV_NETLIST ?= $(BUILD)/layout/detail_place.v
 
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
