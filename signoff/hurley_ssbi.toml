@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hurley_ssbi.v"
-def = "build/place/hurley_ssbi.placed.def"
+def = "build/layout/detail_place.def"
 
 # The kit's models of both macros lack their LEF pins, so the project's own stand in.
 [[macro]]
