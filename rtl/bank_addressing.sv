@@ -53,6 +53,7 @@ module bank_addressing #(
   input  logic [1:0]      load_allowed,
   input  logic [1:0]      load_region,
   output logic            load_grant,
+  output logic            write_port_free,
 
   // lane-to-bank crossbar, in the cycle before the write register
   output logic [3:0]      write_enable,
@@ -302,8 +303,15 @@ module bank_addressing #(
   end
 
   // Give a load beat every write cycle that no pass uses
-  assign write_from_pass = |pass_write_enable;
-  assign load_grant = load_valid & load_allowed[load_slot] & !write_from_pass;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_port_free <= 1'b1;
+    end else begin
+      write_port_free <= !(delay_line[WRITE_STAGE].valid & delay_line[WRITE_STAGE].write);
+    end
+  end
+  assign write_from_pass = !write_port_free;
+  assign load_grant = load_valid & load_allowed[load_slot] & write_port_free;
 
   // Place sample m of load beat j, index 4 j + m, like a radix-2 group
   always_comb begin

@@ -53,7 +53,7 @@ module hurley_ssbi (
   logic [5:0]  request_index;
   logic [27:0] request_write_data;
   logic        acknowledge;
-  logic [31:0] acknowledge_read_data;
+  logic [27:0] acknowledge_read_data;
   logic        access_start;
   logic        access_write;
   logic [1:0]  access_target;
@@ -61,7 +61,7 @@ module hurley_ssbi (
   logic [27:0] access_write_data;
   logic        access_cancel;
   logic        access_done;
-  logic [31:0] access_read_data;
+  logic [27:0] access_read_data;
   logic [1:0]  control_iterations;
   logic        control_copy_select;
   logic [1:0]  slot_busy;
@@ -125,6 +125,7 @@ module hurley_ssbi (
   logic [3:0][1:0]  write_source;
   logic [3:0]       write_slot;
   logic             write_from_pass;
+  logic             write_port_free;
 
   // Compute units
   logic             transform_valid;
@@ -337,7 +338,8 @@ module hurley_ssbi (
     .load_beat          (load_beat),
     .load_last          (load_last),
     .load_data          (load_data),
-    .load_grant         (load_grant)
+    .load_allowed       (load_allowed),
+    .write_port_free    (write_port_free)
   );
 
   // Take no beat while the core is in reset, from the first cycle of core_rst_n on
@@ -418,6 +420,7 @@ module hurley_ssbi (
     .load_allowed      (load_allowed),
     .load_region       (load_region),
     .load_grant        (load_grant),
+    .write_port_free   (write_port_free),
     .write_enable      (write_enable),
     .write_address     (write_address),
     .write_lane        (write_lane),
@@ -520,15 +523,35 @@ module hurley_ssbi (
   assign scan_out = 8'd0;
 
   // Check the loop latency and the compute units against the write controls
-  // The write register holds a pass result exactly LOOP_LATENCY - 1 cycles
-  // after the read address, so the banks take it LOOP_LATENCY edges later.
+  // The write controls hold a pass result LOOP_LATENCY - 1 cycles after its read address, so the
+  // banks take the write LOOP_LATENCY edges after the read. The checks rest until no reset has
+  // been seen for that long, because a reset empties the pipelines that they look back into.
+  logic [LOOP_LATENCY-1:0] reset_history;
   logic read_with_write_back;
+  logic transform_write;
+  logic squarer_write;
+  logic canceller_write;
   assign read_with_write_back = (|read_enable) & !(issue_valid & issue_final);
+  assign transform_write = write_from_pass & (write_source[0] == 2'd0);
+  assign squarer_write = write_from_pass & (write_source[0] == 2'd1);
+  assign canceller_write = write_from_pass & (write_source[0] != 2'd0) & (write_source[0] != 2'd1);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
-      assert ($past(read_with_write_back & !core_rst, LOOP_LATENCY - 1) == write_from_pass)
-        else $error("pass write is not %0d cycles after its read", LOOP_LATENCY);
+    reset_history <= {reset_history[LOOP_LATENCY-2:0], core_rst | !core_rst_n_sync};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && core_rst_n_sync && (reset_history == '0)) begin
+      assert ($past(read_with_write_back, LOOP_LATENCY - 1) == write_from_pass)
+        else $error("a pass write is not %0d edges after its read", LOOP_LATENCY);
+      assert (transform_out_valid == transform_write)
+        else $error("transform result out of step with the write controls");
+      assert (squarer_out_valid == squarer_write)
+        else $error("squarer result out of step with the write controls");
+      assert (canceller_out_write == canceller_write)
+        else $error("canceller result out of step with the write controls");
+      assert (canceller_out_valid == $past(issue_valid, LOOP_LATENCY - 1))
+        else $error("canceller result not %0d cycles after its issue", LOOP_LATENCY - 1);
     end
   end
 

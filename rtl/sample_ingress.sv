@@ -33,7 +33,8 @@ module sample_ingress (
   output logic [4:0]  load_beat,
   output logic        load_last,
   output logic [31:0] load_data,
-  input  logic        load_grant
+  input  logic [1:0]  load_allowed,
+  input  logic        write_port_free
 );
 
   typedef struct packed {
@@ -43,9 +44,12 @@ module sample_ingress (
     logic [31:0] data;
   } beat_t;
 
-  // Skid buffer, entry 0 at the head
+  // Skid buffer of two entries, read and written by pointer
   beat_t       entry [2];
+  beat_t       head;
   logic [1:0]  count;
+  logic        read_pointer;
+  logic        write_pointer;
   beat_t       incoming_beat;
   logic        push;
   logic        pop;
@@ -62,6 +66,7 @@ module sample_ingress (
   logic        head_drop;
   logic        head_prefix;
   logic        head_load;
+  logic        load_grant;
 
   // Take a beat whenever the buffer has room
   assign sample_ready = (count != 2'd2);
@@ -76,44 +81,48 @@ module sample_ingress (
   end
 
   // Classify the head beat
+  assign head = entry[read_pointer];
   assign head_valid = (count != 2'd0);
-  assign head_start = head_valid & entry[0].start;
-  assign head_drop = head_valid & !entry[0].start & !open;
-  assign head_prefix = head_valid & !entry[0].start & open & prefix_left;
-  assign head_load = head_valid & !entry[0].start & open & !prefix_left;
+  assign head_start = head_valid & head.start;
+  assign head_drop = head_valid & !head.start & !open;
+  assign head_prefix = head_valid & !head.start & open & prefix_left;
+  assign head_load = head_valid & !head.start & open & !prefix_left;
 
   // A start in an open symbol restarts it in the same slot, and a new one waits for room in its slot
   assign start_valid = head_start & (open | start_allowed[slot]);
   assign start_restart = open;
   assign start_slot = slot;
-  assign start_iterations = entry[0].iterations;
-  assign start_copy = entry[0].copy;
+  assign start_iterations = head.iterations;
+  assign start_copy = head.copy;
 
-  // Offer data beats to the write port
+  // Offer data beats to the write port, which takes one whenever no pass writes
+  // The grant is formed here from registered inputs, as bank_addressing forms it, so that no
+  // handshake makes the round trip between the ingress and the banks.
   assign load_valid = head_load;
+  assign load_grant = head_load & load_allowed[slot] & write_port_free;
   assign load_slot = slot;
   assign load_beat = data_beat;
   assign load_last = (data_beat == 5'd31);
-  assign load_data = entry[0].data;
+  assign load_data = head.data;
 
   assign pop = start_valid | head_drop | head_prefix | (head_load & load_grant);
 
-  // Shift the skid buffer
+  // Write at the tail and step the pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
       count <= count + 2'(push) - 2'(pop);
+      read_pointer <= read_pointer ^ pop;
+      write_pointer <= write_pointer ^ push;
     end
-    if (pop) begin
-      entry[0] <= entry[1];
-    end
+  end
+
+  always_ff @(posedge clk) begin
     if (push) begin
-      if (pop ? (count == 2'd1) : (count == 2'd0)) begin
-        entry[0] <= incoming_beat;
-      end else begin
-        entry[1] <= incoming_beat;
-      end
+      entry[write_pointer] <= incoming_beat;
     end
   end
 
