@@ -79,3 +79,51 @@ unit-twiddle-rom:
 	$(PYTHON) tests/unit/gen_twiddle_rom.py $(DATAPATH_UNIT_DIR)/twiddle_rom.sv
 	diff rtl/twiddle_rom.sv $(DATAPATH_UNIT_DIR)/twiddle_rom.sv
 	@echo "unit: twiddle_rom matches the model"
+
+# Control: bank model, bank addressing with the crossbars, and the engine integration
+CONTROL_UNIT_DIR := $(BUILD)/control/unit
+CONTROL_BANK_FILES := tests/unit/fakeregfile_64x64_tb.sv rtl/models/fakeregfile_64x64.sv
+CONTROL_ADDRESSING_FILES := tests/unit/bank_addressing_tb.sv rtl/bank_addressing.sv rtl/working_memory.sv \
+	rtl/bank_ram.sv rtl/models/fakeregfile_64x64.sv
+CONTROL_INTEGRATION_FILES := tests/integration/hurley_ssbi_integration_tb.sv $(RTL_FILES) rtl/models/fakeregfile_64x64.sv \
+	rtl/models/fakeram7_64x28.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv
+
+# Integration runs: every case, then stalls on both ports and a stream without an isolated first symbol
+CONTROL_INTEGRATION_RUNS := corners iter1 iter3 load0 load6 mixed random rewrite workload \
+	workload:+isolated=0 workload:+source_stall=30:+sink_stall=50:+seed=3 random:+source_stall=60:+sink_stall=80:+seed=5 \
+	mixed:+isolated=0:+sink_stall=90:+seed=7 rewrite:+source_stall=10:+sink_stall=10:+seed=9 \
+	random:+malformed=1:+seed=11 workload:+core_reset=1:+seed=13 workload:+decision_stall=10 \
+	mixed:+decision_stall=4:+isolated=0
+
+# Run a test bench, show its progress and require its closing line
+define control_unit_run
+	@mkdir -p $(CONTROL_UNIT_DIR)
+	@echo "unit: $(1)"
+	$(SIM) --top $(1)_tb $(2) 2>&1 | tee $(CONTROL_UNIT_DIR)/$(1).log; test $${PIPESTATUS[0]} -eq 0
+	@grep -qE '^[0-9]+ passed, 0 failed$$' $(CONTROL_UNIT_DIR)/$(1).log || { echo "unit: $(1) gave no passing summary"; exit 1; }
+endef
+
+.PHONY: unit-bank-model unit-bank-addressing integration-test
+unit-test: unit-bank-model unit-bank-addressing integration-test
+
+unit-bank-model:
+	$(call control_unit_run,fakeregfile_64x64,$(CONTROL_BANK_FILES))
+
+unit-bank-addressing:
+	$(call control_unit_run,bank_addressing,$(CONTROL_ADDRESSING_FILES))
+
+# Each run must end with INTEGRATION PASS and print the loop latency it measured at the banks
+integration-test:
+	@test -n "$(RTL_FILES)" || { echo "integration: design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(CONTROL_UNIT_DIR)
+	@for run in $(CONTROL_INTEGRATION_RUNS); do \
+		name=$$(echo $$run | tr ':+=' '___'); \
+		echo "integration: $$(echo $$run | tr ':' ' ')"; \
+		$(SIM) --top hurley_ssbi_integration_tb $(CONTROL_INTEGRATION_FILES) +case=$$(echo $$run | tr ':' ' ') \
+			> $(CONTROL_UNIT_DIR)/integration_$$name.log 2>&1; status=$$?; \
+		grep -E "^FIGURE|checked|^ERROR" $(CONTROL_UNIT_DIR)/integration_$$name.log | head -12; \
+		test $$status -eq 0 && grep -q "^INTEGRATION PASS" $(CONTROL_UNIT_DIR)/integration_$$name.log \
+			&& grep -q "^FIGURE loop_latency_cycles 10$$" $(CONTROL_UNIT_DIR)/integration_$$name.log \
+			|| { echo "integration: $$run failed, see $(CONTROL_UNIT_DIR)/integration_$$name.log"; exit 1; }; \
+	done
+	@echo "integration: $(words $(CONTROL_INTEGRATION_RUNS)) runs passed"
