@@ -77,6 +77,14 @@ or holding a final slice that may not issue yet), its turn goes to the
 other slot. A slot that follows its own pass waits until that pass has
 written its last result, which costs L cycles.
 
+A pass issues one group or one bin a cycle, and the next pass issues in the
+cycle after its last one, so in steady state the engine never idles. With a
+source that never waits, the two slots take their symbols almost together
+and then finish them in pairs, a short gap followed by a long one. The
+interval is therefore the mean over an even number of consecutive symbols in
+steady state. The last symbol of a stream runs alone and finishes early, so
+it is left out.
+
 Symbols leave in the order in which they arrived. A final slice of the
 younger symbol waits until the final slice of the older one has issued,
 even when a smaller iteration count would let it finish first.
@@ -90,7 +98,15 @@ empty slot has both regions free. A load writes one beat (four samples, one
 to each bank) in a cycle in which no pass writes; it is held back in other
 cycles, and the ingress's two-beat skid buffer then deasserts
 ``sample_ready``. A symbol is complete, and its slot may issue its first
-FFT pass, once the write of its last beat has been issued.
+FFT pass, once the write of its last beat has been issued. A slot takes
+load beats from the cycle after its final slice issues, or at once when it
+is empty.
+
+A slot is busy from the first beat of its symbol until that symbol's final
+slice has issued its last bin. A first beat that arrives for a busy slot
+makes an incoming symbol. A first beat for a slot that already holds an
+incoming symbol waits in the skid buffer until the old symbol's final slice
+has ended.
 
 The iteration count and the bit-loading copy are sampled when a symbol's
 first beat is accepted. They are held for the incoming symbol apart from
@@ -304,7 +320,9 @@ unit test checks the mapping exhaustively.
 
 A pass reads one region and writes the other. A bank read of the word
 that a masked write changes in the same cycle returns the old word, and the
-other slot's half is never disturbed.
+other slot's half is never disturbed. The bank model writes each bit whose
+``wmask_in`` bit is high, and it holds ``rdata_out`` in every cycle in which
+``ren_in`` is low. A slice reads and writes only the bank of its bin.
 
 Transform loop
 --------------
@@ -314,6 +332,32 @@ clock edge at which a bank captures a read address to the edge at which a
 bank captures the write of the result. The limit is 11. Equal latency lets
 passes follow each other back to back with no write-port conflict. A pass
 type whose own pipeline is shorter is padded to L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E0
+     - the bank captures the read address
+   * - E1
+     - lane register, after the bank-to-lane crossbar
+   * - E2 to E8
+     - the compute unit (transform datapath, squarer or canceller), whose
+       output register is E8
+   * - E9
+     - write register, after the lane-to-bank crossbar
+   * - E10
+     - the bank captures the write
+
+The canceller takes its issue at E0 beside the read address, and lane 0 of
+the lane register at E1. The pass-control registers that fan out across
+the lanes are kept once for each lane or bank: ``lane_bank`` and
+``pass_mode_lane_*`` at the bank-to-lane crossbar, ``read_address`` and
+``read_enable`` on the read side, and ``pass_write_*`` and
+``pass_mode_bank_*`` on the write side. The stage and twiddle position go to
+the transform datapath from one register each (``transform_stage``,
+``transform_position``), because its port is shared by the lanes.
 
 Memories
 --------
@@ -442,7 +486,14 @@ stage. The scan ports stand in the RTL with ``scan_out`` tied low.
 Each unit has a clock gate (an ICG behind the ``clock_gate`` wrapper) whose
 test enable is ``test_mode``. Synchronous resets need clock edges, so the
 wrapper opens its gate when the unit enable or the domain's reset is
-asserted.
+asserted. The transform datapath and the squarer are enabled while one of
+their groups is between issue and write-back. The canceller is enabled while
+one of its bins is in the loop or a table request is pending, and the
+egress while it has a label, a final slice or a decision beat to take. Both
+stay enabled for three cycles after that and after a reset, so that their
+input registers empty and the canceller's table port rearms with the
+request low. The ingress is enabled while ``sample_valid`` is high or it
+holds a beat or a counter pulse.
 
 Size
 ----
