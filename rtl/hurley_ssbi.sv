@@ -45,6 +45,7 @@ module hurley_ssbi (
   logic        core_rst;
   logic        core_rst_n_sync;
   logic        core_in_reset_fab;
+  logic        port_rst_n;
 
   // Register interface
   logic        request;
@@ -174,6 +175,16 @@ module hurley_ssbi (
     .core_rst         (core_rst),
     .core_rst_n_sync  (core_rst_n_sync),
     .core_in_reset_fab(core_in_reset_fab)
+  );
+
+  // Release the core reset a second time beside the south ports
+  // The streaming ports must fall as soon as core_rst_n falls, and a synchronizer of their own
+  // keeps that path off the length of the strip, within the ports' output budget.
+  reset_sync u_port_reset_sync (
+    .clk        (core_clk),
+    .rst_n_async(core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (port_rst_n)
   );
 
   // AHB-Lite front end on fab_clk
@@ -343,7 +354,7 @@ module hurley_ssbi (
   );
 
   // Take no beat while the core is in reset, from the first cycle of core_rst_n on
-  assign sample_ready = ingress_ready & core_rst_n_sync & !core_rst;
+  assign sample_ready = ingress_ready & port_rst_n;
 
   // Pass scheduler
   pass_scheduler #(
@@ -517,7 +528,7 @@ module hurley_ssbi (
   );
 
   // Offer no decision while the core is in reset, from the first cycle of core_rst_n on
-  assign decision_valid = egress_valid & core_rst_n_sync;
+  assign decision_valid = egress_valid & port_rst_n;
 
   // Scan chains are stitched in the layout
   assign scan_out = 8'd0;

@@ -55,6 +55,7 @@ module sample_ingress (
   logic        pop;
 
   // Open symbol
+  logic        accepting;
   logic        open;
   logic        prefix_left;
   logic [4:0]  data_beat;
@@ -68,8 +69,16 @@ module sample_ingress (
   logic        head_load;
   logic        load_grant;
 
-  // Take a beat whenever the buffer has room
-  assign sample_ready = (count != 2'd2);
+  // Take a beat whenever the buffer has room, from the cycle after the reset ends
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= 1'b1;
+    end
+  end
+
+  assign sample_ready = (count != 2'd2) & accepting;
   assign push = sample_valid & sample_ready;
 
   // Sample the settings with the beat, so that a first beat keeps those in force when it was accepted
