@@ -193,10 +193,12 @@ module hurley_ssbi_integration_tb;
     symbols_done = symbol_out;
     starts_sent = 0;
     errors_made = 0;
-    #5;
-    if (sample_ready !== 1'b0 || decision_valid !== 1'b0) begin
-      $display("ERROR: sample_ready or decision_valid high in core reset");
-      beats_failed++;
+    for (int step = 0; step < 50; step++) begin
+      #0.1;
+      if (sample_ready !== 1'b0 || decision_valid !== 1'b0) begin
+        $display("ERROR: sample_ready or decision_valid high %0.1f ns into the core reset", 0.1 * (step + 1));
+        beats_failed++;
+      end
     end
     core_rst_n = 1'b1;
     repeat (30) @(posedge core_clk);
