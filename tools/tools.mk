@@ -32,6 +32,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl de
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_VT="$(SYNTH_VT)" $(SYNTH) tools/synthesize.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E "SDC-[0-9]+\] [^:]*\.sdc:" $(SYNTH_DIR)/synth.log; then echo "synth: a constraint failed or matched nothing"; rm -f $@; exit 1; fi
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
