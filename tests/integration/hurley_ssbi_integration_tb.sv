@@ -367,6 +367,13 @@ module hurley_ssbi_integration_tb;
                  dut.u_working_memory.u_bank2.u_macro.ren_in, dut.u_working_memory.u_bank3.u_macro.ren_in};
     any_write = |{dut.u_working_memory.u_bank0.u_macro.wen_in, dut.u_working_memory.u_bank1.u_macro.wen_in,
                   dut.u_working_memory.u_bank2.u_macro.wen_in, dut.u_working_memory.u_bank3.u_macro.wen_in};
+    // Forget the groups that a core reset cut off
+    if (dut.core_rst !== 1'b0) begin
+      read_cycles.delete();
+      read_types.delete();
+      any_read = 1'b0;
+      any_write = 1'b0;
+    end
     if (any_read && !(dut.issue_valid && dut.issue_final)) begin
       read_cycles.push_back(cycle);
       read_types.push_back(int'(dut.u_bank_addressing.delay_line[0].kind));
