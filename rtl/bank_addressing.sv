@@ -75,9 +75,8 @@ module bank_addressing #(
   localparam logic [1:0] SOURCE_CANCELLER = 2'd2;
   localparam logic [1:0] SOURCE_LOAD = 2'd3;
 
-  // The write controls are registered one edge before the write register,
-  // which the banks follow one edge later, so stage WRITE_STAGE of the delay
-  // line below lies LOOP_LATENCY - 1 edges after the read address register.
+  // The write controls are registered from stage WRITE_STAGE of the delay line, LOOP_LATENCY - 1
+  // edges after the read address. The write register and the bank each take one more edge.
   localparam int WRITE_STAGE = LOOP_LATENCY - 2;
   localparam int DEPTH = LOOP_LATENCY;
 

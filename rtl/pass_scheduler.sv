@@ -113,7 +113,7 @@ module pass_scheduler #(
   assign issue = issue_free & (ready[0] | ready[1]);
   assign ending_final = pass_valid & pass_last & pass_final;
 
-  // Step the group or bin counter
+  // Track the pass in issue and the order of final slices
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_valid <= 1'b0;
@@ -140,7 +140,7 @@ module pass_scheduler #(
     end
   end
 
-  // Latch the pass description at issue
+  // Take the pass description at issue
   always_ff @(posedge clk) begin
     if (issue) begin
       pass_slot <= chosen;
