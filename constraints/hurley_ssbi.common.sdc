@@ -17,13 +17,15 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
 
 # Asynchronous reset
-# Bound core_rst_n to one core_clk period and drop its hold check. It is asynchronous and reaches only the two reset synchronizers, which release it in their own domains.
+# Bound core_rst_n to one core_clk period, since it is asynchronous and its release is left to the two reset synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# Drop its hold check, since no clock launches it
 set_false_path -hold -from [get_ports core_rst_n]
 
-# Crossings from fab_clk to core_clk
-# The AHB-Lite front end raises a request and holds its fields, and the core answers with an acknowledge and holds the read data. Each side takes the other's signal through a two-stage synchronizer.
+# Register access crossings
+# The AHB-Lite front end raises a request and holds its fields, and the core half answers with an acknowledge and holds the read data. Each side takes the other's signal through a two-stage synchronizer.
 
+# From fab_clk to core_clk
 # Bound the request into its synchronizer to one core_clk period
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_ahb_slave/request$*}] -to [get_cells {u_cdc_handshake/u_request_sync/stage*}]
 # Drop the request's hold check, since it is asynchronous to core_clk
@@ -39,7 +41,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_reset_control/u_mar
 # Drop the mark's hold check, since it is asynchronous to core_clk
 set_false_path -hold -from [get_cells {u_reset_control/u_mark_sync/stage*}] -to [get_cells {u_cdc_handshake/u_mark_sync/stage*}]
 
-# Crossings from core_clk to fab_clk
+# From core_clk to fab_clk
 
 # Bound the acknowledge into its synchronizer to one fab_clk period
 set_max_delay 2500 -ignore_clock_latency -from [get_cells {u_cdc_handshake/acknowledge$*}] -to [get_cells {u_ahb_slave/u_acknowledge_sync/stage*}]

@@ -10,8 +10,9 @@ create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 set_clock_uncertainty -setup 30 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-# Hold scan shift and test mode off
+# Hold scan shift off
 set_case_analysis 0 [get_ports scan_en]
+# Hold test mode off, so that the reset synchronizers and the clock gates work as in use
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers, loads, derates, reset and crossings

@@ -10,8 +10,9 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 30 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-# Shift the chains with the clock gates open and the reset synchronizers bypassed
+# Shift the chains
 set_case_analysis 1 [get_ports scan_en]
+# Open the clock gates and bypass the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # Hold the engine reset off while the chains shift, since test_mode passes it straight to the outputs' gating
 set_case_analysis 1 [get_ports core_rst_n]
