@@ -563,6 +563,8 @@ module hurley_ssbi (
         else $error("canceller result out of step with the write controls");
       assert (canceller_out_valid == $past(issue_valid, LOOP_LATENCY - 1))
         else $error("canceller result not %0d cycles after its issue", LOOP_LATENCY - 1);
+      assert (!canceller_out_write || (canceller_out_slot == write_slot[0]))
+        else $error("canceller result for the other slot");
     end
   end
 
