@@ -48,6 +48,9 @@ set_flatten_separator /
 read_rtl -top hurley_ssbi {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Derate late cell delays 5% beyond the constraints, for the scan flops, the clock tree and the wires that layout adds
+set_timing_derate -late -cell_delay 1.10
+
 # Keep the instantiated clock gates, also an always open one
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
