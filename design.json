@@ -56,9 +56,27 @@
     "files": [
       "tb/hurley_ssbi_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=iterations",
+      "+test=loading",
+      "+test=rewrite",
+      "+test=stall",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

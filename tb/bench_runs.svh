@@ -1,0 +1,606 @@
+// Runs
+
+  class bench_runs extends bench_steps;
+
+    localparam real SYMBOL_INTERVAL_LIMIT = 832.0;
+    localparam int SYMBOL_LATENCY_LIMIT = 1400;
+
+    // Sustained traffic at two iterations, for throughput, latency and power
+    task automatic run_workload();
+      int latency;
+      int first;
+      int last;
+      real interval;
+      load_case("workload");
+      for (int s = 0; s < case_symbol_count; s++) begin
+        if (case_iterations(s) != 2) report_failure($sformatf("workload symbol %0d is not at two iterations", s));
+      end
+      reset_both();
+      check_reset_values();
+      program_tables(0, 1'b1);
+      tables_in_force = 0;
+
+      // Time a lone symbol
+      stream_symbol(0);
+      wait_received(1);
+      latency = output_last_cycle[0] - input_last_cycle[0];
+      $display("bench: symbol 0 alone, last input beat to last decision beat %0d cycles", latency);
+
+      // Stream the rest back to back
+      streaming = 1'b1;
+      stream_symbols(1, case_symbol_count - 1);
+      drain();
+      // Leave out the last symbol, which runs alone, and average over pairs
+      last = whole_pushed - 2;
+      first = last - 40;
+      if (first < 4) report_failure("the workload case is too short for 40 intervals in steady state");
+      interval = interval_cycles(first, last);
+      $display("bench: interval over symbols %0d to %0d", first, last);
+      $display("FIGURE symbol_latency_cycles %0d", latency);
+      $display("FIGURE symbol_interval_cycles %0.2f", interval);
+      if (latency > SYMBOL_LATENCY_LIMIT) report_failure($sformatf("latency %0d cycles exceeds %0d", latency, SYMBOL_LATENCY_LIMIT));
+      if (interval > SYMBOL_INTERVAL_LIMIT) report_failure($sformatf("interval %0.2f cycles exceeds %0.0f", interval, SYMBOL_INTERVAL_LIMIT));
+      check_counters();
+      check_idle_status();
+    endtask
+
+    // Iteration counts 1 and 3, then a count that changes from symbol to symbol
+    task automatic run_iterations();
+      string names[3] = '{"iter1", "iter3", "mixed"};
+      reset_both();
+      check_reset_values();
+      start_background_rewrites();
+      foreach (names[i]) begin
+        load_case(names[i]);
+        tables_in_force = -1;
+        source_gap_percent = names[i] == "mixed" ? 20 : 0;
+        sink_mode = names[i] == "iter3" ? SINK_RANDOM : SINK_ALWAYS;
+        streaming = 1'b1;
+        stream_symbols(0, case_symbol_count);
+        drain();
+        check_counters();
+      end
+      stop_background_rewrites();
+      check_idle_status();
+    endtask
+
+    // Bit loading of 0 and 6 bits on every bin and saturating symbols, in test mode
+    task automatic run_loading();
+      string names[3] = '{"load0", "load6", "corners"};
+      test_mode = 1'b1;
+      reset_both();
+      check_reset_values();
+      sink_mode = SINK_RANDOM;
+      sink_ready_percent = 60;
+      foreach (names[i]) begin
+        load_case(names[i]);
+        tables_in_force = -1;
+        streaming = 1'b1;
+        stream_symbols(0, case_symbol_count);
+        drain();
+        check_counters();
+      end
+      check_idle_status();
+    endtask
+
+    // Code rewrites of the inactive copy in mid-traffic, and unchanged coefficients
+    task automatic run_rewrite();
+      load_case("rewrite");
+      reset_both();
+      program_tables(0, 1'b1);
+      tables_in_force = 0;
+      sink_mode = SINK_RANDOM;
+      sink_ready_percent = 75;
+      source_gap_percent = 10;
+      start_background_rewrites();
+      streaming = 1'b1;
+      for (int s = 0; s < case_symbol_count; s++) begin
+        stream_symbol(s);
+        if (s % 3 == 2) check_status_in_flight();
+      end
+      streaming = 1'b0;
+      drain();
+      stop_background_rewrites();
+      verify_tables();
+      check_counters();
+      check_idle_status();
+    endtask
+
+    // A long decision stall, then the interval, at two iterations and with changing counts
+    task automatic run_stall();
+      int first;
+      real interval;
+      real work;
+      load_case("workload");
+      reset_both();
+      program_tables(0, 1'b0);
+      tables_in_force = 0;
+
+      // Two iterations
+      streaming = 1'b1;
+      fork
+        stream_symbols(0, 58);
+      join_none
+      wait_received(11);
+      $display("bench: decision_ready held low for 2000 cycles after symbol 10");
+      sink_hold = 1'b1;
+      wait_core(2000);
+      sink_hold = 1'b0;
+      drain();
+      interval = interval_cycles(whole_pushed - 42, whole_pushed - 2);
+      $display("bench: interval over symbols %0d to %0d after the stall", whole_pushed - 42, whole_pushed - 2);
+      $display("FIGURE symbol_interval_cycles %0.2f", interval);
+      if (interval > SYMBOL_INTERVAL_LIMIT) report_failure($sformatf("interval %0.2f cycles after a stall exceeds %0.0f", interval, SYMBOL_INTERVAL_LIMIT));
+      check_counters();
+
+      // Changing iteration counts
+      load_case("mixed");
+      tables_in_force = -1;
+      first = whole_pushed;
+      streaming = 1'b1;
+      fork
+        stream_symbols(0, 3 * case_symbol_count);
+      join_none
+      wait_received(first + 11);
+      $display("bench: decision_ready held low for 2000 cycles after symbol %0d", first + 10);
+      sink_hold = 1'b1;
+      wait_core(2000);
+      sink_hold = 1'b0;
+      drain();
+      work = 0.0;
+      for (int s = whole_pushed - 41; s < whole_pushed - 1; s++) work += 191.0 + 319.0 * real'(sequence_iterations[s]);
+      interval = interval_cycles(whole_pushed - 42, whole_pushed - 2);
+      $display("bench: interval with changing iteration counts %0.2f cycles, engine work %0.2f cycles a symbol", interval, work / 40.0);
+      check_counters();
+      check_idle_status();
+    endtask
+
+    // Malformed start flags and source stalls
+    task automatic run_malformed();
+      load_case("random");
+      reset_both();
+      program_tables(0, 1'b0);
+      tables_in_force = 0;
+      source_gap_percent = 30;
+      sink_mode = SINK_RANDOM;
+      sink_ready_percent = 60;
+      streaming = 1'b1;
+
+      // Beats before any start
+      repeat (3) queue_stray_beat();
+      counted_input_errors += 3;
+      for (int s = 0; s < case_symbol_count; s++) begin
+
+        // Symbols cut short by the next start
+        if (s == 3) begin
+          queue_partial_symbol((s + 2) % case_symbol_count, 12);
+          counted_input_errors++;
+        end
+        if (s == 6) begin
+          queue_partial_symbol(s, 33);
+          counted_input_errors++;
+        end
+        if (s == 10) begin
+          queue_partial_symbol((s + 1) % case_symbol_count, 1);
+          counted_input_errors++;
+        end
+        stream_symbol(s);
+
+        // Beats after a whole symbol
+        if (s == 8) begin
+          repeat (2) queue_stray_beat();
+          counted_input_errors += 2;
+        end
+
+        // A long stall in mid-symbol
+        if (s == 12) begin
+          while (source_queue.size() > 16) @(negedge core_clk);
+          $display("bench: source stalled for 3000 cycles in mid-symbol");
+          source_hold = 1'b1;
+          wait_core(3000);
+          source_hold = 1'b0;
+        end
+      end
+      streaming = 1'b0;
+      drain();
+      check_counters();
+      check_idle_status();
+    endtask
+
+    // Core reset in mid-traffic, with accesses during and right after it
+    task automatic run_core_reset();
+      logic [31:0] data;
+      logic [1:0] outcome;
+      int id;
+      load_case("workload");
+      for (int s = 0; s < case_symbol_count; s++) begin
+        if (case_iterations(s) != 2) report_failure($sformatf("workload symbol %0d is not at the reset iteration count", s));
+      end
+      reset_both();
+      program_tables(0, 1'b1);
+      tables_in_force = 0;
+
+      // Reset while symbols flow both ways
+      streaming = 1'b1;
+      fork
+        stream_symbols(0, 16);
+      join_none
+      wait_received(4);
+      while (!(source_presenting && source_current.beat > 6'd4 && source_current.beat < 6'd30)) @(negedge core_clk);
+      assert_core_reset();
+      wait_fab(4);
+      ahb_read(CONTROL_ADDRESS, data, outcome);
+      if (outcome != AHB_ERROR) report_failure($sformatf("read of CONTROL during core reset ended %s", outcome_name(outcome)));
+      ahb_write(CONTROL_ADDRESS, 32'h13, outcome);
+      if (outcome != AHB_ERROR) report_failure($sformatf("write of CONTROL during core reset ended %s", outcome_name(outcome)));
+      wait_core(20);
+
+      // Access both ports in the first cycle after the release
+      release_core_reset();
+      id = ahb_push(1'b0, EQUALIZER_BASE + 12'd20, 32'h0);
+      if (source_presenting) $display("bench: core reset released with a sample beat waiting");
+      else report_failure("no sample beat waits as the core reset ends");
+      ahb_wait(id);
+      $display("bench: read in the first fab_clk cycle after the core reset ended %s", outcome_name(ahb_outcome(id)));
+      if (ahb_outcome(id) == AHB_OKAY) check_table_read(id, {4'h0, equalizer_shadow[5]}, "EQUALIZER[5]");
+      read_when_ready(CONTROL_ADDRESS, data);
+      if (data !== CONTROL_RESET) report_failure($sformatf("CONTROL is 0x%08h after a core reset and an ERROR write", data));
+      drain();
+      check_counters();
+
+      // Reset with the decision port stalled and the FIFO full
+      $display("bench: core reset with decision_ready low");
+      sink_hold = 1'b1;
+      streaming = 1'b1;
+      fork
+        stream_symbols(0, 10);
+      join_none
+      wait_core(4000);
+      assert_core_reset();
+      wait_core(30);
+      release_core_reset();
+      sink_hold = 1'b0;
+      drain();
+      check_counters();
+      verify_tables();
+      check_idle_status();
+    endtask
+
+    // Fabric reset in mid-traffic
+    task automatic run_fabric_reset();
+      int id;
+      int write_id;
+      int read_id;
+      int count;
+      logic [31:0] marker;
+      logic [31:0] earlier;
+      load_case("workload");
+      reset_both();
+      program_tables(0, 1'b0);
+      tables_in_force = 0;
+      streaming = 1'b1;
+      fork
+        stream_symbols(0, 24);
+      join_none
+      wait_received(2);
+
+      // Reset with a write half way across, then a write and a read in the first two cycles
+      for (int trial = 0; trial < 4; trial++) begin
+        marker = 32'h0a50_0000 | 32'(trial);
+        id = ahb_push(1'b1, CHANNEL_BASE, 32'h05a0_0000 | 32'(trial));
+        wait_fab(2 + trial);
+        fabric_reset(2 + trial % 2);
+        write_id = ahb_push(1'b1, CHANNEL_BASE, marker);
+        read_id = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+        ahb_wait(read_id);
+        channel_shadow[0] = marker[27:0];
+        $display("bench: fabric reset %0d, the write across it ended %s", trial, outcome_name(ahb_outcome(id)));
+        if (ahb_outcome(id) == AHB_ERROR) report_failure("a write interrupted by a fabric reset ended ERROR");
+        if (ahb_outcome(write_id) != AHB_OKAY) report_failure($sformatf("write in the first cycle after a fabric reset ended %s", outcome_name(ahb_outcome(write_id))));
+        check_table_read(read_id, marker, "CHANNEL[0] right after a fabric reset");
+        wait_fab(10);
+      end
+
+      // Reset while a slice holds a table access off
+      for (int delay = 1; delay <= 6; delay++) begin
+        earlier = 32'h00e0_0000 | 32'(delay);
+        write_okay(EQUALIZER_BASE, earlier);
+        equalizer_shadow[0] = earlier[27:0];
+        count = decision_starts_taken;
+        while (decision_starts_taken == count) @(negedge fab_clk);
+        if (delay % 2 == 0) id = ahb_push(1'b0, EQUALIZER_BASE, 32'h0);
+        else id = ahb_push(1'b1, EQUALIZER_BASE, 32'h00f0_0000 | 32'(delay));
+        wait_fab(delay);
+        fabric_reset(2);
+        $display("bench: fabric reset %0d fab_clk cycles into a table %s held off by a slice, which ended %s",
+                 delay, delay % 2 == 0 ? "read " : "write", outcome_name(ahb_outcome(id)));
+        read_id = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+        id = ahb_push(1'b0, EQUALIZER_BASE, 32'h0);
+        ahb_wait(id);
+        check_table_read(read_id, {4'h0, channel_shadow[0]}, "CHANNEL[0] after a table access was cut by a fabric reset");
+        if (ahb_outcome(id) != AHB_OKAY) begin
+          report_failure($sformatf("read of EQUALIZER[0] after a fabric reset ended %s", outcome_name(ahb_outcome(id))));
+        end else if (ahb_data(id) !== earlier && ahb_data(id) !== (32'h00f0_0000 | 32'(delay))) begin
+          report_failure($sformatf("EQUALIZER[0] reads 0x%08h after a cut access, expected 0x%08h or the cut write's value", ahb_data(id), earlier));
+        end
+        equalizer_shadow[0] = ahb_data(id);
+      end
+      drain();
+      check_counters();
+
+      // CONTROL across a fabric reset, with no traffic
+      id = ahb_push(1'b1, CONTROL_ADDRESS, 32'h13);
+      wait_fab(3);
+      fabric_reset(3);
+      write_id = ahb_push(1'b1, CONTROL_ADDRESS, 32'h11);
+      read_id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+      ahb_wait(read_id);
+      if (ahb_outcome(write_id) != AHB_OKAY) report_failure("CONTROL write right after a fabric reset did not end OKAY");
+      check_table_read(read_id, 32'h11, "CONTROL right after a fabric reset");
+      write_control(2, 1'b0);
+      check_idle_status();
+    endtask
+
+    // Assert fab_rst_n for some cycles; transfers queued on return start as it rises
+    task automatic fabric_reset(int cycles);
+      @(negedge fab_clk);
+      fab_reset_request = 1'b1;
+      wait_fab(cycles);
+      fab_reset_request = 1'b0;
+    endtask
+
+    // Short core_rst_n pulses around a register write, read back to back
+    localparam logic [31:0] SWEEP_CONTROL = 32'h0000_0013;
+    localparam logic [27:0] SWEEP_EQUALIZER = 28'h0a5_a5a5;
+    localparam logic [27:0] SWEEP_CHANNEL = 28'h05a_5a5a;
+
+    task automatic run_reset_sweep();
+      real widths[4] = '{0.5, 1.0, 2.0, 5.0};
+      int duration;
+      int trials;
+      int id;
+      logic [31:0] data;
+      load_case("workload");
+      reset_both();
+      program_tables(0, 1'b0);
+      tables_in_force = 0;
+
+      // Give the unused bin 0 words values of their own
+      write_okay(EQUALIZER_BASE, {4'h0, SWEEP_EQUALIZER});
+      write_okay(CHANNEL_BASE, {4'h0, SWEEP_CHANNEL});
+      equalizer_shadow[0] = SWEEP_EQUALIZER;
+      channel_shadow[0] = SWEEP_CHANNEL;
+
+      // Time an undisturbed write
+      @(negedge fab_clk);
+      id = ahb_push(1'b1, CONTROL_ADDRESS, SWEEP_CONTROL);
+      ahb_wait(id);
+      duration = int'((ahb_end_ns[id % AHB_RECORDS] - ahb_accept_ns[id % AHB_RECORDS]) / fab_period_ns);
+      $display("bench: a CONTROL write takes %0d fab_clk cycles", duration);
+      read_expect(CONTROL_ADDRESS, SWEEP_CONTROL);
+      write_okay(CONTROL_ADDRESS, CONTROL_RESET);
+
+      trials = 0;
+      foreach (widths[w]) begin
+        for (int cycle = 0; cycle <= duration + 2; cycle++) begin
+          for (int step = 0; step < 10; step++) begin
+            sweep_trial(widths[w], real'(cycle) * fab_period_ns + real'(step) * 0.25);
+            trials++;
+          end
+        end
+        $display("bench: %0.1f ns pulses done, %0d trials so far", widths[w], trials);
+      end
+
+      // The engine must work with the tables it kept
+      streaming = 1'b1;
+      stream_symbols(1, 4);
+      drain();
+      check_counters();
+    endtask
+
+    task automatic sweep_trial(real width_ns, real offset_ns);
+      int ids[5];
+      real edge_ns;
+      real pulse_start_ns;
+      real pulse_end_ns;
+      logic [31:0] data;
+      logic [1:0] outcome;
+      string label;
+      @(negedge fab_clk);
+
+      // The write's address phase is taken at the second rising edge from here
+      edge_ns = $realtime + 1.5 * fab_period_ns;
+      ids[0] = ahb_push(1'b1, CONTROL_ADDRESS, SWEEP_CONTROL);
+      ids[1] = ahb_push(1'b0, EQUALIZER_BASE, 32'h0);
+      ids[2] = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+      ids[3] = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+      ids[4] = ahb_push(1'b0, EQUALIZER_BASE + 12'd252, 32'h0);
+      #(edge_ns + offset_ns - $realtime);
+      pulse_start_ns = $realtime;
+      core_rst_n = 1'b0;
+      void'(forget_symbols_in_flight());
+      #(width_ns);
+      core_rst_n = 1'b1;
+      pulse_end_ns = $realtime;
+      ahb_wait(ids[4]);
+
+      // Each read that ends OKAY returns its own data
+      label = $sformatf("after a %0.2f ns core reset %0.2f ns into a CONTROL write", width_ns, offset_ns);
+      if (ahb_outcome(ids[0]) == AHB_ABORTED) report_failure($sformatf("CONTROL write aborted %s", label));
+      if (ahb_outcome(ids[1]) == AHB_OKAY) check_table_read(ids[1], {4'h0, SWEEP_EQUALIZER}, {"EQUALIZER[0] ", label});
+      if (ahb_outcome(ids[3]) == AHB_OKAY) check_table_read(ids[3], {4'h0, SWEEP_CHANNEL}, {"CHANNEL[0] ", label});
+      if (ahb_outcome(ids[4]) == AHB_OKAY) check_table_read(ids[4], {4'h0, equalizer_shadow[63]}, {"EQUALIZER[63] ", label});
+      if (ahb_outcome(ids[2]) == AHB_OKAY && ahb_data(ids[2]) !== CONTROL_RESET) begin
+        if (ahb_data(ids[2]) !== SWEEP_CONTROL || ahb_outcome(ids[0]) != AHB_OKAY || ahb_accept_ns[ids[2] % AHB_RECORDS] > pulse_end_ns + 2.0 * core_period_ns) begin
+          report_failure($sformatf("CONTROL read 0x%08h %s, write ended %s", ahb_data(ids[2]), label, outcome_name(ahb_outcome(ids[0]))));
+        end
+      end
+
+      // A transfer pending as the reset falls gets its ERROR response within
+      // three fab_clk cycles, so it ends within five
+      foreach (ids[i]) begin
+        if (ahb_accept_ns[ids[i] % AHB_RECORDS] < pulse_start_ns && ahb_end_ns[ids[i] % AHB_RECORDS] > pulse_start_ns &&
+            ahb_end_ns[ids[i] % AHB_RECORDS] > pulse_start_ns + 5.0 * fab_period_ns + 0.01) begin
+          report_failure($sformatf("transfer %0d ended %0.2f ns after the reset fell %s", i, ahb_end_ns[ids[i] % AHB_RECORDS] - pulse_start_ns, label));
+        end
+      end
+
+      // Five fab_clk cycles after the release every transfer ends OKAY, and
+      // the reset leaves CONTROL at its reset value, whatever the write's response
+      while ($realtime < pulse_end_ns + 5.0 * fab_period_ns) @(negedge fab_clk);
+      ahb_read(CONTROL_ADDRESS, data, outcome);
+      if (outcome != AHB_OKAY) begin
+        report_failure($sformatf("read of CONTROL ended %s five fab_clk cycles %s", outcome_name(outcome), label));
+      end else if (data !== CONTROL_RESET) begin
+        report_failure($sformatf("CONTROL is 0x%08h %s, write ended %s", data, label, outcome_name(ahb_outcome(ids[0]))));
+      end
+      control_iterations = 2;
+      control_copy = 1'b0;
+    endtask
+
+    // Register map, unsupported accesses and bus sequences
+    task automatic run_registers();
+      int ids[$];
+      int id;
+      logic [31:0] word;
+      logic [31:0] before_equalizer;
+      logic [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h100, 12'h3fc, 12'h500, 12'h7fc, 12'h900, 12'hffc};
+      reset_both();
+      check_reset_values();
+
+      // CONTROL fields
+      $display("bench: CONTROL fields");
+      write_okay(CONTROL_ADDRESS, 32'h0);
+      read_expect(CONTROL_ADDRESS, 32'h1);
+      write_okay(CONTROL_ADDRESS, 32'h3);
+      read_expect(CONTROL_ADDRESS, 32'h3);
+      write_okay(CONTROL_ADDRESS, 32'h11);
+      read_expect(CONTROL_ADDRESS, 32'h11);
+      write_okay(CONTROL_ADDRESS, 32'hffff_ffff);
+      read_expect(CONTROL_ADDRESS, 32'h13);
+      write_okay(CONTROL_ADDRESS, 32'hffff_ffee);
+      read_expect(CONTROL_ADDRESS, 32'h2);
+
+      // Every table word with random data, top bits ignored
+      $display("bench: table words with random data");
+      for (int k = 0; k < 64; k++) begin
+        word = 32'(random_below(32'h7fff_ffff)) ^ {random_below(2) == 0, 31'h0};
+        ids.push_back(ahb_push(1'b1, EQUALIZER_BASE + 12'(4 * k), word));
+        equalizer_shadow[k] = word[27:0];
+        word = 32'(random_below(32'h7fff_ffff)) ^ {random_below(2) == 0, 31'h0};
+        ids.push_back(ahb_push(1'b1, CHANNEL_BASE + 12'(4 * k), word));
+        channel_shadow[k] = word[27:0];
+      end
+      tables_known = 1'b1;
+      ahb_wait(ids[ids.size() - 1]);
+      foreach (ids[i]) begin
+        if (ahb_outcome(ids[i]) != AHB_OKAY) report_failure($sformatf("table write %0d ended %s", i, outcome_name(ahb_outcome(ids[i]))));
+      end
+      verify_tables();
+
+      // Unsupported accesses end with ERROR and change nothing
+      $display("bench: unsupported sizes, unaligned and unmapped addresses");
+      ids.delete();
+      ids.push_back(ahb_push(1'b1, CONTROL_ADDRESS, 32'h13, 3'd0));
+      ids.push_back(ahb_push(1'b1, CONTROL_ADDRESS, 32'h13, 3'd1));
+      ids.push_back(ahb_push(1'b0, CONTROL_ADDRESS, 32'h0, 3'd0));
+      ids.push_back(ahb_push(1'b1, EQUALIZER_BASE + 12'd4, 32'h0, 3'd1));
+      ids.push_back(ahb_push(1'b1, CHANNEL_BASE + 12'd8, 32'h0, 3'd0));
+      ids.push_back(ahb_push(1'b1, 12'h001, 32'h13));
+      ids.push_back(ahb_push(1'b1, EQUALIZER_BASE + 12'd6, 32'h0));
+      ids.push_back(ahb_push(1'b0, CHANNEL_BASE + 12'd3, 32'h0));
+      foreach (unmapped[i]) begin
+        ids.push_back(ahb_push(1'b1, unmapped[i], 32'hffff_ffff));
+        ids.push_back(ahb_push(1'b0, unmapped[i], 32'h0));
+      end
+      ahb_wait(ids[ids.size() - 1]);
+      foreach (ids[i]) begin
+        if (ahb_outcome(ids[i]) != AHB_ERROR) report_failure($sformatf("unsupported access %0d ended %s", i, outcome_name(ahb_outcome(ids[i]))));
+      end
+      read_expect(CONTROL_ADDRESS, 32'h2);
+      verify_tables();
+
+      // Writes to read-only registers change nothing
+      $display("bench: writes to read-only registers");
+      ids.delete();
+      ids.push_back(ahb_push(1'b1, STATUS_ADDRESS, 32'hffff_ffff));
+      ids.push_back(ahb_push(1'b1, SYMBOLS_IN_ADDRESS, 32'hffff_ffff));
+      ids.push_back(ahb_push(1'b1, SYMBOLS_OUT_ADDRESS, 32'hffff_ffff));
+      ids.push_back(ahb_push(1'b1, INPUT_ERRORS_ADDRESS, 32'hffff_ffff));
+      ahb_wait(ids[ids.size() - 1]);
+      check_reset_values_but_control(32'h2);
+
+      // Back-to-back mixes of IDLE, SEQ, other slaves' transfers and errors
+      $display("bench: mixed back-to-back transfers");
+      ids.delete();
+      ids.push_back(ahb_push(1'b1, EQUALIZER_BASE + 12'd8, 32'h0123_4567));
+      ids.push_back(ahb_push(1'b0, 12'h0, 32'h0, 3'd2, TRANSFER_IDLE));
+      ids.push_back(ahb_push(1'b0, EQUALIZER_BASE + 12'd8, 32'h0));
+      ids.push_back(ahb_push(1'b0, 12'h4, 32'h0, 3'd2, TRANSFER_NONSEQ, 1'b1));
+      ids.push_back(ahb_push(1'b0, CHANNEL_BASE + 12'd12, 32'h0));
+      ids.push_back(ahb_push(1'b0, EQUALIZER_BASE + 12'd16, 32'h0, 3'd2, TRANSFER_NONSEQ));
+      ids.push_back(ahb_push(1'b0, EQUALIZER_BASE + 12'd20, 32'h0, 3'd2, TRANSFER_SEQ));
+      ids.push_back(ahb_push(1'b0, EQUALIZER_BASE + 12'd24, 32'h0, 3'd2, TRANSFER_SEQ));
+      ids.push_back(ahb_push(1'b0, EQUALIZER_BASE + 12'd28, 32'h0, 3'd2, TRANSFER_SEQ));
+      ids.push_back(ahb_push(1'b1, 12'h8, 32'hffff_ffff, 3'd2, TRANSFER_NONSEQ, 1'b1));
+      ids.push_back(ahb_push(1'b0, 12'h500, 32'h0));
+      ids.push_back(ahb_push(1'b0, CHANNEL_BASE + 12'd36, 32'h0));
+      ids.push_back(ahb_push(1'b1, CONTROL_ADDRESS, 32'h13, 3'd0));
+      ids.push_back(ahb_push(1'b1, CONTROL_ADDRESS, 32'h11));
+      ids.push_back(ahb_push(1'b0, CONTROL_ADDRESS, 32'h0));
+      ahb_wait(ids[ids.size() - 1]);
+      equalizer_shadow[2] = 28'h123_4567;
+      check_table_read(ids[2], 32'h0123_4567, "EQUALIZER[2] after an IDLE transfer");
+      check_table_read(ids[4], {4'h0, channel_shadow[3]}, "CHANNEL[3] after another slave's transfer");
+      for (int i = 0; i < 4; i++) check_table_read(ids[5 + i], {4'h0, equalizer_shadow[4 + i]}, $sformatf("EQUALIZER[%0d] in a burst", 4 + i));
+      if (ahb_outcome(ids[10]) != AHB_ERROR) report_failure("read of 0x500 did not end ERROR");
+      check_table_read(ids[11], {4'h0, channel_shadow[9]}, "CHANNEL[9] right after an ERROR");
+      if (ahb_outcome(ids[12]) != AHB_ERROR) report_failure("byte write of CONTROL did not end ERROR");
+      if (ahb_outcome(ids[13]) != AHB_OKAY) report_failure("CONTROL write right after an ERROR did not end OKAY");
+      check_table_read(ids[14], 32'h11, "CONTROL after an ERROR and a write");
+      write_control(2, 1'b0);
+      verify_tables();
+    endtask
+
+    task automatic check_reset_values_but_control(logic [31:0] control);
+      read_expect(CONTROL_ADDRESS, control);
+      read_expect(STATUS_ADDRESS, 32'h0);
+      read_expect(SYMBOLS_IN_ADDRESS, 32'h0);
+      read_expect(SYMBOLS_OUT_ADDRESS, 32'h0);
+      read_expect(INPUT_ERRORS_ADDRESS, 32'h0);
+    endtask
+
+    // Random case with stalls on both sides and busy buses
+    task automatic run_random();
+      load_case("random");
+      reset_both();
+      program_tables(0, 1'b0);
+      tables_in_force = 0;
+      source_gap_percent = 25;
+      source_gap_longest = 20;
+      sink_mode = SINK_LONG;
+      start_background_rewrites();
+      streaming = 1'b1;
+      fork
+        other_slave_traffic();
+      join_none
+      for (int s = 0; s < case_symbol_count; s++) begin
+        stream_symbol(s);
+        if (s % 4 == 1) check_status_in_flight();
+      end
+      streaming = 1'b0;
+      drain();
+      stop_background_rewrites();
+      check_counters();
+      check_idle_status();
+    endtask
+
+    // Transfers to another slave while the engine works
+    task automatic other_slave_traffic();
+      while (streaming) begin
+        wait_fab(20 + random_below(200));
+        void'(ahb_push(random_below(2) == 0, 12'(4 * random_below(1024)), 32'(random_below(1 << 30)), 3'd2, TRANSFER_NONSEQ, 1'b1));
+      end
+    endtask
+
+  endclass
