@@ -269,11 +269,14 @@
     // Fabric reset in mid-traffic
     task automatic run_fabric_reset();
       int id;
+      int cut_id;
+      int control_id;
       int write_id;
       int read_id;
       int count;
       logic [31:0] marker;
       logic [31:0] earlier;
+      logic [31:0] cut;
       load_case("workload");
       reset_both();
       program_tables(0, 1'b0);
@@ -302,25 +305,35 @@
       end
 
       // Reset while a slice holds a table access off
-      for (int delay = 1; delay <= 6; delay++) begin
+      // The transfers that follow read a register and both tables, in an order
+      // that changes, and each must get its own answer.
+      for (int delay = 1; delay <= 8; delay++) begin
         earlier = 32'h00e0_0000 | 32'(delay);
+        cut = 32'h00f0_0000 | 32'(delay);
         write_okay(EQUALIZER_BASE, earlier);
-        equalizer_shadow[0] = earlier[27:0];
         count = decision_starts_taken;
         while (decision_starts_taken == count) @(negedge fab_clk);
-        if (delay % 2 == 0) id = ahb_push(1'b0, EQUALIZER_BASE, 32'h0);
-        else id = ahb_push(1'b1, EQUALIZER_BASE, 32'h00f0_0000 | 32'(delay));
+        if (delay % 2 == 0) cut_id = ahb_push(1'b0, EQUALIZER_BASE, 32'h0);
+        else cut_id = ahb_push(1'b1, EQUALIZER_BASE, cut);
         wait_fab(delay);
         fabric_reset(2);
-        $display("bench: fabric reset %0d fab_clk cycles into a table %s held off by a slice, which ended %s",
-                 delay, delay % 2 == 0 ? "read " : "write", outcome_name(ahb_outcome(id)));
-        read_id = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+        if (delay % 4 < 2) begin
+          control_id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+          read_id = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+        end else begin
+          read_id = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+          control_id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+        end
         id = ahb_push(1'b0, EQUALIZER_BASE, 32'h0);
         ahb_wait(id);
+        $display("bench: fabric reset %0d fab_clk cycles into a table %s held off by a slice, which ended %s",
+                 delay, delay % 2 == 0 ? "read " : "write", outcome_name(ahb_outcome(cut_id)));
+        if (ahb_outcome(cut_id) == AHB_ERROR) report_failure("a table access cut by a fabric reset ended ERROR");
         check_table_read(read_id, {4'h0, channel_shadow[0]}, "CHANNEL[0] after a table access was cut by a fabric reset");
+        check_table_read(control_id, {27'h0, control_copy, 2'b00, 2'(control_iterations)}, "CONTROL after a table access was cut by a fabric reset");
         if (ahb_outcome(id) != AHB_OKAY) begin
           report_failure($sformatf("read of EQUALIZER[0] after a fabric reset ended %s", outcome_name(ahb_outcome(id))));
-        end else if (ahb_data(id) !== earlier && ahb_data(id) !== (32'h00f0_0000 | 32'(delay))) begin
+        end else if (ahb_data(id) !== earlier && (delay % 2 == 0 || ahb_data(id) !== cut)) begin
           report_failure($sformatf("EQUALIZER[0] reads 0x%08h after a cut access, expected 0x%08h or the cut write's value", ahb_data(id), earlier));
         end
         equalizer_shadow[0] = ahb_data(id);

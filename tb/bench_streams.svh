@@ -72,7 +72,8 @@
 
   // Core reset tracking
   // The core counts as in reset while core_rst_n is low and for two core_clk
-  // edges after it rises, the reach of its two-stage reset synchronizer.
+  // edges after it rises, the reach of its two-stage reset synchronizer. A
+  // pulse between two edges counts as well.
   logic core_reset_pulse = 1'b1;
   int core_edges_since_reset = 0;
   logic stream_checks_on = 1'b0;
@@ -88,8 +89,9 @@
     if (core_rst_n) core_reset_pulse = 1'b0;
   endfunction
 
+  // In test mode the reset synchronizers pass core_rst_n straight through
   function automatic logic core_in_reset();
-    return core_edges_since_reset <= 2;
+    return test_mode ? core_edges_since_reset == 0 : core_edges_since_reset <= 2;
   endfunction
 
   // Check the stream rules at each core_clk edge
