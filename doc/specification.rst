@@ -476,9 +476,11 @@ first new request. A transfer that the master issues in the first cycle
 after ``fab_rst_n`` rises is taken, with wait states.
 
 The modes are func and shift. Scan is full scan, with every register but
-the reset synchronizers' first stages replaced by a scan flop. Eight chains
-(``scan_in[7:0]``, ``scan_out[7:0]``) are kept within one clock domain
-each: chains 0 to 6 in core_clk's and chain 7 in fab_clk's. They are
+the reset synchronizers' replaced by a scan flop. Both stages of each reset
+synchronizer stay plain flops, because they have an asynchronous reset and
+the kit has no scan flop with one, and ``test_mode`` bypasses them. Eight
+chains (``scan_in[7:0]``, ``scan_out[7:0]``) are kept within one clock
+domain each: chains 0 to 6 in core_clk's and chain 7 in fab_clk's. They are
 stitched by location after the first global placement, and every chain
 starts and ends in the north band. No chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL with ``scan_out`` tied low.

@@ -286,6 +286,9 @@ foreach {clock indices} $chains {
     if {[dict keys $domains] ne $clock} {
       lappend chain_faults "chain $index holds flops of [dict keys $domains]"
     }
+    if {[captures_crossing [lindex $flops end] $clock]} {
+      lappend chain_faults "chain $index ends on a synchronizer's first stage"
+    }
     foreach {end_name inst} [list first [lindex $flops 0] last [lindex $flops end]] {
       lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
       if {$die_top - ($y1 + $y2) / 2 > $target_chain_reach} {

@@ -110,6 +110,15 @@ foreach {pattern band edge index} $macro_places {
     error "floorplan: macro pattern $pattern matches $found instances"
   }
 }
+set unknown_units {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^(u_[^./\\]*)[./\\]} [$inst getName] -> unit] && ![dict exists $unit_band $unit]} {
+    dict set unknown_units $unit 1
+  }
+}
+if {[dict size $unknown_units] > 0} {
+  puts "floorplan: units in no band, spread with the glue logic: [dict keys $unknown_units]"
+}
 puts [format "netlist: %.1f um2 of cells (%.1f outside the bands), %.1f um2 in %d macros" \
   $cell_area $other_area $macro_area [llength $macros]]
 
@@ -212,7 +221,7 @@ foreach band $band_names {
   if {$band eq [lindex $band_names end]} {
     set top $core_top
   }
-  dict set band_edges $band [list $bottom $top]
+  dict set band_edges $band [list [format %.3f $bottom] [format %.3f $top]]
   set bottom $top
 }
 set band_report [open $layout_dir/bands.txt w]

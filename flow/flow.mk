@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: layout-always floorplan grid scan-swap global-place scan-stitch place flow-checks floorplan-check layout-picture
+.PHONY: layout-always floorplan grid scan-swap global-place scan-stitch place flow-checks floorplan-check layout-report layout-picture
 layout-always:
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
@@ -54,7 +54,12 @@ floorplan-check: $(LAYOUT_DIR)/detail_place.odb
 	@$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/floorplan_check.log flow/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep -E "^check |floorplan checks|Error" $(LAYOUT_DIR)/floorplan_check.log; exit $$status
 
+# Timing at the slow corner, worst paths, congestion and static drop of the placed design
+layout-report: $(LAYOUT_DIR)/detail_place.odb
+	@$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/report.log flow/report_place.tcl > /dev/null || { tail -25 $(LAYOUT_DIR)/report.log; exit 1; }
+	@cat $(LAYOUT_DIR)/report/figures.txt $(LAYOUT_DIR)/report/bands.txt
+
 # Picture of the placed design, drawn by OpenROAD from the DEF
 layout-picture: $(LAYOUT_DIR)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) \
-	  PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_RESOLUTION=0.08 openroad -exit -no_splash flow/picture.tcl
+	  PICTURE=$(LAYOUT_DIR)/placement.png PICTURE_RESOLUTION=0.25 openroad -exit -no_splash flow/picture.tcl

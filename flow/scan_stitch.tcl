@@ -20,34 +20,6 @@ foreach cell [get_cells -filter "ref_name =~ SDF*"] {
   dict lappend domain_flops $clock [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Tell whether a flop captures a signal from another clock, as a synchronizer's first stage does
-proc captures_crossing {inst clock} {
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set source [$driver getInst]
-    set master [$source getMaster]
-    if {[$master isSequential]} {
-      set source_clocks [get_property [get_pins -of_objects [sta::db_inst_to_sta $source] -filter "is_clock"] clocks]
-      return [expr {[llength $source_clocks] > 0 && [get_name $source_clocks] ne $clock}]
-    }
-    set inputs {}
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [lindex $inputs 0]
-  }
-  return 0
-}
-
 # Order each domain's flops into chains that run down one half of a column and back up the other
 set chain_order {}
 set north [microns [[[block] getCoreArea] yMax]]
@@ -65,10 +37,18 @@ foreach {clock indices} $chains {
       lappend order [lindex $flop 0]
     }
 
-    # Move a synchronizer's first stage off the end of the chain
-    while {[captures_crossing [lindex $order end] $clock]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # End the chain on the last flop that is not a synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [captures_crossing [lindex $order $last] $clock]} {
+      incr last -1
     }
+    if {$last < 0} {
+      error "stitch: every flop of chain [lindex $indices $column] is a synchronizer's first stage"
+    }
+    if {$last < [llength $order] - 1} {
+      puts "stitch: chain [lindex $indices $column] ends on [[lindex $order $last] getName], past [expr {[llength $order] - 1 - $last}] synchronizer first stages"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     dict set chain_order [lindex $indices $column] [list $clock $order]
   }
 }

@@ -47,6 +47,34 @@ proc facing_orientation {master edge} {
   return [expr {$west ? "R0" : "MY"}]
 }
 
+# Tell whether a flop captures a signal from another clock, as a synchronizer's first stage does
+proc captures_crossing {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[$master isSequential]} {
+      set source_clocks [get_property [get_pins -of_objects [sta::db_inst_to_sta $source] -filter "is_clock"] clocks]
+      return [expr {[llength $source_clocks] > 0 && [get_name $source_clocks] ne $clock}]
+    }
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
 # Read the pin order file into a list of pins for each short edge
 proc read_pin_order {path} {
   set pin_edges {south {} north {}}

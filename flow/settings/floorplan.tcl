@@ -12,7 +12,7 @@ set bands {
   south     {u_sample_ingress u_ingress_gate u_decision_egress u_egress_gate u_egress_hold}
   datapath  {u_transform_datapath u_transform_gate u_squarer u_squarer_gate}
   banks     {u_working_memory u_bank_addressing u_pass_scheduler}
-  canceller {u_canceller u_canceller_gate}
+  canceller {u_canceller u_canceller_gate u_canceller_hold}
   north     {u_ahb_slave u_cdc_handshake u_register_bank u_reset_control}
 }
 

@@ -24,3 +24,14 @@ set cut_pitches {
 
 # Macro supply pins on M4 reach the M5 straps that cross them
 set macro_connect {M4 M5}
+
+# Drop estimate: the macro powers of the specification, and M8 and M9 resistance in kohm/um
+# at minimum width from the extraction rules, since the platform gives those layers none.
+set macro_power {
+  fakeregfile_64x64 1.2e-3
+  fakeram7_64x28    0.6e-3
+}
+set supply_layer_resistance {
+  M8 8.44656e-3
+  M9 8.89465e-3
+}

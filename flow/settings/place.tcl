@@ -4,7 +4,9 @@
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_SL}
 
 # Global placement
-set place_density 0.60
+# With a site of padding on each side the cells fill about two thirds of the free rows, so the
+# target density stands just above that. A lower one is raised by the placer anyway.
+set place_density 0.70
 set place_padding 1
 
 # Design repair

@@ -1,0 +1,427 @@
+hurley-ssbi implementation guide
+================================
+
+The engine is laid out as a strip five times taller than it is wide. Copies
+of it abut on the east and west long edges, so those edges carry no pins.
+Samples enter and decisions leave on the south edge, which faces the lane
+spine, and the AHB-Lite port, the clocks, the resets and the scan ports lie
+on the north edge. Between them the strip is cut into five bands that follow
+the data flow: the ingress and egress at the south, the transform datapath,
+the working banks with their crossbars, the canceller with its tables, and
+the register interface at the north.
+
+The flow through placement is a set of scripts in ``flow/`` that the router
+runs as plain OpenROAD Tcl. The commands that start the router stand in
+``tools/tools.mk``. You build the placed design with ``make place``, and you
+hold it to its targets with ``make floorplan-check``.
+
+Outline
+-------
+
+The outline follows from the synthesized area at a utilization of 54%,
+counted as cell and macro area over the core area. The die keeps a height
+of exactly five times its width, and the core sits 0.54 um inside the long
+edges and 1.08 um inside the short ones, which leaves four rows for the pin
+escapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, synthesized
+     - 3,293.2 um2
+   * - macros, four ``fakeregfile_64x64`` and four ``fakeram7_64x28``
+     - 1,287.4 um2
+   * - core area at 54%
+     - 8,482.6 um2
+   * - core, 757 sites by 769 rows
+     - 40.878 x 207.630 um
+   * - die
+     - 41.958 x 209.790 um
+   * - utilization at the floorplan
+     - 53.97%
+
+With the core width w, the core area is w (5 (w + 1.08) - 2.16). The
+floorplan script solves this for the area that 54% asks, rounds w to whole
+sites and the core height down to whole rows. The outline must be frozen in
+``flow/settings/floorplan.tcl`` at RTL freeze. Until then it follows the
+netlist.
+
+Bands
+-----
+
+Each band is as tall as its cells need at 55% density, plus the area of its
+macros with their keep-outs and hold-buffer strips. The banks band is set
+by its macro columns instead: two 28 um banks, a 0.54 um halo above and
+below, and up to eight rows for each macro to bring its pins onto the M4
+tracks. The height that is left is shared among the other bands in
+proportion to their need, so every band ends up at about 52% before scan
+and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Units
+     - Cells (um2)
+     - Macros (um2)
+     - From (um)
+     - To (um)
+     - Density
+   * - south
+     - ``u_sample_ingress``, ``u_decision_egress`` and their clock gates
+     - 355.1
+     - 0
+     - 1.08
+     - 17.55
+     - 52.7%
+   * - datapath
+     - ``u_transform_datapath``, ``u_squarer`` and their clock gates
+     - 1,922.3
+     - 0
+     - 17.55
+     - 106.92
+     - 52.6%
+   * - banks
+     - ``u_working_memory``, ``u_bank_addressing``, ``u_pass_scheduler``
+     - 404.3
+     - 1,408.1
+     - 106.92
+     - 168.21
+     - 36.8%
+   * - canceller
+     - ``u_canceller`` and its clock gate
+     - 475.3
+     - 465.2
+     - 168.21
+     - 202.23
+     - 51.4%
+   * - north
+     - ``u_ahb_slave``, ``u_cdc_handshake``, ``u_register_bank``,
+       ``u_reset_control``
+     - 135.1
+     - 0
+     - 202.23
+     - 208.71
+     - 51.0%
+
+Synthesis names flops after their unit but leaves most gates anonymous. The
+floorplan script therefore gives each unnamed gate the unit of the nearest
+named cell that it drives, and sums the area of each band from that. The
+band table in ``flow/settings/floorplan.tcl`` lists the units by the first
+part of their instance name. A unit that no band names is reported and
+spread with the glue logic.
+
+The bands guide the floorplan and are not fenced. The placer keeps 70% to
+91% of the units of the south, datapath, banks and canceller bands inside
+them. The register interface spreads into the canceller band, because the
+control registers fan out along the whole strip and the north band is only
+24 rows tall. Fencing the south and north units was tried and cost 50 ps
+of slack at global placement, as the run records in ``runs/`` show.
+
+Macros
+------
+
+The macros are found by their master, which the LEF marks as a block, and
+given a place by the pattern of their instance name. Each stands flush with
+the core edge. Both masters have every signal pin on their west edge, so
+the west column is mirrored (MY) and the east column stays R0, and all pins
+face the centre channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Band
+     - Edge
+     - Orientation
+   * - ``u_bank0``, ``u_bank1`` (south to north)
+     - banks
+     - west
+     - MY
+   * - ``u_bank2``, ``u_bank3``
+     - banks
+     - east
+     - R0
+   * - ``u_spectrum0``, ``u_spectrum1``
+     - canceller
+     - west
+     - MY
+   * - ``u_equalizer``, ``u_channel``
+     - canceller
+     - east
+     - R0
+
+Each column is centred in its band, and each macro moves up by whole rows
+until its M4 pins lie on the M4 tracks. Rows are cut 1.08 um from the pin
+edge and 0.54 um above and below each macro.
+
+In front of the pins a soft blockage keeps global placement free for the
+hold buffers that the macro inputs need after the clock tree, about five
+buffers an input. Its width is the buffer area of the inputs at 60% over
+the pin edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Inputs
+     - Pin edge
+     - Strip width
+   * - ``fakeregfile_64x64``
+     - 142
+     - 28 um
+     - 142 x 5 x 0.0729 / (28 x 0.6) = 3.08, so 3.132 um
+   * - ``fakeram7_64x28``
+     - 36
+     - 6 um
+     - 36 x 5 x 0.0729 / (6 x 0.6) = 3.65, so 3.672 um
+
+Taps (``TAPCELL_ASAP7_75t_L``) stand 25 um apart and at both ends of every
+row piece, so the short rows beside the macros are tapped too, within the
+kit's 30 um.
+
+Pins
+----
+
+``flow/pin_order.txt`` gives the order of the pins on both short edges from
+west to east, and the hand-off uses the same file. The floorplan script
+spreads the pins of each edge evenly across the core width, on M5 tracks,
+and stops if the file misses a port or names one twice.
+
+On the south edge the sample port comes first, sample 0 at the west, and
+the decision port follows. On the north edge the AHB-Lite write data and
+address run from the west, the clocks and resets stand near the centre, and
+the read data runs to the east. The scan ports of chain i stand above the
+column that chain i covers (see Scan), so each chain starts and ends close
+to its pins.
+
+Power grid
+----------
+
+The grid is fed at its M9 straps, which are the block's supply pins and run
+the height of the strip. Two pairs stand at a pitch of half the die width,
+so abutting strips continue the same M9 grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD to VSS gap (um)
+     - Pitch (um)
+   * - M1, M2
+     - followpin rails
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical
+     - 0.120
+     - 0.072
+     - 5.40
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.40
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 10.80
+   * - M8
+     - horizontal
+     - 1.600
+     - 1.000
+     - 10.80
+   * - M9 (pins)
+     - vertical
+     - 1.600
+     - 1.000
+     - 20.979
+
+The M5 straps cross the macros and reach their M4 supply bars, so every
+bank gets at least one strap of each net across all of its bars. V6 cuts
+stand 0.078 um apart, because the DRC deck wants 45 nm between them, and V8
+cuts 0.114 um apart. The gap between M8 and M9 straps of 1 um is the
+spacing that wires of their width and length need.
+
+The drop was sized by hand and checked with the router's grid analysis. At
+the placed power of 22.8 mW, taken from the slow libraries at 0.63 V with
+the specification's macro powers (1.2 mW a bank, 0.6 mW a 64x28 table), the
+current density over the core is about 4.3 uA/um2. Each level of the grid,
+fed from both ends over its own span, then loses about half a millivolt or
+less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Span (um)
+     - Drop (mV)
+   * - M1 and M2 rails between M5 straps
+     - 5.4
+     - 0.23
+   * - M5 between M6 straps
+     - 5.4
+     - 0.32
+   * - M6 between M7 straps
+     - 10.8
+     - 0.44
+   * - M7 between M8 straps
+     - 10.8
+     - 0.49
+   * - M8 between M9 pins
+     - 21.0
+     - 0.53
+   * - via stack from M5 to the rails
+     -
+     - about 0.6
+
+That is about 2.6 mV, or 0.4% of the supply. The analysis gives a mean of
+1.8 mV and a worst point of 6.4 mV (1.0%) on VDD, in the channel between
+the banks, where the banks' 4.8 mW meets the channel's own cells. VSS reads
+the same. The limit is 3%. The platform gives M8 and M9 no resistance, so
+the analysis takes the extraction rules' values. The power rests on typical
+or abstract macro views and ideal clocks, so these figures are estimates.
+
+Signals route on M2 to M7, the clock on M4 to M7. M8 and M9 carry supply
+only.
+
+Scan
+----
+
+After the grid, every ``DFFHQN`` flop is replaced by the ``SDFH`` scan flop
+of the same drive, with its name, nets and place kept and SE on
+``scan_en``. The scan flops have only a QN output, so the chains invert at
+every stage. The four flops of the two reset synchronizers are
+``DFFASRHQN`` cells with an asynchronous reset and no scan twin in the kit,
+so they stay plain. ``test_mode`` bypasses them.
+
+After global placement the flops are stitched by location into eight
+chains. The clock that reaches a flop's clock pin sets its domain: chains 0
+to 6 hold the core_clk flops and chain 7 the fab_clk flops. The core_clk
+flops are cut into seven columns of equal count from west to east. Each
+chain runs down the west half of its column from the north and back up the
+east half, so it starts and ends near the north edge. A flop that captures
+a signal from the other clock, which is a synchronizer's first stage, is
+moved off the end of its chain. The tie that the RTL drives onto each
+``scan_out`` is removed, and the last flop's output drives the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 6
+     - core_clk
+     - 597 or 598
+   * - 7
+     - fab_clk
+     - 86
+
+Placement
+---------
+
+Global placement is driven by timing and routability, with one site of
+padding on each side of a cell and a target density of 0.70, just above
+what the padded cells fill. After stitching, an incremental global
+placement takes the chains into account. Design repair then fixes slew,
+capacitance and fanout, which also builds the buffer tree of ``scan_en``,
+and detailed placement legalizes. SLVT cells, scan flops and clock gates
+are kept out of placement, so that SLVT stays for timing repair after the
+clock tree. Timing at this point uses ideal clocks at the slow corner
+(``ss``, 0.63 V, 100 C) with the functional constraints.
+
+Running the flow
+----------------
+
+Each stage reads the database of the stage before and saves its own
+database and DEF under ``build/layout``. A stage runs again only when the
+content of one of its inputs changes: its script, its settings, the common
+set-up, the constraints or the database before it. The hashes stand in a
+``.sum`` file for each stage, which is rewritten only when they change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage or step
+     - Saves
+   * - ``floorplan``
+     - outline, bands, macros, strips, pins, taps
+     - ``floorplan.odb``, ``bands.txt``, ``pins.txt``
+   * - ``grid``
+     - power grid
+     - ``grid.odb``
+   * - ``scan-swap``
+     - scan flops
+     - ``scan_swap.odb``
+   * - ``global-place``
+     - first global placement
+     - ``global_place.odb``
+   * - ``scan-stitch``
+     - chains
+     - ``scan_stitch.odb``, ``chains.txt``
+   * - ``place``
+     - incremental placement, repair, legalization
+     - ``detail_place.odb``, ``detail_place.def``, ``detail_place.v``
+   * - ``layout-report``
+     - timing, worst paths, congestion, drop
+     - ``report/``
+   * - ``layout-picture``
+     - picture from the DEF
+     - ``placement.png``
+   * - ``flow-checks``, ``floorplan-check``
+     - checks of the placed design
+     -
+
+The netlist is ``build/synth/hurley_ssbi.v`` and the constraints are the
+functional ones. You can point the flow at another netlist with
+``make place LAYOUT_NETLIST=...``. Every stage prints its run time, and the
+whole flow takes about half a minute.
+
+Checks
+------
+
+The flow stops on an SDC line that matches nothing, on an endpoint left
+unconstrained (a scan input that is not stitched yet excepted), on a macro
+outside the core, off the manufacturing grid or over another, and on a
+supply pin that is not on its net or a supply net that does not reach the
+grid. ``make flow-checks`` repeats these on the placed design.
+
+``make floorplan-check`` holds the placed design and the flow's settings to
+the floorplan and scan targets, and prints one line for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - utilization
+     - the floorplan held 54% within 0.5 points, and the setting is 54%
+   * - outline
+     - the die is five times as tall as it is wide
+   * - bands
+     - the bands tile the core and none holds more than 70% of its free
+       area in cells
+   * - keepouts
+     - no cell lies in a macro halo, and every macro has its hold-buffer
+       strip
+   * - pins
+     - every signal pin is on the north or south edge, in the order of
+       ``flow/pin_order.txt``
+   * - macros
+     - every macro is flush with its edge, faces the centre, lies in its
+       band and overlaps none
+   * - chains
+     - eight chains (seven core_clk, one fab_clk) run from ``scan_in`` to
+       ``scan_out``, each within one clock domain, with its first and last
+       flop within 50 um of the north edge, and every scan flop is on one
+   * - layers
+     - signals are limited to M2 to M7, in the database and the settings,
+       and the supply pins are on M9
