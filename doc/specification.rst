@@ -483,7 +483,10 @@ chains (``scan_in[7:0]``, ``scan_out[7:0]``) are kept within one clock
 domain each: chains 0 to 6 in core_clk's and chain 7 in fab_clk's. They are
 stitched by location after the first global placement, and every chain
 starts and ends in the north band. No chain ends on a synchronizer's first
-stage. The scan ports stand in the RTL with ``scan_out`` tied low.
+stage. The scan ports stand in the RTL with ``scan_out`` tied low. While
+the chains shift, ``scan_en`` and ``test_mode`` are high and ``core_rst_n``
+is held high, because ``test_mode`` passes it straight to the synchronous
+resets and to the gating of ``sample_ready`` and ``decision_valid``.
 
 Each unit has a clock gate (an ICG behind the ``clock_gate`` wrapper) whose
 test enable is ``test_mode``. Synchronous resets need clock edges, so the
