@@ -30,17 +30,17 @@ escapes.
    * - Quantity
      - Value
    * - standard cells, synthesized
-     - 3,293.2 um2
+     - 3,288.4 um2
    * - macros, four ``fakeregfile_64x64`` and four ``fakeram7_64x28``
      - 1,287.4 um2
    * - core area at 54%
-     - 8,482.6 um2
-   * - core, 757 sites by 769 rows
-     - 40.878 x 207.630 um
+     - 8,473.7 um2
+   * - core, 756 sites by 768 rows
+     - 40.824 x 207.360 um
    * - die
-     - 41.958 x 209.790 um
+     - 41.904 x 209.520 um
    * - utilization at the floorplan
-     - 53.97%
+     - 54.05%
 
 With the core width w, the core area is w (5 (w + 1.08) - 2.16). The
 floorplan script solves this for the area that 54% asks, rounds w to whole
@@ -71,40 +71,43 @@ and repair.
      - Density
    * - south
      - ``u_sample_ingress``, ``u_decision_egress`` and their clock gates
-     - 355.1
+     - 354.0
      - 0
      - 1.08
      - 17.55
      - 52.7%
    * - datapath
      - ``u_transform_datapath``, ``u_squarer`` and their clock gates
-     - 1,922.3
+     - 1,920.5
      - 0
      - 17.55
-     - 106.92
-     - 52.6%
+     - 106.65
+     - 52.8%
    * - banks
      - ``u_working_memory``, ``u_bank_addressing``, ``u_pass_scheduler``
-     - 404.3
+     - 400.9
      - 1,408.1
-     - 106.92
-     - 168.21
-     - 36.8%
+     - 106.65
+     - 167.94
+     - 36.6%
    * - canceller
      - ``u_canceller`` and its clock gate
-     - 475.3
+     - 476.5
      - 465.2
-     - 168.21
-     - 202.23
-     - 51.4%
+     - 167.94
+     - 201.96
+     - 51.6%
    * - north
      - ``u_ahb_slave``, ``u_cdc_handshake``, ``u_register_bank``,
        ``u_reset_control``
-     - 135.1
+     - 135.7
      - 0
-     - 202.23
-     - 208.71
-     - 51.0%
+     - 201.96
+     - 208.44
+     - 51.3%
+
+The figures are those of the first placement in ``runs/``, and they move
+a little with every synthesis.
 
 Synthesis names flops after their unit but leaves most gates anonymous. The
 floorplan script therefore gives each unnamed gate the unit of the nearest
@@ -113,12 +116,13 @@ band table in ``flow/settings/floorplan.tcl`` lists the units by the first
 part of their instance name. A unit that no band names is reported and
 spread with the glue logic.
 
-The bands guide the floorplan and are not fenced. The placer keeps 70% to
-91% of the units of the south, datapath, banks and canceller bands inside
-them. The register interface spreads into the canceller band, because the
+The bands guide the floorplan and are not fenced. The placer keeps most
+of the units of the datapath, banks and canceller bands inside them (83% to
+93%), and half to three quarters of the south units. The register interface spreads into the canceller band, because the
 control registers fan out along the whole strip and the north band is only
-24 rows tall. Fencing the south and north units was tried and cost 50 ps
-of slack at global placement, as the run records in ``runs/`` show.
+24 rows tall. Fencing the south and north units was tried on two
+netlists, and it made no port path faster, as the run records in ``runs/``
+show.
 
 Macros
 ------
@@ -178,9 +182,10 @@ the pin edge:
      - 6 um
      - 36 x 5 x 0.0729 / (6 x 0.6) = 3.65, so 3.672 um
 
-Taps (``TAPCELL_ASAP7_75t_L``) stand 25 um apart and at both ends of every
-row piece, so the short rows beside the macros are tapped too, within the
-kit's 30 um.
+Taps (``TAPCELL_ASAP7_75t_L``) stand at both ends of every row piece and
+at most 25 um apart inside longer ones, so no cell lies more than about
+20 um from a tap in its own row, within the kit's 30 um. The short rows
+beside the macros get their own end taps.
 
 Pins
 ----
@@ -282,11 +287,13 @@ less:
      - about 0.6
 
 That is about 2.6 mV, or 0.4% of the supply. The analysis gives a mean of
-1.8 mV and a worst point of 6.4 mV (1.0%) on VDD, in the channel between
-the banks, where the banks' 4.8 mW meets the channel's own cells. VSS reads
-the same. The limit is 3%. The platform gives M8 and M9 no resistance, so
-the analysis takes the extraction rules' values. The power rests on typical
-or abstract macro views and ideal clocks, so these figures are estimates.
+1.8 mV and a worst point of 5.9 mV (0.94%) on VDD, in the channel between
+the banks, where the banks' 4.8 mW meets the channel's own cells. VSS is
+worst (7.9 mV, 1.25%) at the unit clock gates in the same channel, which
+with ideal clocks drive a thousand flops each directly. The limit is 3%.
+The platform gives M8 and M9 no resistance, so the analysis takes the
+extraction rules' values. The power rests on typical or abstract macro
+views and ideal clocks, so these figures are estimates.
 
 Signals route on M2 to M7, the clock on M4 to M7. M8 and M9 carry supply
 only.
