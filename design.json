@@ -69,11 +69,11 @@
       "+test=iterations",
       "+test=loading",
       "+test=rewrite",
-      "+test=stall",
+      "+test=decision_stall",
       "+test=malformed",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_sweep",
+      "+test=core_reset_sweep",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -5,6 +5,10 @@
     localparam real SYMBOL_INTERVAL_LIMIT = 832.0;
     localparam int SYMBOL_LATENCY_LIMIT = 1400;
 
+    // A lone symbol's 23 passes each wait the loop latency of 10 cycles for
+    // the write-back of the pass before, so its latency cannot be shorter.
+    localparam int SYMBOL_LATENCY_FLOOR = 20 * 32 + 3 * 63 + 22 * 10;
+
     // Sustained traffic at two iterations, for throughput, latency and power
     task automatic run_workload();
       int latency;
@@ -20,15 +24,20 @@
       program_tables(0, 1'b1);
       tables_in_force = 0;
 
-      // Time a lone symbol
-      stream_symbol(0);
-      wait_received(1);
+      // Time a lone symbol in each slot
+      for (int s = 0; s < 2; s++) begin
+        stream_symbol(s);
+        wait_received(s + 1);
+        latency = output_last_cycle[s] - input_last_cycle[s];
+        $display("bench: symbol %0d alone, last input beat to last decision beat %0d cycles", s, latency);
+        if (latency > SYMBOL_LATENCY_LIMIT) report_failure($sformatf("latency %0d cycles exceeds %0d", latency, SYMBOL_LATENCY_LIMIT));
+        if (latency < SYMBOL_LATENCY_FLOOR) report_failure($sformatf("latency %0d cycles is below %0d, so a pass did not wait for the write-back", latency, SYMBOL_LATENCY_FLOOR));
+      end
       latency = output_last_cycle[0] - input_last_cycle[0];
-      $display("bench: symbol 0 alone, last input beat to last decision beat %0d cycles", latency);
 
       // Stream the rest back to back
       streaming = 1'b1;
-      stream_symbols(1, case_symbol_count - 1);
+      stream_symbols(2, case_symbol_count - 2);
       drain();
       // Leave out the last symbol, which runs alone, and average over pairs
       last = whole_pushed - 2;
@@ -38,7 +47,6 @@
       $display("bench: interval over symbols %0d to %0d", first, last);
       $display("FIGURE symbol_latency_cycles %0d", latency);
       $display("FIGURE symbol_interval_cycles %0.2f", interval);
-      if (latency > SYMBOL_LATENCY_LIMIT) report_failure($sformatf("latency %0d cycles exceeds %0d", latency, SYMBOL_LATENCY_LIMIT));
       if (interval > SYMBOL_INTERVAL_LIMIT) report_failure($sformatf("interval %0.2f cycles exceeds %0.0f", interval, SYMBOL_INTERVAL_LIMIT));
       check_counters();
       check_idle_status();
@@ -107,7 +115,7 @@
     endtask
 
     // A long decision stall, then the interval, at two iterations and with changing counts
-    task automatic run_stall();
+    task automatic run_decision_stall();
       int first;
       real interval;
       real work;
@@ -367,7 +375,7 @@
     localparam logic [27:0] SWEEP_EQUALIZER = 28'h0a5_a5a5;
     localparam logic [27:0] SWEEP_CHANNEL = 28'h05a_5a5a;
 
-    task automatic run_reset_sweep();
+    task automatic run_core_reset_sweep();
       real widths[4] = '{0.5, 1.0, 2.0, 5.0};
       int duration;
       int trials;

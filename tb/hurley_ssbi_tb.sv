@@ -104,18 +104,18 @@ module hurley_ssbi_tb;
     runs = new;
     $display("bench: run %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, core_period_ns, fab_period_ns);
     case (test_name)
-      "workload":     runs.run_workload();
-      "iterations":   runs.run_iterations();
-      "loading":      runs.run_loading();
-      "rewrite":      runs.run_rewrite();
-      "stall":        runs.run_stall();
-      "malformed":    runs.run_malformed();
-      "core_reset":   runs.run_core_reset();
-      "fabric_reset": runs.run_fabric_reset();
-      "reset_sweep":  runs.run_reset_sweep();
-      "registers":    runs.run_registers();
-      "random":       runs.run_random();
-      default:        report_failure($sformatf("unknown run %s", test_name));
+      "workload":         runs.run_workload();
+      "iterations":       runs.run_iterations();
+      "loading":          runs.run_loading();
+      "rewrite":          runs.run_rewrite();
+      "decision_stall":   runs.run_decision_stall();
+      "malformed":        runs.run_malformed();
+      "core_reset":       runs.run_core_reset();
+      "fabric_reset":     runs.run_fabric_reset();
+      "core_reset_sweep": runs.run_core_reset_sweep();
+      "registers":        runs.run_registers();
+      "random":           runs.run_random();
+      default:            report_failure($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
   end

@@ -1,0 +1,312 @@
+Verification
+============
+
+The top-level testbench (``tb/hurley_ssbi_tb.sv``) checks the engine at its
+ports against the reference model. It was written from the specification
+and the interface document, not from the RTL. It streams the model's
+symbols into the sample port, programs the tables and CONTROL through an
+AHB-Lite master on fab_clk, and compares every decision beat with the
+model's labels in order. Protocol checks watch both streaming ports and the
+AHB-Lite port at every clock edge of every run.
+
+Running the bench
+-----------------
+
+You run every entry of ``design.json`` with ``make bench``, which builds
+the bench as sign-off does (two states, random initial values) and prints
+a line for each run. ``make bench-four-state`` runs them again in four
+states. Sign-off's own bench group is the one that counts::
+
+   signoff run signoff/hurley_ssbi.toml --only lock,design,bench
+
+To repeat one run, start the built bench from the project root with its
+plusargs, for example ``build/bench/obj/hurley_ssbi_tb +test=rewrite``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run, one of the names below
+   * - ``+seed=N``
+     - 1
+     - seed of the random source gaps, sink stalls and bus timing
+   * - ``+period_ns=P``
+     - 1.0
+     - core_clk period. fab_clk stays at 2.5 ns.
+   * - ``+cases=DIR``
+     - ``tests/cases``
+     - folder of the model's case files
+
+Every run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the number
+of failures. Each failure is printed as it happens, with its time, so a
+decision mismatch reads like this::
+
+   BENCH FAIL at 12476.500 ns: symbol 5 (case workload symbol 5) beat 3: decision 0x06fad4, expected 0x06fa94
+
+A run stops after 20 failures, after 400 us of simulated time, or when no
+transfer happens on any port for 30 us.
+
+Structure
+---------
+
+The bench drives each port from a queue that the runs fill, so the ports
+work independently and back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - File
+     - Behaviour
+   * - sample source
+     - ``bench_streams.svh``
+     - presents queued beats with ``sample_valid`` held until taken, random
+       gaps between beats where a run asks for them, and random data on the
+       idle port
+   * - decision sink
+     - ``bench_streams.svh``
+     - drives ``decision_ready`` always high, at random, in long random
+       stalls or held low, and compares each beat taken
+   * - AHB-Lite master
+     - ``bench_ahb_master.svh``
+     - pipelined single transfers (NONSEQ, SEQ, IDLE), address and data
+       phases overlapped, random address lines on an idle bus, and a second
+       slave on the bus that inserts its own wait states
+   * - case reader
+     - ``bench_cases.svh``
+     - reads the four case files and refuses a case whose files disagree
+   * - steps and runs
+     - ``bench_steps.svh``, ``bench_runs.svh``
+     - table and CONTROL programming, streaming, draining, counter and
+       STATUS checks, and the runs
+
+Before each symbol the bench sets CONTROL to the symbol's iteration count
+and bit-loading copy, but only after the previous symbol's first beat was
+taken, so that every symbol samples the intended values. Where the case
+moves to another table set, a change of coefficients waits until the
+engine is empty, because a symbol whose slices overlap the write may use
+either value. A change of one copy's codes waits only until no queued or
+running symbol uses that copy, and is then written while the other copy's
+symbols run.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How the bench checks it
+   * - decisions
+     - every beat equals the model's beat, in order, and no beat arrives
+       that no symbol owes
+   * - ``decision_start``
+     - high on beat 0 of each symbol and low on beats 1 to 15
+   * - decision beat held
+     - once ``decision_valid`` is high and the beat is not taken, it stays
+       high with the same data and start flag at the next edge
+   * - ports in reset
+     - ``sample_ready`` and ``decision_valid`` are low at every core_clk
+       edge while ``core_rst_n`` is low, after a pulse between two edges,
+       and at the two edges after the release (in test mode only while
+       ``core_rst_n`` is low)
+   * - unknown values
+     - no X on ``sample_ready``, ``decision_valid``, ``ahb_hreadyout`` and
+       ``ahb_hresp`` after reset, nor on a decision beat or read data when
+       they are valid
+   * - AHB-Lite idle
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY in every cycle that is
+       not a data phase of an engine transfer, including reset, IDLE
+       transfers and other slaves' transfers
+   * - AHB-Lite ERROR
+     - an ERROR response takes exactly two cycles, the first with
+       ``ahb_hreadyout`` low
+   * - read data
+     - every OKAY read returns the register or table value that the bench
+       expects, sampled in the cycle in which ``ahb_hreadyout`` is high
+   * - transfers end
+     - every transfer ends within 400 fab_clk cycles
+   * - counters and STATUS
+     - SYMBOLS_IN, SYMBOLS_OUT and INPUT_ERRORS equal the bench's own
+       counts whenever the engine is idle. STATUS is zero in its busy and
+       incoming bits when idle, and during traffic a busy or incoming slot
+       shows a copy that a symbol in flight uses.
+   * - figures
+     - the interval at two iterations is at most 832 cycles and the
+       latency at most 1,400 cycles. A lone symbol's latency is also at
+       least 1,049 cycles, its 23 passes with a wait of L = 10 cycles
+       between each two, so a pass that starts before the write-back of
+       the one before fails even where the labels stay right.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Run
+     - Cases
+     - What it checks
+   * - ``workload``
+     - workload
+     - register reset values, table write and read-back, one symbol alone
+       in each slot for the latency, then 46 symbols back to back with an
+       always-ready source and sink for the interval
+   * - ``iterations``
+     - iter1, iter3, mixed
+     - one and three iterations, then a count that changes with every
+       symbol in mid-traffic, with source gaps and coefficients rewritten
+       with unchanged values at random times
+   * - ``loading``
+     - load0, load6, corners
+     - code 0 and code 3 on every bin, and saturating symbols, with
+       ``test_mode`` held high and a random sink
+   * - ``rewrite``
+     - rewrite
+     - the codes of the inactive copy rewritten while the other copy's
+       symbols run, then CONTROL's copy switched before the next symbol, at
+       one, two and three iterations. Unchanged coefficients are rewritten
+       at random times, STATUS is read in mid-traffic, and the tables are
+       read back at the end.
+   * - ``decision_stall``
+     - workload, mixed
+     - ``decision_ready`` low for 2,000 cycles after symbol 10, then the
+       interval over the next 40 symbols, and the same stall with iteration
+       counts that change with every symbol
+   * - ``malformed``
+     - random
+     - beats with no open symbol, symbols cut short by a new start after
+       1, 12 and 33 beats, a stall of 3,000 cycles in mid-symbol, source
+       gaps and a random sink. INPUT_ERRORS must count eight errors and
+       every whole symbol must come out right.
+   * - ``core_reset``
+     - workload
+     - ``core_rst_n`` in mid-traffic, with an AHB-Lite read and write during
+       the reset that must end with ERROR, a sample beat and a table read
+       waiting as it ends, CONTROL back at its reset value, the rest of the
+       interrupted symbol dropped and counted, and later symbols right with
+       the tables that survived. A second reset hits a full decision FIFO,
+       whose beats must never appear.
+   * - ``fabric_reset``
+     - workload
+     - ``fab_rst_n`` in mid-traffic with a write half way across, then a
+       write and a read in the first two cycles after the release. Then
+       eight resets cut a table access issued during a final slice, and the
+       register and table reads that follow must get their own answers.
+       Traffic and counters carry on unharmed.
+   * - ``core_reset_sweep``
+     - workload
+     - ``core_rst_n`` pulses of 0.5, 1, 2 and 5 ns, placed in 0.25 ns steps
+       across each fab_clk cycle of a CONTROL write, followed back to back by
+       four reads. Every transfer ends, a transfer pending at the fall ends
+       within five fab_clk cycles, each OKAY read returns its own data, and
+       a read five cycles after the release ends OKAY with CONTROL at its
+       reset value. Four symbols then run on the kept tables.
+   * - ``registers``
+     -
+     - CONTROL fields (a count of 0 stores 1, unnamed bits read as zero),
+       every table word with random data, byte and halfword sizes,
+       unaligned and unmapped addresses ending with ERROR and no effect,
+       writes to read-only registers, and back-to-back mixes of IDLE, SEQ,
+       other slaves' transfers and ERROR responses
+   * - ``random``, seeds 1 and 2
+     - random
+     - random iteration counts, codes and copies, source gaps of up to 20
+       cycles, sink stalls of up to 1,000 cycles, unchanged table rewrites,
+       other slaves' transfers and STATUS reads during traffic
+
+The interval is the mean spacing of ``decision_start`` over 40 consecutive
+symbols in steady state, leaving out the last symbol of the stream, which
+runs alone. The latency runs from the edge at which the last input beat of
+symbol 0 is taken to the edge at which its last decision beat is taken,
+with nothing else in flight. Both are counted in core_clk cycles, and the
+workload run prints them as ``FIGURE symbol_interval_cycles`` and
+``FIGURE symbol_latency_cycles``, which sign-off reads as
+``bench_symbol_interval_cycles`` and ``bench_symbol_latency_cycles``.
+
+Results
+-------
+
+All twelve runs pass on the RTL in sign-off's bench group, in about
+3 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - symbol interval at two iterations
+     - 829.00 cycles
+     - 832
+   * - interval after a 2,000-cycle decision stall
+     - 829.00 cycles
+     - 832
+   * - symbol latency at two iterations
+     - 1,064 cycles
+     - 1,400
+
+Each check was seen to fail on a faulty copy of the RTL or a corrupted
+case before it was trusted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - one label of the workload case changed
+     - ``workload``
+     - decision mismatch at symbol 5, beat 3
+   * - one-cycle ERROR response
+     - ``registers``
+     - ERROR response without its first cycle
+   * - ``decision_valid`` not gated by the port reset
+     - ``core_reset``
+     - ``decision_valid`` not low while the core is in reset
+   * - ``decision_start`` never set
+     - ``workload``
+     - ``decision_start`` low on beat 0
+   * - FIFO pops without ``decision_ready``
+     - ``rewrite``
+     - ``decision_valid`` fell before the beat was taken
+   * - a CONTROL count of 0 stored as 0
+     - ``registers``
+     - CONTROL read 0 where 1 was expected
+   * - beats with no open symbol not counted
+     - ``malformed``
+     - INPUT_ERRORS 3 where 8 were expected
+   * - core half takes a request right after its reset
+     - ``core_reset_sweep``
+     - CONTROL holds the write that ended with ERROR
+   * - core half does not cancel a fallen request
+     - ``fabric_reset``
+     - a CONTROL read returns the cut table access's data
+   * - a slot's wait for its own write-back shortened by 4 cycles
+     - ``workload``
+     - latency of 976 cycles, below the floor of 1,049
+
+Sign-off's coverage and mutant checks run the same twelve runs. They
+reach 93.0% of the RTL's lines and 84.5% of its branches. The branches
+left are the twiddle ROM entries whose exponent no pass forms and the
+saturation of Z[k], which the specification shows cannot occur, so no
+input reaches them. Of the drawn mutants the runs catch 27 of 30 over all
+modules and 15 of 20 in control logic. The survivors change only clock
+enables, how early a restarted symbol may start, or when a FIFO entry is
+first written, and none of them changes a value at the ports.
+
+Limits of the bench
+-------------------
+
+The bench sees only the ports, so some rules are checked by their effect
+alone. It cannot tell whether a table access was held off by a slice when
+``fab_rst_n`` cut it, so the fabric reset run issues the access during a
+final slice and repeats it at eight delays. That ``sample_ready`` never
+depends on ``sample_valid`` in the same cycle is not checked. The engine's
+behaviour when a source drops ``sample_valid`` before its beat is taken is
+not exercised, because the source always holds its beats.
