@@ -250,9 +250,10 @@ rest of the engine is given in the specification.
    * - Case
      - Outcome
    * - ``core_rst_n`` falls while a transfer is pending
-     - Within three fab_clk cycles the transfer ends with ERROR, unless the
-       core had already answered it, in which case it may end OKAY. A write
-       that ends with ERROR may have reached a table, but never a register.
+     - Within three fab_clk cycles the front end starts a two-cycle ERROR
+       response, so the transfer ends within five, unless the core had
+       already answered it, in which case it may end OKAY. A write that
+       ends with ERROR may have reached a table, but never a register.
    * - transfer while ``core_rst_n`` is low
      - ERROR, with no effect.
    * - first transfers after ``core_rst_n`` rises
