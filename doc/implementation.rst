@@ -99,7 +99,7 @@ and repair.
      - 51.6%
    * - north
      - ``u_ahb_slave``, ``u_cdc_handshake``, ``u_register_bank``,
-       ``u_reset_control``
+       ``u_reset_control``, ``u_port_reset_sync``
      - 135.7
      - 0
      - 201.96
@@ -304,7 +304,7 @@ Scan
 After the grid, every ``DFFHQN`` flop is replaced by the ``SDFH`` scan flop
 of the same drive, with its name, nets and place kept and SE on
 ``scan_en``. The scan flops have only a QN output, so the chains invert at
-every stage. The four flops of the two reset synchronizers are
+every stage. The flops of the reset synchronizers are
 ``DFFASRHQN`` cells with an asynchronous reset and no scan twin in the kit,
 so they stay plain. ``test_mode`` bypasses them.
 

@@ -130,6 +130,9 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set linear [expr {$aspect_ratio * 2 * $core_margin_x - 2 * $core_margin_y}]
 set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+if {$frozen_die_width ne ""} {
+  set core_width [expr {$frozen_die_width - 2 * $core_margin_x}]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$aspect_ratio * $die_width}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
@@ -263,7 +266,11 @@ foreach band $band_names {
       }
 
       # Move up by rows until the pins sit on their layer's tracks
-      set mterm [lindex [$master getMTerms] 0]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          break
+        }
+      }
       set pin_shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
       set pin_grid [[block] findTrackGrid [$pin_shape getTechLayer]]
       lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step

@@ -22,7 +22,6 @@ foreach cell [get_cells -filter "ref_name =~ SDF*"] {
 
 # Order each domain's flops into chains that run down one half of a column and back up the other
 set chain_order {}
-set north [microns [[[block] getCoreArea] yMax]]
 foreach {clock indices} $chains {
   set flops [lsort -real -index 1 [dict get $domain_flops $clock]]
   set count [llength $indices]
@@ -70,18 +69,31 @@ proc remove_dead_drivers {net} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend inputs [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $inst
-      set pending [concat $pending $inputs]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
     }
+
+    # Keep a driver whose other outputs are still read
+    set inst [$driver getInst]
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq $net} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set used 1
+      }
+    }
+    if {$used} {
+      continue
+    }
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+    set pending [concat $pending $inputs]
   }
 }
 

@@ -48,7 +48,7 @@ foreach inst [[block] getInsts] {
     lappend plain "[$inst getName] ([$master getName])"
   }
 }
-puts "scan: $swapped flops swapped, [llength $plain] left plain"
+puts "scan: $swapped flops swapped, [llength $kept] kept plain by name, [llength $plain] plain in all"
 foreach entry $plain {
   puts "  plain: $entry"
 }

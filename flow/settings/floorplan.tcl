@@ -6,6 +6,9 @@ set aspect_ratio 5
 set core_margin_x 0.54
 set core_margin_y 1.08
 
+# Die width frozen at RTL freeze, a whole number of sites plus both margins; empty follows the netlist
+set frozen_die_width ""
+
 # Bands from south to north, each with the instance prefixes of its units
 set band_density 0.55
 set bands {
@@ -13,7 +16,7 @@ set bands {
   datapath  {u_transform_datapath u_transform_gate u_squarer u_squarer_gate}
   banks     {u_working_memory u_bank_addressing u_pass_scheduler}
   canceller {u_canceller u_canceller_gate u_canceller_hold}
-  north     {u_ahb_slave u_cdc_handshake u_register_bank u_reset_control}
+  north     {u_ahb_slave u_cdc_handshake u_register_bank u_reset_control u_port_reset_sync}
 }
 
 # Macros by instance pattern: band, edge, place in the column from the south
