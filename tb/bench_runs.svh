@@ -36,9 +36,9 @@
       latency = output_last_cycle[0] - input_last_cycle[0];
 
       // Stream the rest back to back
-      streaming = 1'b1;
       stream_symbols(2, case_symbol_count - 2);
       drain();
+
       // Leave out the last symbol, which runs alone, and average over pairs
       last = whole_pushed - 2;
       first = last - 40;
@@ -63,7 +63,6 @@
         tables_in_force = -1;
         source_gap_percent = names[i] == "mixed" ? 20 : 0;
         sink_mode = names[i] == "iter3" ? SINK_RANDOM : SINK_ALWAYS;
-        streaming = 1'b1;
         stream_symbols(0, case_symbol_count);
         drain();
         check_counters();
@@ -83,7 +82,6 @@
       foreach (names[i]) begin
         load_case(names[i]);
         tables_in_force = -1;
-        streaming = 1'b1;
         stream_symbols(0, case_symbol_count);
         drain();
         check_counters();
@@ -356,13 +354,15 @@
       write_id = ahb_push(1'b1, CONTROL_ADDRESS, 32'h11);
       read_id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
       ahb_wait(read_id);
+      if (ahb_outcome(id) == AHB_ERROR) report_failure("a CONTROL write cut by a fabric reset ended ERROR");
       if (ahb_outcome(write_id) != AHB_OKAY) report_failure("CONTROL write right after a fabric reset did not end OKAY");
       check_table_read(read_id, 32'h11, "CONTROL right after a fabric reset");
       write_control(2, 1'b0);
       check_idle_status();
     endtask
 
-    // Assert fab_rst_n for some cycles; transfers queued on return start as it rises
+    // Assert fab_rst_n for some cycles
+    // Transfers that the caller queues on return start in the cycle in which it rises.
     task automatic fabric_reset(int cycles);
       @(negedge fab_clk);
       fab_reset_request = 1'b1;

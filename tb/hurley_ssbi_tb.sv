@@ -35,7 +35,7 @@ module hurley_ssbi_tb;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
 
-  // Scan port, idle in every run
+  // Scan inputs, with test_mode raised by one run
   logic       scan_en = 1'b0;
   logic       test_mode = 1'b0;
   logic [7:0] scan_in = 8'h0;
