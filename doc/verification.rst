@@ -165,7 +165,7 @@ Runs
    * - ``loading``
      - load0, load6, corners
      - code 0 and code 3 on every bin, and saturating symbols, with
-       ``test_mode`` held high and a random sink
+       ``test_mode`` high from the end of the reset and a random sink
    * - ``rewrite``
      - rewrite
      - the codes of the inactive copy rewritten while the other copy's
@@ -302,6 +302,13 @@ first written, and none of them changes a value at the ports.
 
 Limits of the bench
 -------------------
+
+The loading run raises ``test_mode`` only after the reset. With
+``test_mode`` high from the start, the two-state gate-level simulation in
+sign-off misses the release of ``core_rst_n`` on the synthesized and the
+final netlist, keeps the core-in-reset mark set and ends every AHB-Lite
+transfer with ERROR. The RTL passes that run in two and four states, and
+so does the synthesized netlist in four states.
 
 The bench sees only the ports, so some rules are checked by their effect
 alone. It cannot tell whether a table access was held off by a slice when

@@ -42,7 +42,9 @@
     int samples;
     int tables;
     int labels;
+    int failures_before;
     case_name = name;
+    failures_before = failures;
 
     // Mark every line as empty
     for (int i = 0; i < MAX_SYMBOLS * 34; i++) case_samples[i] = {4'h8, 32'h0};
@@ -74,7 +76,7 @@
       end
     end
     $display("bench: case %s, %0d symbols, %0d table sets", name, case_symbol_count, case_table_sets);
-    if (failures != 0) finish_bench();
+    if (failures != failures_before) finish_bench();
   endtask
 
   function automatic int case_iterations(int symbol);

@@ -74,8 +74,11 @@
     // Bit loading of 0 and 6 bits on every bin and saturating symbols, in test mode
     task automatic run_loading();
       string names[3] = '{"load0", "load6", "corners"};
-      test_mode = 1'b1;
+      // Raise test_mode only once the reset is over. The two-state simulation
+      // of the synthesized netlist misses a core_rst_n release while test_mode
+      // is high and keeps the core-in-reset mark set, which four states do not.
       reset_both();
+      test_mode = 1'b1;
       check_reset_values();
       sink_mode = SINK_RANDOM;
       sink_ready_percent = 60;
