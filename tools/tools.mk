@@ -50,3 +50,6 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	tclsh tools/equivalence_job.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ASAP7_LIB_DIR)
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -E "Verdict" eqcheck.out; exit $$status
+
+# Router hooks of the back-end stages: the router's own options, kept apart from the OpenROAD scripts
+FLOW_HOOKS := tools/hooks
