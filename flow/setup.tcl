@@ -122,6 +122,13 @@ proc read_constraints {} {
       }
     }
   }
+
+  # Leave out input ports that nothing reads, which propagated clocks list as endpoints
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      dict set open_inputs [$bterm getName] 1
+    }
+  }
   set unconstrained {}
   foreach line [split $setup_log \n] {
     if {[regexp {^  (\S+)$} $line -> pin_name] && ![dict exists $open_inputs $pin_name]} {
