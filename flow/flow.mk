@@ -63,3 +63,63 @@ layout-report: $(LAYOUT_DIR)/detail_place.odb
 layout-picture: $(LAYOUT_DIR)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) \
 	  PICTURE=$(LAYOUT_DIR)/placement.png PICTURE_RESOLUTION=0.25 openroad -exit -no_splash flow/picture.tcl
+
+# Back end: clock tree to the final database
+
+BACKEND_STAGES := clock_tree repair_timing global_route detail_route eco final
+BACKEND_SCENES := flow/scenes.tcl flow/settings/corners.tcl
+clock_tree_INPUTS := $(LAYOUT_DIR)/detail_place.odb flow/settings/place.tcl flow/settings/clock.tcl flow/settings/scan.tcl $(FLOW_HOOKS)/clock_tree.tcl
+repair_timing_INPUTS := $(LAYOUT_DIR)/clock_tree.odb flow/settings/place.tcl flow/settings/clock.tcl flow/settings/repair.tcl $(BACKEND_SCENES)
+global_route_INPUTS := $(LAYOUT_DIR)/repair_timing.odb flow/settings/clock.tcl flow/settings/route.tcl $(BACKEND_SCENES)
+detail_route_INPUTS := $(LAYOUT_DIR)/global_route.odb flow/settings/clock.tcl flow/settings/route.tcl $(BACKEND_SCENES)
+eco_INPUTS := $(LAYOUT_DIR)/detail_route.odb flow/settings/clock.tcl flow/settings/repair.tcl flow/settings/route.tcl $(BACKEND_SCENES)
+final_INPUTS := $(LAYOUT_DIR)/eco.odb flow/settings/final.tcl
+LAYOUT_ENV += FLOW_HOOKS=$(FLOW_HOOKS)
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: clock-tree repair-timing global-route route eco
+clock-tree: $(LAYOUT_DIR)/clock_tree.odb
+repair-timing: $(LAYOUT_DIR)/repair_timing.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
+route: $(LAYOUT_DIR)/detail_route.odb
+eco: $(LAYOUT_DIR)/eco.odb
+
+# GDS, merged by KLayout from the kit's cell layouts, the macros left as their abstracts
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+
+$(FINAL_GDS): $(LAYOUT_DIR)/final.odb flow/gds.py
+	@echo "layout: gds"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(LAYOUT_DIR)/gds.log
+
+# Hand-off views: GDS, abstract, timing views and parasitics of each corner, netlist, constraints, pins
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/hurley_ssbi_$(corner).lib)
+HANDOFF_SDC := $(HANDOFF_DIR)/sdc/hurley_ssbi.func.sdc
+
+# Drop the port drivers from the constraints that the views are timed with
+$(HANDOFF_SDC): $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
+	@mkdir -p $(HANDOFF_DIR)/sdc
+	@for sdc in $^; do grep -v "set_driving_cell" $$sdc > $(HANDOFF_DIR)/sdc/$$(basename $$sdc); done
+
+$(HANDOFF_DIR)/lib/hurley_ssbi_%.lib: $(LAYOUT_DIR)/final.odb $(HANDOFF_SDC) flow/views.tcl flow/settings/corners.tcl
+	@echo "views: $*"
+	@mkdir -p $(HANDOFF_DIR)/lib
+	@$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* $(PNR) -log $(HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -25 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+	@grep "^views:" $(HANDOFF_DIR)/views_$*.log
+
+.PHONY: gds views handoff final
+gds: $(FINAL_GDS)
+
+views: $(HANDOFF_LIBS) $(FINAL_GDS)
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/hurley_ssbi.gds
+	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/hurley_ssbi.v
+	@cp $(LAYOUT_DIR)/final_physical.v $(HANDOFF_DIR)/hurley_ssbi_physical.v
+	@cp flow/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+
+handoff: views
+
+final: $(LAYOUT_DIR)/final.odb gds views
