@@ -109,6 +109,9 @@ Checks
    * - decision beat held
      - once ``decision_valid`` is high and the beat is not taken, it stays
        high with the same data and start flag at the next edge
+   * - ``sample_ready`` independent of ``sample_valid``
+     - in every fourth cycle ``sample_valid`` is flipped for a moment in the
+       high phase of core_clk, and ``sample_ready`` must not move
    * - ports in reset
      - ``sample_ready`` and ``decision_valid`` are low at every core_clk
        edge while ``core_rst_n`` is low, after a pulse between two edges,
@@ -287,6 +290,9 @@ case before it was trusted.
    * - core half does not cancel a fallen request
      - ``fabric_reset``
      - a CONTROL read returns the cut table access's data
+   * - ``sample_ready`` gated with ``sample_valid``
+     - ``workload``
+     - ``sample_ready`` follows ``sample_valid`` within the cycle
    * - a slot's wait for its own write-back shortened by 4 cycles
      - ``workload``
      - latency of 976 cycles, below the floor of 1,049
@@ -313,7 +319,6 @@ so does the synthesized netlist in four states.
 The bench sees only the ports, so some rules are checked by their effect
 alone. It cannot tell whether a table access was held off by a slice when
 ``fab_rst_n`` cut it, so the fabric reset run issues the access during a
-final slice and repeats it at eight delays. That ``sample_ready`` never
-depends on ``sample_valid`` in the same cycle is not checked. The engine's
-behaviour when a source drops ``sample_valid`` before its beat is taken is
-not exercised, because the source always holds its beats.
+final slice and repeats it at eight delays. The engine's behaviour when a
+source drops ``sample_valid`` before its beat is taken is not exercised,
+because the source always holds its beats.

@@ -231,6 +231,23 @@
     drive_sink();
   end
 
+  // Flip sample_valid for a moment in every fourth cycle and watch sample_ready
+  // The flip stays inside the high phase of core_clk, where the clock gates'
+  // latches are closed, and sample_valid is back before the next edge.
+  always @(posedge core_clk) begin
+    logic ready_before;
+    logic valid_driven;
+    if (stream_checks_on && !core_in_reset() && core_cycle % 4 == 0) begin
+      #(0.1 * core_period_ns);
+      valid_driven = sample_valid;
+      ready_before = sample_ready;
+      sample_valid = !valid_driven;
+      #(0.1 * core_period_ns);
+      if (sample_ready !== ready_before) report_failure("sample_ready follows sample_valid within the cycle");
+      sample_valid = valid_driven;
+    end
+  end
+
   // Queue one symbol of the loaded case, whole or cut short
   task automatic queue_symbol(int symbol, int beats = 34);
     source_beat_t beat;
