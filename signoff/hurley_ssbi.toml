@@ -29,6 +29,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains after global placement"
 
+# Ports that the register map leaves idle
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register or table word has bits 31 to 28, and the interface reads them as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register or table word has bits 31 to 28, and the interface ignores them on writes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a sequential transfer is taken as a non-sequential one, so only htrans[1] tells a transfer from an idle cycle"
+
 # Crossings from fab_clk to core_clk
 [[crossing]]
 scheme = "synchroniser"
