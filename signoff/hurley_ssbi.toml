@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hurley_ssbi.v"
-def = "build/layout/detail_place.def"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 # The kit's models of both macros lack their LEF pins, so the project's own stand in.
 [[macro]]
