@@ -304,6 +304,7 @@
         fabric_reset(2 + trial % 2);
         write_id = ahb_push(1'b1, CHANNEL_BASE, marker);
         read_id = ahb_push(1'b0, CHANNEL_BASE, 32'h0);
+        if (!source_presenting) report_failure("no sample beat waits as the fabric reset ends");
         ahb_wait(read_id);
         channel_shadow[0] = marker[27:0];
         $display("bench: fabric reset %0d, the write across it ended %s", trial, outcome_name(ahb_outcome(id)));
