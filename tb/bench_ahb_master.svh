@@ -10,7 +10,6 @@
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0002;
 
   localparam logic [1:0] TRANSFER_IDLE = 2'b00;
-  localparam logic [1:0] TRANSFER_BUSY = 2'b01;
   localparam logic [1:0] TRANSFER_NONSEQ = 2'b10;
   localparam logic [1:0] TRANSFER_SEQ = 2'b11;
 
@@ -178,7 +177,7 @@
 
   // Protocol checks
   // HREADYOUT must be high with OKAY whenever the engine has no data phase of its
-  // own, which covers reset, IDLE and BUSY transfers and other slaves' transfers.
+  // own, which covers reset, IDLE transfers and other slaves' transfers.
   logic ahb_reset_seen = 1'b0;
   logic ahb_engine_data_phase = 1'b0;
   logic ahb_error_second_due = 1'b0;

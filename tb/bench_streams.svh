@@ -61,11 +61,9 @@
   int counted_input_errors = 0;
 
   // Whole symbols, numbered in the order sent
-  int sequence_symbol [0:MAX_SEQUENCES-1];
   logic sequence_copy [0:MAX_SEQUENCES-1];
   int sequence_iterations [0:MAX_SEQUENCES-1];
   int sequence_state [0:MAX_SEQUENCES-1];
-  int input_first_cycle [0:MAX_SEQUENCES-1];
   int input_last_cycle [0:MAX_SEQUENCES-1];
   int output_first_cycle [0:MAX_SEQUENCES-1];
   int output_last_cycle [0:MAX_SEQUENCES-1];
@@ -128,10 +126,7 @@
     end
     if (beat.whole) begin
       serial = int'(beat.serial);
-      if (beat.beat == 6'd0) begin
-        sequence_state[serial] = SEQUENCE_STARTED;
-        input_first_cycle[serial] = core_cycle;
-      end
+      if (beat.beat == 6'd0) sequence_state[serial] = SEQUENCE_STARTED;
       if (beat.beat == 6'd33) begin
         sequence_state[serial] = SEQUENCE_LOADED;
         input_last_cycle[serial] = core_cycle;
@@ -256,7 +251,6 @@
     whole = beats == 34;
     serial = whole_pushed;
     if (whole) begin
-      sequence_symbol[serial] = symbol;
       sequence_copy[serial] = case_copy(symbol);
       sequence_iterations[serial] = case_iterations(symbol);
       sequence_state[serial] = SEQUENCE_QUEUED;
@@ -348,8 +342,8 @@
 
   // Close the run with its verdict
   task automatic finish_bench();
-    $display("bench: %0d decision beats compared over %0d symbols, %0d AHB-Lite transfers, longest wait %0d fab_clk cycles",
-             beats_received, symbols_received, ahb_ended, ahb_longest_transfer);
+    $display("bench: %0d sample beats taken, %0d decision beats compared over %0d symbols, %0d AHB-Lite transfers, longest wait %0d fab_clk cycles",
+             beats_accepted, beats_received, symbols_received, ahb_ended, ahb_longest_transfer);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
