@@ -503,54 +503,75 @@ holds a beat or a counter pulse.
 Size
 ----
 
+The first estimate of the plan was about 50,000 placed cells. The first
+synthesis of the whole engine (run record "First synthesis of the whole
+engine") gave 23,077 logic cells and 4,278 registers, and placement with
+scan and repair buffers gave 25,832 cells, so the planned size below is
+corrected to that synthesis. The function was neither cut nor padded to
+reach the estimate. The main differences are the multipliers, which
+synthesis builds smaller than the plan assumed, and the control units,
+whose state is a few hundred registers.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Module
      - Clock
+     - First estimate
      - Planned cells
    * - ingress
      - ``sample_ingress``
      - core
      - 1,500
+     - 196
    * - scheduler
      - ``pass_scheduler``
      - core
      - 2,000
+     - 303
    * - addressing
      - ``bank_addressing``
      - core
      - 2,500
+     - 620
    * - working memory
      - ``working_memory``
      - core
      - 3,000
+     - 1,849
    * - transform datapath
      - ``transform_datapath``
      - core
      - 22,000
+     - 9,005
    * - squarer
      - ``squarer``
      - core
      - 5,000
+     - 4,497
    * - canceller
      - ``canceller``
      - core
      - 7,000
+     - 3,241
    * - egress
      - ``decision_egress``
      - core
      - 2,500
+     - 1,985
    * - register interface
      - ``ahb_slave``, ``register_bank``, ``cdc_handshake``
      - fab, core
      - 3,000
-   * - wrappers
+     - 798
+   * - wrappers and top
      - ``sync_bit``, ``reset_sync``, ``clock_gate``, ``bank_ram``,
-       ``coefficient_ram``
+       ``coefficient_ram``, ``hurley_ssbi``
      - both
      - 200
+     - 583
 
-The planned total is about 50,000 placed cells with scan, clock tree and
-repair buffers. The trial synthesis corrects this table.
+The planned total is about 23,000 synthesized cells and 26,000 placed
+cells before the clock tree. The locked ceiling of the sign-off limits
+(100,000 cells, of which synthesis may hold 1.5 times) is unchanged.
