@@ -26,8 +26,8 @@ repository that covers each finding.
      - The engine has only the forward FFT. The slice writes conj(H X),
        and FFT(conj X) = N conj(IFFT X) has the magnitude that the squarer
        needs.
-     - model tests ``test_two_tone_ssbi_only_at_difference_bin`` and
-       ``test_round_trip_keeps_bin``
+     - model tests ``test_two_tones_beat_only_at_bin_39`` and
+       ``test_tone_at_bin_32_returns_to_bin_32``
    * - R2
      - Bit loading sampled at the first beat but stored only in the
        equalizer table changes a symbol's labels when a code is rewritten
@@ -45,7 +45,8 @@ repository that covers each finding.
      - medium
      - Own models with the LEF pin names, named in sign-off. A read of a
        word written in the same cycle returns the old word.
-     - bank model unit test, gate-level simulation in sign-off
+     - ``unit-bank-model`` (``fakeregfile_64x64_tb``), gate-level
+       simulation in sign-off
    * - R4
      - A short ``core_rst_n`` pulse during an AHB-Lite write drops the
        acknowledge too briefly for fab_clk to see. The core takes the
@@ -56,7 +57,8 @@ repository that covers each finding.
      - Each half of the handshake waits after reset for the other side's
        signal to be low. A fab_clk synchronizer of ``core_rst_n`` ends
        pending and new transfers with ERROR.
-     - bench run ``test=core_reset_sweep``, handshake unit test
+     - bench run ``test=core_reset_sweep``,
+       ``unit-register-interface``
    * - R5
      - With a two-stage synchronizer on ``fab_rst_n``, a write and a read
        in the first two fab_clk cycles after release end OKAY while the
@@ -106,7 +108,8 @@ repository that covers each finding.
      - high
      - The issue rule counts every beat that an issued final slice still
        owes, in the pipeline or not yet sliced.
-     - bench run ``test=decision_stall``, egress unit test
+     - bench run ``test=decision_stall``,
+       ``unit-decision-egress``
    * - S2
      - A first beat accepted during the final slice of the slot's previous
        symbol would change that symbol's bit-loading copy and iteration
@@ -123,7 +126,7 @@ repository that covers each finding.
      - The core half cancels an unacknowledged access when the request
        falls. After its reset the front end holds the request low for
        four fab_clk cycles.
-     - handshake unit test, bench run ``test=fabric_reset``
+     - ``unit-register-interface``, bench run ``test=fabric_reset``
    * - S4
      - The core-in-reset mark, asserted asynchronously, can reach two
        front-end registers on different sides of a fab_clk edge and give
@@ -132,7 +135,7 @@ repository that covers each finding.
      - Two more fab_clk registers carry the mark. The core reset is
        registered once more before it drives synchronous logic and clock
        gates.
-     - crossings check in sign-off, handshake unit test
+     - crossings check in sign-off, ``unit-register-interface``
 
 Not closed by the review: the static IR drop, because the plan gave no
 strap pitches. The first full layout pass measures it.
