@@ -39,3 +39,11 @@ ci:
 	  fi; \
 	done; \
 	echo "$$passed passed, 0 failed"
+
+# Whole sign-off of the routed and streamed layout, rebuilt first; run it alone, since it takes about twenty minutes
+.PHONY: signoff signoff-full
+signoff-full: final
+	@if pgrep -f "signoff run" > /dev/null; then echo "signoff-full: another sign-off run is going on"; exit 1; fi
+	$(SIGNOFF_RUN) -v --out $(BUILD)/signoff-full
+
+signoff: signoff-full
