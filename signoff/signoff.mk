@@ -43,7 +43,7 @@ ci:
 # Whole sign-off of the routed and streamed layout, rebuilt first; run it alone, since it takes about twenty minutes
 .PHONY: signoff signoff-full
 signoff-full: final
-	@if pgrep -f "signoff run" > /dev/null; then echo "signoff-full: another sign-off run is going on"; exit 1; fi
+	@if pgrep -f "signoff [r]un" > /dev/null; then echo "signoff-full: another sign-off run is going on"; exit 1; fi
 	$(SIGNOFF_RUN) -v --out $(BUILD)/signoff-full
 
 signoff: signoff-full
