@@ -17,13 +17,17 @@ set before [timing_figures]
 puts "eco: before $before"
 set setup_misses [expr {[worst_slack -max -scene ss] < $eco_setup_margin}]
 set hold_misses [expr {[worst_slack -min -scene ff] < $eco_hold_margin || [worst_slack -min -scene ss] < $eco_hold_margin}]
+set limit_misses [expr {[dict get $before slew_violations] + [dict get $before cap_violations] > 0}]
 
 # Repair what misses, and route the changed nets again
 set violations 0
-if {$setup_misses || $hold_misses} {
+if {$setup_misses || $hold_misses || $limit_misses} {
   set_dont_use $repair_dont_use
   set_dont_use $slvt_cells
   global_route -start_incremental
+  if {$limit_misses} {
+    repair_design -slew_margin 0 -cap_margin 0
+  }
   if {$setup_misses} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -40,7 +44,7 @@ if {$setup_misses || $hold_misses} {
   set violations [detailed_route_num_drvs]
   set_thread_count $thread_count
 }
-save_stage eco setup_repaired $setup_misses hold_repaired $hold_misses drc $violations
+save_stage eco setup_repaired $setup_misses hold_repaired $hold_misses limits_repaired $limit_misses drc $violations
 
 # Time the repaired design on its extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

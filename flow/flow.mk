@@ -110,7 +110,7 @@ $(HANDOFF_DIR)/lib/hurley_ssbi_%.lib: $(LAYOUT_DIR)/final.odb $(HANDOFF_SDC) flo
 	@$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* $(PNR) -log $(HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -25 $(HANDOFF_DIR)/views_$*.log; exit 1; }
 	@grep "^views:" $(HANDOFF_DIR)/views_$*.log
 
-.PHONY: gds views handoff final
+.PHONY: gds views handoff final route-picture
 gds: $(FINAL_GDS)
 
 views: $(HANDOFF_LIBS) $(FINAL_GDS)
@@ -123,3 +123,8 @@ views: $(HANDOFF_LIBS) $(FINAL_GDS)
 handoff: views
 
 final: $(LAYOUT_DIR)/final.odb gds views
+
+# Picture of the routed design, drawn by OpenROAD from the final DEF
+route-picture: $(LAYOUT_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_RESOLUTION=0.2 openroad -exit -no_splash flow/picture.tcl

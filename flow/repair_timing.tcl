@@ -33,6 +33,11 @@ if {[worst_slack -max -scene ss] < 0} {
 repair_timing -hold -hold_margin $hold_margin
 puts "repair: hold [timing_figures]"
 
+# Size up the hold buffers that drive wide macro nets too slowly for the slow corner, then check hold again
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "repair: slew after hold [timing_figures]"
+
 # Legalize
 detailed_placement
 optimize_mirroring

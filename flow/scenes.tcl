@@ -20,7 +20,14 @@ proc timing_figures {} {
     tns_ss_ps [format %.1f [total_negative_slack -max -scene ss]] \
     hold_ff_ps [format %.1f [worst_slack -min -scene ff]] \
     hold_tns_ff_ps [format %.1f [total_negative_slack -min -scene ff]] \
-    hold_ss_ps [format %.1f [worst_slack -min -scene ss]]]
+    hold_ss_ps [format %.1f [worst_slack -min -scene ss]] \
+    slew_violations [sta::max_slew_violation_count] \
+    cap_violations [sta::max_capacitance_violation_count]]
+  foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    set path [lindex [find_timing_paths -path_group $clock -scene ss -path_delay max] 0]
+    lappend figures setup_ss_${clock}_ps [format %.1f [get_property $path slack]]
+  }
   set cells 0
   set slvt 0
   set area 0.0
