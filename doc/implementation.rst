@@ -344,6 +344,190 @@ are kept out of placement, so that SLVT stays for timing repair after the
 clock tree. Timing at this point uses ideal clocks at the slow corner
 (``ss``, 0.63 V, 100 C) with the functional constraints.
 
+Clock tree
+----------
+
+The clock tree stage first puts a buffer on every port that switches, so
+that the integrating level sees one cell behind each pin. Placement leaves
+the ports bare, and ``buffer_ports`` leaves out ``scan_en`` and
+``test_mode``, which case analysis holds, so those two get a buffer of
+their own. Constant outputs and unread inputs get none.
+
+Both clocks get a tree of LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``,
+with a ``BUFx12`` at the root), so that the tree's delay moves with the
+registers' over the corners. Clock wires are estimated with the resistance
+and capacitance of M5, where the trunk runs, because the platform's clock
+figure of 51 ohm/um is close to M2's and overstates the delay. Clock nets
+route on M4 to M7.
+
+The skew is bounded at 25 ps. Sign-off holds every register on a port path
+to within 30 ps of the mean clock arrival, and a spread of 25 ps keeps each
+register within 12.5 ps of it, which leaves the rest for the route and the
+corners. Without a bound the tree builder spends skew on data paths. The
+router's option for the bound stands in ``tools/hooks/clock_tree.tcl``.
+
+The trunk nets, those that reach no register, get the rule
+``clock_trunk`` with twice the spacing at the least width. A wider clock
+wire would not keep its rule, because the width tables of M2 to M7 make the
+router taper it.
+
+The SRAM clock pins are taken off their nets before the tree is built, or
+the tree builder would give the macros a tree of their own, clocked well
+before the flops. Afterwards each macro hangs on the branch above the
+nearest leaf buffer of the tree that its net now heads: the four banks on
+the free-running core_clk tree, and the four 64x28 tables on the tree
+behind the canceller's clock gate. Each macro gets a ``BUFx12`` of its own
+at that level, because a bank's two clock pins load a buffer with 50 fF, as
+much as a hundred flops do. The macros then see as many levels as the
+flops.
+
+The stage stops unless every clock reaches its registers through at least
+one buffer. A clock whose port drives registers straight would get a
+``BUFx4`` by ``insert_buffer -net``. It also stops unless ``scan_en``
+reaches its scan enables through a buffer tree with no net driving more
+than 64 loads. Placement's repair builds that tree.
+
+Finally the stage sets ``::clock_tree_built`` and reads the constraints
+again, so that the port budgets count from the mean clock arrival at the
+registers from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Tree buffers
+     - Latency (ps)
+     - Skew (ps)
+   * - core_clk
+     - 4,190
+     - 202, and 8 for the macros
+     - 215.4 to 223.8
+     - 8.4
+   * - fab_clk
+     - 88
+     - 5
+     - 64.1 to 66.0
+     - 2.0
+
+The figures are the tree builder's, at SS with placement parasitics. With
+the 5% derates of the constraints the timer puts the core_clk flops between
+226 and 235 ps and the macro pins between 237 and 251 ps.
+
+Timing repair
+-------------
+
+Timing is repaired at two corners in one session: setup at SS (0.63 V,
+100 C) and hold at FF (0.77 V, 0 C), with hold checked at SS too. The
+macros have only a typical view, which serves both corners with the 10%
+derate of the constraints.
+
+The repair fixes slew, capacitance and fanout first, then setup with LVT
+cells alone. SLVT cells come in only where LVT falls short, in a second
+pass, and the stage stops if they pass 28% of the cells. On this netlist
+LVT met setup with 56 ps to spare, so the design holds no SLVT cell.
+
+Hold is repaired with LVT buffers to a margin of 10 ps. Most of the 1,439
+hold buffers serve the SRAM inputs, which need 50 ps of hold, and they take
+the strips that the floorplan left in front of the macro pins. A last round
+of slew repair sizes up any hold buffer that drives a wide macro net too
+slowly at the slow corner, and hold is repaired again after it.
+
+The setup margin of 10 ps and the hold margin of 10 ps cover the step from
+placement estimates to extracted wires. On this design setup gained 10 ps
+and hold lost 3 ps over that step, as the run table shows.
+
+Routing
+-------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for the clock, and M8
+and M9 carry the supply alone. Each layer keeps a quarter of its tracks
+back for detailed routing. The stage writes ``report/congestion.rpt`` and
+``report/global_route.rpt`` and times both corners on the global routes.
+
+Detailed routing starts only from global routes with no overflow and a
+setup slack at SS of -15 ps or better, which the routed repair can still
+make up. It runs on eight threads, with seed 1, on the guides that global
+routing left in the database. The stage saves the database and the DEF
+before it extracts the wires, because extraction drops the router's
+patches. It then extracts with the platform's rules, writes
+``detail_route.spef`` and times both corners.
+
+ASAP7 has no antenna rules. Neither the technology LEF nor the cell LEFs
+give antenna areas, so no diodes are inserted and the antenna check has
+nothing to judge.
+
+Routed repair
+-------------
+
+The ``eco`` stage reads the routed database and its SPEF. Where setup at
+SS or hold at either corner lies under 5 ps, or a pin breaks a slew or
+capacitance limit, it repairs that inside an incremental global route,
+legalizes, and routes the changed nets again in detail. Otherwise it saves
+the database unchanged. The margin of 5 ps covers the difference between
+the flow's extraction and sign-off's, which was under 1 ps of hold and
+7 ps of setup on the first routed layout.
+
+Fill and final database
+-----------------------
+
+Filler cells (``FILLER`` and ``FILLERxp5``) fill every gap in the rows,
+and the taps stay. Decap cells are left out, because decaps placed after
+routing can come too close to the wires. ``global_connect`` joins the
+fillers' rails, and the supply check runs again. The stage writes
+``final.odb``, ``final.def``, ``final.v`` without taps and fillers, and
+``final_physical.v`` with them and with the supplies.
+
+GDS
+---
+
+``flow/gds.py`` merges the GDS with KLayout. It reads ``final.def`` with the
+platform's layer map (``asap7.lyt``) and then reads the kit's cell layouts,
+LVT and SLVT, over the cell abstracts of the same names, so the cells stay
+instances. Every LEF is named by its full path, because the technology's
+own LEF paths count from the DEF's folder and a DEF read from elsewhere
+would lose its vias with a warning only. The SRAM macros have no GDS, so
+they stay as their LEF abstracts, outline and pins, which sign-off treats
+as black boxes. The merge stops if a standard cell has no layout.
+
+The platform's map puts pin shapes on datatype 251 and their labels on
+datatype 2 of each metal. The copy of pin shapes from datatype 16 to 20
+that sky130 blocks need does not apply here.
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``hurley_ssbi.gds``
+     - layout, with the SRAMs as abstracts
+   * - ``hurley_ssbi.lef``
+     - abstract: pins, and an obstruction over every layer used
+   * - ``lib/hurley_ssbi_SS.lib``, ``_TT``, ``_FF``
+     - timing views of the functional mode
+   * - ``spef/hurley_ssbi_SS.spef``, ``_TT``, ``_FF``
+     - parasitics
+   * - ``hurley_ssbi.v``, ``hurley_ssbi_physical.v``
+     - netlist without and with the physical cells
+   * - ``sdc/``
+     - constraints of both modes, without ``set_driving_cell``
+   * - ``pin_order.txt``, ``hurley_ssbi.pins``
+     - pin order of both short edges, and every signal pin's edge, place
+       and layer
+
+Each timing view is written in a session that reads its own corner's
+libraries alone. With several corners loaded, the fast view would take the
+slow clock-to-output and hide hold misses at the top. The views are timed
+from the constraints without their ``set_driving_cell`` lines, since the
+model would otherwise count the clock port's driver into every arc and make
+hold look better than it is. The kit has one set of extraction rules, so
+the three SPEF files hold the same figures.
+
 Running the flow
 ----------------
 
@@ -386,11 +570,43 @@ set-up, the constraints or the database before it. The hashes stand in a
    * - ``flow-checks``, ``floorplan-check``
      - checks of the placed design
      -
+   * - ``clock-tree``
+     - port buffers, clock trees, macro clock pins
+     - ``clock_tree.odb``
+   * - ``repair-timing``
+     - setup and hold repair at SS and FF
+     - ``repair_timing.odb``
+   * - ``global-route``
+     - global routing, congestion
+     - ``global_route.odb``
+   * - ``route``
+     - detailed routing, extraction
+     - ``detail_route.odb``, ``detail_route.spef``
+   * - ``eco``
+     - routed repair
+     - ``eco.odb``, ``eco.spef``
+   * - ``final``
+     - fill, netlists, GDS and the hand-off views
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+   * - ``gds``
+     - GDS alone
+     - ``final.gds``
+   * - ``views``
+     - hand-off views
+     - ``build/handoff/``
+   * - ``route-picture``
+     - picture of the routed design
+     - ``layout.png``
 
 The netlist is ``build/synth/hurley_ssbi.v`` and the constraints are the
 functional ones. You can point the flow at another netlist with
-``make place LAYOUT_NETLIST=...``. Every stage prints its run time, and the
-whole flow takes about half a minute.
+``make place LAYOUT_NETLIST=...``, or build in another folder with
+``LAYOUT_DIR=...``. Every stage prints its run time. The flow through
+placement takes about half a minute, the back end to the final database
+about a minute more, and the GDS and the views two minutes.
+
+``make signoff-full`` runs the whole sign-off on ``final.def`` and
+``final.gds``, which takes about twenty minutes. Run it alone.
 
 Checks
 ------
