@@ -61,7 +61,7 @@ work independently and back to back.
 
    * - Part
      - File
-     - Behaviour
+     - Behavior
    * - sample source
      - ``bench_streams.svh``
      - presents queued beats with ``sample_valid`` held until taken, random
@@ -302,7 +302,7 @@ reach 93.0% of the RTL's lines and 84.5% of its branches. The branches
 left are the twiddle ROM entries whose exponent no pass forms and the
 saturation of Z[k], which the specification shows cannot occur, so no
 input reaches them. Of the drawn mutants the runs catch 27 of 30 over all
-modules and 15 of 20 in control logic. The survivors change only clock
+modules and 16 of 20 in control logic. The survivors change only clock
 enables, how early a restarted symbol may start, or when a FIFO entry is
 first written, and none of them changes a value at the ports.
 
@@ -319,6 +319,6 @@ so does the synthesized netlist in four states.
 The bench sees only the ports, so some rules are checked by their effect
 alone. It cannot tell whether a table access was held off by a slice when
 ``fab_rst_n`` cut it, so the fabric reset run issues the access during a
-final slice and repeats it at eight delays. The engine's behaviour when a
+final slice and repeats it at eight delays. The engine's behavior when a
 source drops ``sample_valid`` before its beat is taken is not exercised,
 because the source always holds its beats.
