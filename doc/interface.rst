@@ -195,7 +195,8 @@ or table takes wait states while it crosses to the core_clk domain.
      - word k of ``u_channel``: [11:0] H I, [23:12] H Q, [27:24] stored
        and unused
 
-Bits not named read as zero and are ignored on writes. A table word is
+Bits not named read as zero and are ignored on writes. A write to a
+read-only register ends OKAY and changes nothing. A table word is
 always written whole, so to change one bit-loading copy you must write the
 other copy and the coefficient back with their current values.
 
