@@ -215,7 +215,8 @@ Runs
      - CONTROL fields (a count of 0 stores 1, unnamed bits read as zero),
        every table word with random data, byte and halfword sizes,
        unaligned and unmapped addresses ending with ERROR and no effect,
-       writes to read-only registers, and back-to-back mixes of IDLE, SEQ,
+       writes to read-only registers ending OKAY with no effect, and
+       back-to-back mixes of IDLE, SEQ,
        other slaves' transfers and ERROR responses
    * - ``random``, seeds 1 and 2
      - random

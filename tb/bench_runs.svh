@@ -553,6 +553,9 @@
       ids.push_back(ahb_push(1'b1, SYMBOLS_OUT_ADDRESS, 32'hffff_ffff));
       ids.push_back(ahb_push(1'b1, INPUT_ERRORS_ADDRESS, 32'hffff_ffff));
       ahb_wait(ids[ids.size() - 1]);
+      foreach (ids[i]) begin
+        if (ahb_outcome(ids[i]) != AHB_OKAY) report_failure($sformatf("write to read-only register %0d ended %s", i, outcome_name(ahb_outcome(ids[i]))));
+      end
       check_reset_values_but_control(32'h2);
 
       // Back-to-back mixes of IDLE, SEQ, other slaves' transfers and errors
