@@ -53,3 +53,13 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 # Router hooks of the back-end stages: the router's own options, kept apart from the OpenROAD scripts
 FLOW_HOOKS := tools/hooks
+
+# Simulator on a netlist, with the kit's cell models as a library and the cells' timing off
+KIT_VERILOG_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(wildcard $(KIT_VERILOG_DIR)/asap7sc7p5t_*.v) $(KIT_VERILOG_DIR)/empty.v
+SIM_NETLIST := $(SIM) -nospecify $(addprefix -v ,$(KIT_CELL_MODELS))
+
+# Simulations of the own sign-off checks: scan shift on the netlist, four-state resets on the RTL and the netlist
+OWN_SCAN_SIM := $(SIM_NETLIST) --top scan_shift_tb
+OWN_RESET_SIM := $(SIM) --top reset_unknown_tb
+OWN_RESET_NETLIST_SIM := $(SIM_NETLIST) --top reset_unknown_tb
