@@ -47,3 +47,110 @@ signoff-full: final
 	$(SIGNOFF_RUN) -v --out $(BUILD)/signoff-full
 
 signoff: signoff-full
+
+# Own checks of what the sign-off command does not measure, on the final layout by default
+OWN_DIR := $(BUILD)/own-checks
+OWN_STAGE ?= final
+OWN_DB ?= $(LAYOUT_DIR)/$(OWN_STAGE).odb
+OWN_NETLIST ?= $(LAYOUT_DIR)/$(OWN_STAGE).v
+OWN_CHAINS := $(LAYOUT_DIR)/chains.txt
+OWN_MACRO_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_64x28.sv
+OWN_RTL_CELL_MODELS := tests/unit/models/ICGx1_ASAP7_75t_L.sv
+OWN_TIMEOUT := 900
+OWN_SIM_TIMEOUT := 300
+OWN_SLVT_LIMIT_PCT := 28
+OWN_LOOP_LIMIT_CYCLES := 11
+OWN_WORST_PATHS := 100
+
+# Setup paths come from the whole sign-off run where it has timed the layout, else from the router
+OWN_SIGNOFF_TIMING ?= $(BUILD)/signoff-full/timing/func/SS
+OWN_SPEF_final := $(LAYOUT_DIR)/eco.spef
+OWN_SPEF_eco := $(LAYOUT_DIR)/eco.spef
+OWN_SPEF ?= $(OWN_SPEF_$(OWN_STAGE))
+OWN_PATHS = $$(if [ -s $(OWN_SIGNOFF_TIMING)/sta.tsv ]; then echo $(OWN_SIGNOFF_TIMING)/sta.tsv; else echo $(OWN_DIR)/setup_paths.tsv; fi)
+OWN_ROUTER = $(LAYOUT_ENV) OWN_DB=$(OWN_DB) OWN_SPEF=$(OWN_SPEF) OWN_PATHS_FILE=$(OWN_DIR)/setup_paths.tsv timeout $(OWN_TIMEOUT) $(PNR)
+OWN_PYTHON := timeout $(OWN_TIMEOUT) python3
+
+# Name a check that its time-out stopped, since it could not print its own verdict
+OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAIL: timed out after $(OWN_TIMEOUT) s"; fi; exit $$status
+
+# Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss
+OWN_CHECKS := scan-shift reset-unknown slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack
+
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
+signoff: own-checks
+
+own-checks:
+	@mkdir -p $(OWN_DIR); passed=0; failed=0; listed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  pending=$$(test -f signoff/pending && grep -c "^own-$$check\b" signoff/pending); \
+	  if $(MAKE) --no-print-directory own-$$check; then \
+	    if [ "$$pending" -gt 0 ] 2>/dev/null; then \
+	      echo "own-checks: $$check passes, so its row in signoff/pending must go"; failed=$$((failed + 1)); \
+	    else \
+	      passed=$$((passed + 1)); \
+	    fi; \
+	  elif [ "$$pending" -gt 0 ] 2>/dev/null; then \
+	    listed="$$listed $$check"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ -n "$$listed" ]; then echo "own-checks: misses listed in signoff/pending:$$listed"; fi; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Shift a pattern through every chain of the netlist
+own-scan-shift:
+	@$(OWN_PYTHON) signoff/checks/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
+	  --testbench signoff/checks/scan_shift_tb.v --models $(OWN_MACRO_MODELS) --simulator "$(OWN_SCAN_SIM)" \
+	  --work $(OWN_DIR)/scan_shift --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
+
+# Simulate each reset in four states on the RTL and the netlist
+own-reset-unknown:
+	@$(OWN_PYTHON) signoff/checks/reset_unknown.py --rtl $(RTL_FILES) --cells $(OWN_RTL_CELL_MODELS) \
+	  --netlist $(OWN_NETLIST) --macros $(OWN_MACRO_MODELS) --testbench signoff/checks/reset_unknown_tb.sv \
+	  --simulator "$(OWN_RESET_SIM)" --netlist-simulator "$(OWN_RESET_NETLIST_SIM)" \
+	  --work $(OWN_DIR)/reset_unknown --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
+
+# Count the SLVT cells of the netlist
+own-slvt-share:
+	@$(OWN_PYTHON) signoff/checks/slvt_share.py --netlist $(OWN_NETLIST) --limit $(OWN_SLVT_LIMIT_PCT); $(OWN_TIMED_OUT)
+
+# Take the loop latency from the RTL and from the integration run that measures it
+own-loop-latency: integration-test
+	@$(OWN_PYTHON) signoff/checks/loop_latency.py --rtl rtl/hurley_ssbi.sv \
+	  --logs $(CONTROL_UNIT_DIR)/integration_workload.log --limit $(OWN_LOOP_LIMIT_CYCLES); $(OWN_TIMED_OUT)
+
+# Report the core utilization of the layout
+own-utilization:
+	@mkdir -p $(OWN_DIR)
+	@set -o pipefail; $(OWN_ROUTER) -log $(OWN_DIR)/utilization.log signoff/checks/utilization.tcl | grep --line-buffered "^utilization"; \
+	  $(OWN_TIMED_OUT)
+
+# Hold the pins to their edges and their order
+own-pin-sides:
+	@mkdir -p $(OWN_DIR)
+	@set -o pipefail; $(OWN_ROUTER) -log $(OWN_DIR)/pin_sides.log signoff/checks/pin_sides.tcl | grep --line-buffered "^pin-sides"; \
+	  $(OWN_TIMED_OUT)
+
+# Time the layout with the router where the sign-off run has not
+own-setup-paths:
+	@mkdir -p $(OWN_DIR)
+	@if [ -s $(OWN_SIGNOFF_TIMING)/sta.tsv ]; then \
+	  echo "setup-paths: taking the sign-off run's paths from $(OWN_SIGNOFF_TIMING)/sta.tsv"; \
+	else \
+	  set -o pipefail; rm -f $(OWN_DIR)/setup_paths.tsv; \
+	  $(OWN_ROUTER) -log $(OWN_DIR)/setup_paths.log signoff/checks/setup_paths.tcl | grep --line-buffered "^setup-paths"; \
+	  $(OWN_TIMED_OUT); \
+	fi
+
+# Look for fan-out registers at the start of the worst setup paths
+own-fanout-paths: own-setup-paths
+	@$(OWN_PYTHON) signoff/checks/fanout_paths.py --paths $(OWN_PATHS) --patterns signoff/checks/fanout_registers.txt \
+	  --netlist $(OWN_NETLIST) --count $(OWN_WORST_PATHS); $(OWN_TIMED_OUT)
+
+# Hold the functional setup slack to scan_out non-negative
+own-scan-out-slack: own-setup-paths
+	@$(OWN_PYTHON) signoff/checks/scan_out_slack.py --paths $(OWN_PATHS); $(OWN_TIMED_OUT)
