@@ -323,3 +323,154 @@ alone. It cannot tell whether a table access was held off by a slice when
 final slice and repeats it at eight delays. The engine's behavior when a
 source drops ``sample_valid`` before its beat is taken is not exercised,
 because the source always holds its beats.
+
+Own sign-off checks
+-------------------
+
+The sign-off command judges the bench, the netlists, timing and the
+layout. The targets that it does not measure are covered by short scripts
+in ``signoff/checks/``. You run them all with ``make own-checks``, and
+``make signoff`` runs them after the whole sign-off run. Each check prints
+its progress and ends with a line such as ``slvt-share PASS: ...`` or
+``... FAIL: ...``. It exits non-zero on a failure, on a missing or
+unreadable input and on a time-out (15 minutes for a check, 5 for each
+simulation). ``own-checks`` closes with ``N passed, N failed``. A failing
+check that ``signoff/pending`` lists under ``own-NAME`` counts as a known
+miss, and a listed check that passes fails until its row is removed.
+
+The checks read the final layout (``build/layout/final.odb`` and
+``final.v``) and the chains that the stitch reported. You point them at
+another stage with ``OWN_STAGE``, for example
+``make own-checks OWN_STAGE=detail_place OWN_SIGNOFF_TIMING=`` for the
+placed design timed by the router.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 22 24 16
+
+   * - Check
+     - Target and script
+     - Limit
+     - Figure
+     - Run
+   * - scan shift
+     - ``own-scan-shift``, ``scan_shift.py``
+     - every chain returns the pattern after exactly its length in
+       ``chains.txt``
+     - 8 chains, 4,272 flops (seven of 598, one of 86)
+     - final netlist
+   * - four-state resets
+     - ``own-reset-unknown``, ``reset_unknown.py``
+     - no unknown value on ``sample_ready``, ``decision_valid``,
+       ``decision_start``, ``ahb_hreadyout``, ``ahb_hresp``
+     - none over 22,588 edges in six runs
+     - RTL and final netlist
+   * - SLVT share
+     - ``own-slvt-share``, ``slvt_share.py``
+     - at most 28% of cells
+     - 0.00% (0 of 25,645 cells)
+     - final netlist
+   * - loop latency
+     - ``own-loop-latency``, ``loop_latency.py``
+     - at most 11 cycles
+     - 10 in the RTL, 10 measured
+     - RTL, integration run ``workload``
+   * - utilization
+     - ``own-utilization``, ``utilization.tcl``
+     - reported, 54% at the floorplan
+     - 61.18% (54.04% at the floorplan)
+     - final layout
+   * - pin sides
+     - ``own-pin-sides``, ``pin_sides.tcl``
+     - none east or west, sample and decision pins south, the rest north,
+       order of ``flow/pin_order.txt``
+     - 170 pins in place
+     - final layout
+   * - fan-out registers
+     - ``own-fanout-paths``, ``fanout_paths.py``
+     - none of the 100 worst setup paths starts at one
+     - none, 281 registers listed, 100th path at 99.6 ps
+     - whole sign-off run, func at SS
+   * - slack to ``scan_out``
+     - ``own-scan-out-slack``, ``scan_out_slack.py``
+     - at least 0 in func mode at SS
+     - 338.7 ps (``scan_out[1]``)
+     - whole sign-off run, func at SS
+
+The timing figures rest on the macros' typical-only views, so they are
+estimates. The block is one flat level, so flat timing across a hierarchy
+is the sign-off run's own timing of the whole layout, and no own script
+repeats it.
+
+The scan shift holds ``scan_en``, ``test_mode`` and both resets high and
+runs both clocks in phase at 10 ns. It shifts a pseudo-random pattern into
+every chain for the longest chain plus 256 cycles, from unknown flop
+values, and finds each delay at which ``scan_out`` repeats ``scan_in``.
+That delay must be exactly the chain's length, with the pattern inverted
+when the length is odd, because every SDFH stage has only a QN output. The
+LVT and SLVT cells are simulated with the kit's RVT models, which have the
+same function, so the script renames the masters in a copy of the netlist
+under ``build/own-checks``.
+
+The four-state reset runs start from unknown values with both resets low.
+The other domain's reset is released first and the one under test last
+(``core``, ``fabric``, or both together). From that release on, the five
+control outputs are sampled at every edge of their clock, through two
+register reads, a symbol in and out, the same reset pulsed again with a
+symbol in flight and a read pending, and one more symbol. Note that only
+the netlist runs catch a clock gate that stays closed in reset (R6 of the
+design review), because the RTL's flops take the unknown edges of such a
+gated clock as real edges.
+
+The fan-out registers are named once, as patterns in
+``signoff/checks/fanout_registers.txt``. Each pattern must match a register
+of the netlist, so a renamed register makes the check fail. The worst
+setup path to each endpoint is taken from the whole sign-off run
+(``build/signoff-full/timing/func/SS/sta.tsv``). Where that run has not
+timed the layout yet, the router times it with the functional constraints,
+on the flow's extracted parasitics with propagated clocks for a routed
+stage, or on placement estimates with ideal clocks for a placed one. The
+slack to ``scan_out`` comes from the same paths, and every one of the eight
+outputs must have one.
+
+Each check was seen to fail on a bad input made by hand under
+``build/own-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - scan shift
+     - a copy of the netlist in which one flop's scan input skips the flop
+       before it
+     - chain 4 returned the pattern after 597 edges, inverted
+   * - four-state resets
+     - a netlist synthesized from RTL whose ``clock_gate`` does not open in
+       reset
+     - ``sample_ready`` and ``decision_valid`` unknown after every reset
+       and no symbol out, in all three netlist runs
+   * - SLVT share
+     - every LVT master renamed to SLVT, and a line that is not Verilog
+     - 100% SLVT, and the line reported as unreadable
+   * - loop latency
+     - a log giving 12 cycles, a log without the figure, and
+       ``LOOP_LATENCY`` = 12 in a copy of the top
+     - each fails
+   * - utilization
+     - a missing database
+     - fails
+   * - pin sides
+     - two south pins swapped, and ``decision_start`` moved to the east
+       edge
+     - out of order, and off its side
+   * - fan-out registers
+     - the placed design before timing repair, timed by the router
+     - 4 of the 100 worst paths start at ``transform_stage[1]``
+   * - slack to ``scan_out``
+     - ``scan_out[3]`` set to -12 ps, ``scan_out[7]`` left out, and the
+       table cut before its closing line
+     - each fails
+
+A time-out of 2 s stopped the four-state check with a FAIL line.
