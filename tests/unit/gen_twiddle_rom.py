@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write rtl/twiddle_rom.sv from the reference model's twiddle table."""
+"""Write rtl/twiddle_rom.sv from the reference model's twiddle table, holding only the exponents that a pass forms."""
 
 import argparse
 import pathlib
@@ -15,6 +15,16 @@ POINTS = 128
 
 def hex12(value):
     return f"12'h{value & 0xFFF:03X}"
+
+
+def reachable_exponents():
+    """Exponents e = m (b mod S) 4^s of every radix-4 group of the model's passes; the radix-2 pass uses e = 0."""
+    exponents = {0}
+    for stage, stride in enumerate(hurley_model.RADIX4_STRIDES):
+        for group in hurley_model.radix4_groups(stage):
+            for m in range(4):
+                exponents.add(m * (group[0] % stride) * 4 ** stage)
+    return sorted(exponents)
 
 
 def render():
@@ -34,10 +44,12 @@ def render():
         "  always_comb begin",
         "    case (index)",
     ]
-    for e in range(POINTS):
+    for e in reachable_exponents():
         real, imag = hurley_model.twiddle(e)
         lines.append(f"      7'd{e}: word = {{{hex12(imag)}, {hex12(real)}}};")
     lines += [
+        "      // Give zero for the exponents that no pass forms",
+        "      default: word = 24'd0;",
         "    endcase",
         "  end",
         "",
@@ -54,7 +66,7 @@ def main():
     parser.add_argument("output", type=pathlib.Path)
     arguments = parser.parse_args()
     arguments.output.write_text(render())
-    print(f"gen_twiddle_rom: wrote {POINTS} twiddle factors to {arguments.output}")
+    print(f"gen_twiddle_rom: wrote {len(reachable_exponents())} of {POINTS} twiddle factors to {arguments.output}")
 
 
 if __name__ == "__main__":
