@@ -192,8 +192,10 @@ exp(-j 2 pi e / 128) in 12-bit signed format with 10 fractional bits::
    T[e] = (round(1024 cos(2 pi e / 128)), round(-1024 sin(2 pi e / 128)))
 
 rounded half to even. T[0] = (1024, 0), so an output with e_m = 0 is v_m
-unchanged. The complex product is formed exactly (re = vr Tr - vi Ti,
-im = vr Ti + vi Tr) and rounded once.
+unchanged. The passes form only 64 distinct exponents, and the twiddle
+table holds only those. Any other index reads as zero. The complex product
+is formed exactly (re = vr Tr - vi Ti, im = vr Ti + vi Tr) and rounded
+once.
 
 Pass 3 is a radix-2 pass over the pairs (2q, 2q + 1)::
 
@@ -295,9 +297,29 @@ Not every scaling point can saturate. A radix-4 or radix-2 result is never
 larger in magnitude than the largest input of its pass, so the transform
 stays within range except at exactly full scale. For a real input, bins 1
 to 63 of the FFT are at most 2^16 / pi (about 20,900) in magnitude, so
-Y[k] never saturates. The squared field is at most 2^15 - 1, its bins 1 to
-63 are at most 2^15 / pi, and Z[k] never saturates either. The squarer and
-E[k] do saturate in use.
+Y[k] never saturates. The squarer and E[k] do saturate in use.
+
+Z[k] never saturates either. The bound holds for the real and the
+imaginary part alike:
+
+* A part of bin k (1 to 63) of the exact transform, with gain 1/128, is
+  largest when each sample sits at the end of its range that the cosine
+  (or sine) of bin k favors. The input lies between -32,768 and 32,512,
+  which gives at most 20,776. The squared field lies between 0 and
+  2^15 - 1, because it is a rounded magnitude squared, which gives at most
+  10,428.
+* The fixed-point transform stays within 68 of the exact one in magnitude.
+  A radix-4 pass adds at most 18.6 through its twiddle factors, which lie
+  within 0.59 of 1024 exp(-j 2 pi e / 128) and act on values of at most
+  2^15, and 3.4 through its two roundings and two saturations at full
+  scale. The radix-2 pass adds 1.8.
+* A part of F[k] on the first slice is therefore at most 20,844, and so is
+  a part of 4 Y[k]. On a later slice a part of F[k] is at most 10,496.
+
+A part of 4 Y[k] - F[k] is then at most 31,340, below 2^15 - 1. The
+saturation of Z[k] stays in the RTL, as at every scaling point, but no
+input reaches it. It would take a squared field that swings in both signs,
+which the squarer cannot give.
 
 Working memory
 --------------
