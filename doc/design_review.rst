@@ -73,8 +73,8 @@ repository that covers each finding.
      - medium
      - The clock gate wrapper opens when the unit enable or the domain's
        reset is asserted.
-     - gate-level simulation from random and all-ones starts, four-state
-       reset simulation
+     - gate-level simulation from random and all-ones starts in sign-off,
+       ``own-reset-unknown``
    * - R7
      - The locked size of 100,000 cells lets synthesis hold 150,000,
        three times the estimate.
@@ -100,7 +100,7 @@ repository that covers each finding.
        the functional mode.
      - medium
      - Every chain starts and ends in the north band.
-     - floorplan check of chain ends, func-mode timing to ``scan_out``
+     - floorplan check of chain ends, ``own-scan-out-slack``
    * - S1
      - With the slots in step, the second final slice may issue when 4
        beats are queued while 3 beats of the first are still in the
