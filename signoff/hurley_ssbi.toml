@@ -79,3 +79,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the engine reset, asserted asynchronously and released by u_core_reset_sync on core_clk and u_fab_reset_sync on fab_clk"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "twiddle_rom"
+text = ["default: word = 24'd0;"]
+reason = "no pass forms the exponents that the default serves, since the passes form only e = m (b mod S) 4^s (specification, Transform passes)"
+
+[[coverage.exclude]]
+module = "canceller"
+text = ["target_real <= difference_real[16] == difference_real[15] ?", "target_imag <= difference_imag[16] == difference_imag[15] ?"]
+reason = "the saturation of Z[k] = 4 Y[k] - F[k] is never reached by a bin, because a part of it is at most 31,340 (specification, Number formats); the real part's arm is met only by stale values in cycles with no bin, and both arms of each line go together"
