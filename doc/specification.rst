@@ -119,6 +119,11 @@ Malformed input is handled as follows.
 * A beat with ``sample_start`` always begins a new symbol. If the previous
   symbol had not received all 34 beats, its beats are discarded, the load
   restarts in the same region, and the input error count is incremented.
+  The new symbol takes the abandoned one's place in its slot, so it never
+  waits for the slot, even when the abandoned symbol was an incoming one.
+  Its start beat and second prefix beat leave the skid buffer as soon as the
+  beats ahead of them have left it, and only its data beats wait for the
+  load.
 * A beat without ``sample_start`` while no symbol is open is dropped and
   counted as an input error.
 * A source that stalls (``sample_valid`` low) in mid-symbol only delays the
