@@ -161,7 +161,42 @@
       interval = interval_cycles(whole_pushed - 42, whole_pushed - 2);
       $display("bench: interval with changing iteration counts %0.2f cycles, engine work %0.2f cycles a symbol", interval, work / 40.0);
       check_counters();
+
+      // The FIFO at its 20 beats
+      fill_decision_fifo();
+      check_counters();
       check_idle_status();
+    endtask
+
+    // Fill the decision FIFO to its 20 beats, once at each store position
+    // A round lets 12 of a symbol's 16 queued beats go, so that the waiting final
+    // slice issues with 4 left, and then takes the 20 beats that it finds. Each
+    // round moves the FIFO's pointers on by 32 beats, so 19 rounds meet every
+    // position of its store of 19 beats.
+    localparam int FIFO_BEATS = 20;
+    localparam int FIFO_ROUNDS = 19;
+
+    task automatic fill_decision_fifo();
+      int full_rounds = 0;
+      load_case("workload");
+      tables_in_force = -1;
+      $display("bench: decision FIFO filled to %0d beats in %0d rounds", FIFO_BEATS, FIFO_ROUNDS);
+      sink_hold = 1'b1;
+      streaming = 1'b1;
+      fork
+        stream_symbols(0, 2 * FIFO_ROUNDS + 2);
+      join_none
+      for (int round = 0; round < FIFO_ROUNDS; round++) begin
+        wait_core(2000);
+        take_held_beats(12);
+        wait_core(150);
+        take_held_beats(FIFO_BEATS);
+        if (sink_run >= FIFO_BEATS) full_rounds++;
+        else report_failure($sformatf("round %0d: the decision FIFO gave %0d beats back to back, not %0d", round, sink_run, FIFO_BEATS));
+      end
+      $display("bench: the decision FIFO gave %0d beats back to back in %0d of %0d rounds", FIFO_BEATS, full_rounds, FIFO_ROUNDS);
+      sink_hold = 1'b0;
+      drain();
     endtask
 
     // Malformed start flags and source stalls
@@ -212,6 +247,26 @@
       end
       streaming = 1'b0;
       drain();
+      check_counters();
+
+      // Restarts of a symbol that waits for its busy slot
+      // Two symbols fill both slots, and the third, which must wait for the first
+      // one's slot, is cut short after its start beat and after its prefix. The
+      // restart takes the cut symbol's place, so its two prefix beats leave the
+      // skid buffer at once and its first two data beats find room there.
+      source_gap_percent = 0;
+      sink_mode = SINK_ALWAYS;
+      for (int cut = 1; cut <= 2; cut++) begin
+        $display("bench: restart of a waiting symbol cut after its %s", cut == 1 ? "start beat" : "two prefix beats");
+        streaming = 1'b1;
+        stream_symbol(0);
+        stream_symbol(1);
+        queue_partial_symbol(2, cut);
+        counted_input_errors++;
+        stream_symbol(2, 4);
+        streaming = 1'b0;
+        drain();
+      end
       check_counters();
       check_idle_status();
     endtask

@@ -178,11 +178,11 @@
     endtask
 
     // Queue a symbol once the source runs low
-    task automatic stream_symbol(int symbol);
+    task automatic stream_symbol(int symbol, int prompt_beats = 0);
       while (source_queue.size() > 34) @(negedge core_clk);
       prepare_symbol(symbol);
       starts_queued++;
-      queue_symbol(symbol);
+      queue_symbol(symbol, 34, prompt_beats);
     endtask
 
     task automatic queue_partial_symbol(int symbol, int beats);
@@ -200,6 +200,12 @@
 
     task automatic wait_received(int count);
       while (symbols_received < count) @(negedge core_clk);
+    endtask
+
+    // Let the held sink take a number of decision beats
+    task automatic take_held_beats(int count);
+      sink_allowance = count;
+      while (sink_allowance > 0) @(negedge core_clk);
     endtask
 
     // Wait until every queued symbol has come back

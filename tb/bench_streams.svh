@@ -15,6 +15,7 @@
   typedef struct packed {
     logic [31:0] data;
     logic        start;
+    logic        prompt;
     logic        whole;
     logic [15:0] serial;
     logic [15:0] symbol;
@@ -36,14 +37,21 @@
   int source_gap = 0;
   int source_gap_percent = 0;
   int source_gap_longest = 8;
+  int source_offered_cycle = 0;
+
+  // Cycles from offer to acceptance allowed for a beat that is due at once
+  localparam int PROMPT_WAIT_LIMIT = 4;
 
   // Sink state
   expected_beat_t expected_queue[$];
   int sink_mode = SINK_ALWAYS;
   int sink_ready_percent = 70;
   logic sink_hold = 1'b0;
+  int sink_allowance = 0;
   int sink_stall_left = 0;
   int sink_beat = 0;
+  int sink_last_take_cycle = -2;
+  int sink_run = 0;
 
   // Counts for the whole run
   int core_cycle = 0;
@@ -120,6 +128,9 @@
     int serial;
     beats_accepted++;
     note_progress();
+    if (beat.prompt && core_cycle - source_offered_cycle > PROMPT_WAIT_LIMIT) begin
+      report_failure($sformatf("beat %0d of a restarting symbol waited %0d cycles to be taken", beat.beat, core_cycle - source_offered_cycle));
+    end
     if (beat.start) begin
       starts_accepted++;
       counted_symbols_in++;
@@ -148,6 +159,9 @@
     int serial;
     beats_received++;
     note_progress();
+    sink_run = core_cycle == sink_last_take_cycle + 1 ? sink_run + 1 : 1;
+    sink_last_take_cycle = core_cycle;
+    if (sink_allowance > 0) sink_allowance--;
     if (decision_start !== (sink_beat == 0)) begin
       report_failure($sformatf("decision_start is %b on beat %0d of a symbol", decision_start, sink_beat));
     end
@@ -184,6 +198,7 @@
       end else if (!source_hold && source_queue.size() != 0) begin
         source_current = source_queue.pop_front();
         source_presenting = 1'b1;
+        source_offered_cycle = core_cycle;
         source_random = shuffle(source_random);
         if (int'(source_random[15:0] % 100) < source_gap_percent) source_gap = 1 + int'(source_random[31:16] % source_gap_longest);
       end
@@ -201,7 +216,7 @@
     sink_random = shuffle(sink_random);
     ready = 1'b1;
     if (sink_hold) begin
-      ready = 1'b0;
+      ready = sink_allowance > 0;
     end else if (sink_mode == SINK_RANDOM) begin
       ready = int'(sink_random[15:0] % 100) < sink_ready_percent;
     end else if (sink_mode == SINK_LONG) begin
@@ -243,8 +258,8 @@
     end
   end
 
-  // Queue one symbol of the loaded case, whole or cut short
-  task automatic queue_symbol(int symbol, int beats = 34);
+  // Queue one symbol of the loaded case, whole or cut short, with its first beats marked as due at once
+  task automatic queue_symbol(int symbol, int beats = 34, int prompt_beats = 0);
     source_beat_t beat;
     logic whole;
     int serial;
@@ -260,6 +275,7 @@
     for (int b = 0; b < beats; b++) begin
       beat.data = case_beat_data(symbol, b);
       beat.start = b == 0;
+      beat.prompt = b < prompt_beats;
       beat.whole = whole;
       beat.serial = 16'(serial);
       beat.symbol = 16'(symbol);
