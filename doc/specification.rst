@@ -382,9 +382,11 @@ the lane register at E1. The pass-control registers that fan out across
 the lanes are kept once for each lane or bank: ``lane_bank`` and
 ``pass_mode_lane_*`` at the bank-to-lane crossbar, ``read_address`` and
 ``read_enable`` on the read side, and ``pass_write_*`` and
-``pass_mode_bank_*`` on the write side. The stage and twiddle position go to
-the transform datapath from one register each (``transform_stage``,
-``transform_position``), because its port is shared by the lanes.
+``pass_mode_bank_*`` on the write side. The stage and twiddle position
+(``transform_stage``, ``transform_position``) go to the transform datapath
+with one copy for each lane, because with one shared copy placed timing put
+``transform_stage`` at the start of 4 of the 100 worst setup paths (the fan-out check of the verification
+guide, on the placed design).
 
 Memories
 --------

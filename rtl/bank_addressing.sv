@@ -37,8 +37,8 @@ module bank_addressing #(
 
   // compute units, in the cycle after E1
   output logic            transform_valid,
-  output logic [1:0]      transform_stage,
-  output logic [4:0]      transform_position,
+  output logic [3:0][1:0] transform_stage,
+  output logic [3:1][4:0] transform_position,
   output logic            squarer_valid,
 
   // unit activity, for the clock gates
@@ -242,13 +242,22 @@ module bank_addressing #(
       transform_valid <= delay_line[1].valid & (delay_line[1].kind == TYPE_TRANSFORM);
       squarer_valid <= delay_line[1].valid & (delay_line[1].kind == TYPE_SQUARE);
     end
-    transform_stage <= delay_line[1].stage;
-    case (delay_line[1].stage)
-      2'd0: transform_position <= delay_line[1].index[4:0];
-      2'd1: transform_position <= {2'd0, delay_line[1].index[2:0]};
-      2'd2: transform_position <= {4'd0, delay_line[1].index[0]};
-      default: transform_position <= 5'd0;
-    endcase
+  end
+
+  // Copy the stage and twiddle position for each lane of the transform datapath
+  // Placed timing showed one shared copy among the worst paths, so each lane has its own.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      transform_stage[m] <= delay_line[1].stage;
+    end
+    for (int m = 1; m < 4; m++) begin
+      case (delay_line[1].stage)
+        2'd0: transform_position[m] <= delay_line[1].index[4:0];
+        2'd1: transform_position[m] <= {2'd0, delay_line[1].index[2:0]};
+        2'd2: transform_position[m] <= {4'd0, delay_line[1].index[0]};
+        default: transform_position[m] <= 5'd0;
+      endcase
+    end
   end
 
   // Keep each unit clocked while one of its groups is in the loop

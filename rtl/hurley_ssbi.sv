@@ -130,8 +130,8 @@ module hurley_ssbi (
 
   // Compute units
   logic             transform_valid;
-  logic [1:0]       transform_stage;
-  logic [4:0]       transform_position;
+  logic [3:0][1:0]  transform_stage;
+  logic [3:1][4:0]  transform_position;
   logic             transform_out_valid;
   logic [3:0][31:0] transform_sample;
   logic             squarer_valid;

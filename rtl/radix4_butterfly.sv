@@ -2,7 +2,7 @@
 
 module radix4_butterfly (
   input  logic             clk,
-  input  logic             radix2,
+  input  logic [3:0][1:0]  stage,
   input  logic [3:0][31:0] sample,
   output logic [3:0][17:0] sum_real,
   output logic [3:0][17:0] sum_imag
@@ -17,6 +17,8 @@ module radix4_butterfly (
   logic signed [16:0] half_real [4];
   logic signed [16:0] half_imag [4];
   logic               radix2_lane [4];
+  logic               low_radix2;
+  logic               high_radix2;
 
   // Split the lanes
   always_comb begin
@@ -27,10 +29,13 @@ module radix4_butterfly (
   end
 
   // Pair lanes 0 and 1, 2 and 3 on a radix-2 pass
-  assign low_partner_real = radix2 ? sample_real[1] : sample_real[2];
-  assign low_partner_imag = radix2 ? sample_imag[1] : sample_imag[2];
-  assign high_first_real = radix2 ? sample_real[2] : sample_real[1];
-  assign high_first_imag = radix2 ? sample_imag[2] : sample_imag[1];
+  // Each pair select takes the stage copy of the lane it reads, to keep the select local.
+  assign low_radix2 = stage[1] == 2'd3;
+  assign high_radix2 = stage[2] == 2'd3;
+  assign low_partner_real = low_radix2 ? sample_real[1] : sample_real[2];
+  assign low_partner_imag = low_radix2 ? sample_imag[1] : sample_imag[2];
+  assign high_first_real = high_radix2 ? sample_real[2] : sample_real[1];
+  assign high_first_imag = high_radix2 ? sample_imag[2] : sample_imag[1];
 
   // Add and subtract the pairs, stage 1
   always_ff @(posedge clk) begin
@@ -48,7 +53,7 @@ module radix4_butterfly (
   // One copy per lane keeps the select of stage 2 local to its lane.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      radix2_lane[m] <= radix2;
+      radix2_lane[m] <= stage[m] == 2'd3;
     end
   end
 

@@ -4,8 +4,8 @@ module transform_datapath (
   input  logic             clk,
   input  logic             rst,
   input  logic             in_valid,
-  input  logic [1:0]       in_stage,
-  input  logic [4:0]       in_position,
+  input  logic [3:0][1:0]  in_stage,
+  input  logic [3:1][4:0]  in_position,
   input  logic [3:0][31:0] in_sample,
   output logic             out_valid,
   output logic [3:0][31:0] out_sample
@@ -19,7 +19,6 @@ module transform_datapath (
   logic [3:0][15:0] rounded_imag;
   logic [3:0][31:0] result;
   logic [31:0]      lane0_delay [2];
-  logic [6:0]       index_base;
   logic [6:0]       valid_pipeline;
 
   // Track valid groups through the seven stages
@@ -35,7 +34,7 @@ module transform_datapath (
   // Add and subtract, stages 1 and 2
   radix4_butterfly u_butterfly (
     .clk      (clk),
-    .radix2   (in_stage == 2'd3),
+    .stage    (in_stage),
     .sample   (in_sample),
     .sum_real (sum_real),
     .sum_imag (sum_imag)
@@ -68,18 +67,9 @@ module transform_datapath (
     {rounded_imag[0], rounded_real[0]} <= lane0_delay[1];
   end
 
-  // Form the twiddle index base (b mod S) 4^s, zero on the radix-2 pass
-  always_comb begin
-    case (in_stage)
-      2'd0: index_base = {2'd0, in_position};
-      2'd1: index_base = {in_position[4:0], 2'd0};
-      2'd2: index_base = {in_position[2:0], 4'd0};
-      default: index_base = 7'd0;
-    endcase
-  end
-
   // Rotate lanes 1 to 3 by their twiddle factors
   for (genvar m = 1; m < 4; m++) begin : twiddle_lane
+    logic [6:0]         index_base;
     logic [6:0]         index_stage1;
     logic [6:0]         index_stage2;
     logic signed [11:0] factor_real;
@@ -90,6 +80,16 @@ module transform_datapath (
     logic signed [28:0] product_imag;
     logic [15:0]        next_real;
     logic [15:0]        next_imag;
+
+    // Form the index base (b mod S) 4^s from this lane's copy, zero on the radix-2 pass
+    always_comb begin
+      case (in_stage[m])
+        2'd0: index_base = {2'd0, in_position[m]};
+        2'd1: index_base = {in_position[m][4:0], 2'd0};
+        2'd2: index_base = {in_position[m][2:0], 4'd0};
+        default: index_base = 7'd0;
+      endcase
+    end
 
     // Take index m (b mod S) 4^s, stages 1 and 2
     always_ff @(posedge clk) begin
