@@ -127,4 +127,4 @@ final: $(LAYOUT_DIR)/final.odb gds views
 # Picture of the routed design, drawn by OpenROAD from the final DEF
 route-picture: $(LAYOUT_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) \
-	  PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_RESOLUTION=0.2 openroad -exit -no_splash flow/picture.tcl
+	  PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_RESOLUTION=0.3 openroad -exit -no_splash flow/picture.tcl

@@ -5,3 +5,13 @@ placement_band_fences (south and north fenced),global_place,20.3,0.0,-,-,-,-,-,-
 placement_stitch_loop,scan_stitch,-,-,-,-,-,-,-,-
 placement_band_fences (second netlist guides only),detail_place,16.7,0.0,1100.9,0.0,-11.1,0,-,3755.4
 placement_band_fences (second netlist fenced),detail_place,53.2,0.0,1096.2,0.0,-10.1,0,-,3761.8
+route_first (clock tree),clock_tree,-9.6,-9.6,-,-,-33.9,-,-,3756.1
+route_first (timing repair),repair_timing,56.1,0.0,-,-,10.0,-,-,3864.8
+route_first (global route),global_route,58.7,0.0,-,-,3.3,0,-,3864.8
+route_first (detailed route),detail_route,67.0,0.0,-,-,7.4,0,0,3864.8
+route_first (sign-off slack and electrical),final,73.7,0.0,-,-,6.8,0,0,3864.8
+route_slew_fix (timing repair),repair_timing,56.1,0.0,1072.4,0.0,10.0,-,-,3864.9
+route_slew_fix (global route),global_route,59.0,0.0,1072.5,0.0,2.5,0,-,3864.9
+route_slew_fix (detailed route),detail_route,66.2,0.0,1075.5,0.0,7.3,0,0,3864.9
+route_slew_fix (routed repair),eco,66.2,0.0,1075.5,0.0,7.3,0,0,3864.9
+signoff_full (whole sign-off),final,73.1,0.0,-,-,7.0,0,0,3866.1
