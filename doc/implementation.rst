@@ -381,11 +381,12 @@ at that level, because a bank's two clock pins load a buffer with 50 fF, as
 much as a hundred flops do. The macros then see as many levels as the
 flops.
 
-The stage stops unless every clock reaches its registers through at least
-one buffer. A clock whose port drives registers straight would get a
-``BUFx4`` by ``insert_buffer -net``. It also stops unless ``scan_en``
-reaches its scan enables through a buffer tree with no net driving more
-than 64 loads. Placement's repair builds that tree.
+Every clock must reach its registers through a tree. A clock whose port
+still drives registers straight after the tree builder, as a clock of a few
+registers can, gets a ``BUFx4`` by ``insert_buffer -net``. Both clocks here
+got trees from the builder. The stage also stops unless ``scan_en`` reaches
+its scan enables through a buffer tree with no net driving more than 64
+loads. Placement's repair builds that tree.
 
 Finally the stage sets ``::clock_tree_built`` and reads the constraints
 again, so that the port budgets count from the mean clock arrival at the
