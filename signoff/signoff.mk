@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/hurley_ssbi.toml
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 
-.PHONY: signoff-design signoff-bench signoff-mutants signoff-early ci
+.PHONY: signoff-design signoff-bench signoff-function signoff-early ci
 
 # Check design.json against the sources
 signoff-design:
@@ -13,16 +13,16 @@ signoff-design:
 signoff-bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Run the testbench and its mutants on the RTL
-signoff-mutants:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants
+# Run the testbench, its coverage and its mutants on the RTL
+signoff-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # Hold the placed layout's constraints and taps to the limits
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Run every CI step in order, stopping at the first that fails
-CI_STEPS := model-test unit-test signoff-mutants synth place flow-checks equivalence signoff-early floorplan-check
+CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check
 
 ci:
 	@passed=0; \
