@@ -32,7 +32,11 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold_misses} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    set hold_options [list -hold_margin $eco_hold_margin]
+    if {[info exists ::env(FLOW_HOOKS)]} {
+      source $::env(FLOW_HOOKS)/eco.tcl
+    }
+    repair_timing -hold {*}$hold_options
   }
   detailed_placement
   check_placement -verbose

@@ -72,7 +72,7 @@ clock_tree_INPUTS := $(LAYOUT_DIR)/detail_place.odb flow/settings/place.tcl flow
 repair_timing_INPUTS := $(LAYOUT_DIR)/clock_tree.odb flow/settings/place.tcl flow/settings/clock.tcl flow/settings/repair.tcl $(BACKEND_SCENES)
 global_route_INPUTS := $(LAYOUT_DIR)/repair_timing.odb flow/settings/clock.tcl flow/settings/route.tcl $(BACKEND_SCENES)
 detail_route_INPUTS := $(LAYOUT_DIR)/global_route.odb flow/settings/clock.tcl flow/settings/route.tcl $(BACKEND_SCENES)
-eco_INPUTS := $(LAYOUT_DIR)/detail_route.odb flow/settings/clock.tcl flow/settings/repair.tcl flow/settings/route.tcl $(BACKEND_SCENES)
+eco_INPUTS := $(LAYOUT_DIR)/detail_route.odb flow/settings/clock.tcl flow/settings/repair.tcl flow/settings/route.tcl $(BACKEND_SCENES) $(FLOW_HOOKS)/eco.tcl
 final_INPUTS := $(LAYOUT_DIR)/eco.odb flow/settings/final.tcl
 LAYOUT_ENV += FLOW_HOOKS=$(FLOW_HOOKS)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
