@@ -257,7 +257,9 @@
       source_gap_percent = 0;
       sink_mode = SINK_ALWAYS;
       for (int cut = 1; cut <= 2; cut++) begin
-        $display("bench: restart of a waiting symbol cut after its %s", cut == 1 ? "start beat" : "two prefix beats");
+        string cut_beats;
+        cut_beats = cut == 1 ? "start beat" : "two prefix beats";
+        $display("bench: restart of a waiting symbol cut after its %s", cut_beats);
         streaming = 1'b1;
         stream_symbol(0);
         stream_symbol(1);
