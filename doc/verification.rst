@@ -180,13 +180,18 @@ Runs
      - workload, mixed
      - ``decision_ready`` low for 2,000 cycles after symbol 10, then the
        interval over the next 40 symbols, and the same stall with iteration
-       counts that change with every symbol
+       counts that change with every symbol. Then the decision FIFO is
+       filled to its 20 beats 19 times, once at each position of its store,
+       and must give the 20 beats back to back each time.
    * - ``malformed``
      - random
      - beats with no open symbol, symbols cut short by a new start after
        1, 12 and 33 beats, a stall of 3,000 cycles in mid-symbol, source
        gaps and a random sink. INPUT_ERRORS must count eight errors and
-       every whole symbol must come out right.
+       every whole symbol must come out right. Then a symbol that waits for
+       its busy slot is cut short after its start beat and after its
+       prefix, and the first four beats of the restarted symbol must each
+       be taken within 4 cycles of being offered.
    * - ``core_reset``
      - workload
      - ``core_rst_n`` in mid-traffic, with an AHB-Lite read and write during
@@ -236,8 +241,8 @@ workload run prints them as ``FIGURE symbol_interval_cycles`` and
 Results
 -------
 
-All twelve runs pass on the RTL in sign-off's bench group, in about
-3 seconds together.
+All twelve runs pass on the RTL in sign-off's bench group. Run one after
+the other by ``make bench``, they take about 11 seconds together.
 
 .. list-table::
    :header-rows: 1
@@ -297,15 +302,80 @@ case before it was trusted.
    * - a slot's wait for its own write-back shortened by 4 cycles
      - ``workload``
      - latency of 976 cycles, below the floor of 1,049
+   * - one store entry of the decision FIFO written in every cycle, not
+       only when a beat is complete
+     - ``decision_stall``
+     - ``decision_start`` high on beat 13 of a symbol
+   * - a restart waits for the slot like a new symbol
+     - ``malformed``
+     - beat 2 of the restarted symbol waited 2,018 cycles
 
-Sign-off's coverage and mutant checks run the same twelve runs. They
-reach 93.0% of the RTL's lines and 84.5% of its branches. The branches
-left are the twiddle ROM entries whose exponent no pass forms and the
-saturation of Z[k], which the specification shows cannot occur, so no
-input reaches them. Of the drawn mutants the runs catch 27 of 30 over all
-modules and 16 of 20 in control logic. The survivors change only clock
-enables, how early a restarted symbol may start, or when a FIFO entry is
-first written, and none of them changes a value at the ports.
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks run the same twelve runs, and CI
+runs both with the bench (``make signoff-function``, about 5 minutes).
+The runs reach all 869 counted lines and all 350 counted branches of the
+RTL. The sign-off configuration leaves out two groups of points that no
+input reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points left out
+     - Module
+     - Reason
+   * - the default item of the twiddle table
+     - ``twiddle_rom``
+     - The passes form only 64 exponents, and the table holds only those.
+   * - both arms of the saturation of Z[k], real and imaginary part
+     - ``canceller``
+     - A part of 4 Y[k] - F[k] is at most 31,340, as the specification
+       shows under Number formats. The real part's saturating arm is met
+       only by stale values in cycles that carry no bin.
+
+Before the twiddle table was cut to the exponents that the passes form,
+the runs reached 93.0% of the lines and 84.5% of the branches. The misses
+were the 64 entries that no pass reads and the saturation of Z[k].
+
+Of the drawn mutants the runs catch 28 of 30 over all modules and 17 of
+20 in control logic, and sign-off proves 2 more in control logic
+equivalent. The FIFO fill of
+the decision stall run and the restarts of the malformed run were added
+for two earlier survivors, which they now catch. The five survivors left
+all change a unit's clock enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect on the clock
+   * - ``u_egress_gate`` enable stuck at 1
+     - the egress clock never stops
+   * - ``u_egress_hold`` count-down condition stuck at 1
+     - the egress hold wraps around, so its clock stops only one cycle in
+       16 while idle
+   * - ``u_canceller_hold`` count-down by zero
+     - the canceller clock never stops once a reset has ended
+   * - ``canceller_active`` inverted after delay stages 0 to 2
+     - the canceller clock also runs while no bin is in the loop. Its
+       activity drops for up to three cycles while the first bins of a
+       slice pass are in stages 0 to 2, and the three-cycle hold keeps the
+       gate open through them.
+   * - ``transform_active`` with the valid bit of delay stage 0 inverted
+     - the transform clock also runs while stage 0 holds an idle entry of
+       transform kind, and stops at the edge at which a lone group moves
+       from stage 0 to stage 1. The datapath takes a group only from the
+       lane register one edge later, so it holds no valid group at that
+       edge.
+
+No test at the ports can catch these mutants. Each one only adds clock
+edges, or removes an edge at which the unit holds no valid bin or group.
+Such an edge changes registers that a valid bit qualifies or that are
+written again before they are read, so the ports see the same values. The
+loading run shows it for the extra edges, because ``test_mode`` opens
+every gate in every cycle there, and its labels, counters and table reads
+are all right.
 
 Limits of the bench
 -------------------
