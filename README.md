@@ -11,7 +11,7 @@ interface are in `doc/`, and the tools and the steps they run are listed in
 make ci
 ```
 
-This runs the model tests, the RTL unit tests, the testbench and its
-mutants under the sign-off command, synthesis, the layout through global
-placement and scan stitching with its checks, the equivalence check and the
-early sign-off run. CI runs the same command through `.ci/run`.
+This runs the model tests, the RTL unit tests, the testbench with its
+coverage and mutants under the sign-off command, synthesis, the layout
+through global placement and scan stitching with its checks, the
+equivalence check and the early sign-off run. CI runs the same command through `.ci/run`.
