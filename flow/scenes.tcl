@@ -13,6 +13,12 @@ define_scene ss -mode $mode -liberty $slow_libs
 define_scene ff -mode $mode -liberty [concat $fast_libs $macro_libs]
 puts "corners: ss and ff in mode $mode"
 
+# Read the constraints again, so that the port budgets count from a register that stands near the mean
+# clock arrival at both corners, as sign-off picks one for each corner
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  read_constraints
+}
+
 # Setup slack at the slow corner, hold slack at the fast one, and the share of SLVT cells, as stage figures
 proc timing_figures {} {
   set figures [list \
