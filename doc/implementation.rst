@@ -401,19 +401,19 @@ registers from then on.
      - Latency (ps)
      - Skew (ps)
    * - core_clk
-     - 4,190
-     - 202, and 8 for the macros
-     - 215.4 to 223.8
-     - 8.4
+     - 4,206
+     - 238, and 8 for the macros
+     - 214.4 to 221.6
+     - 7.3
    * - fab_clk
      - 88
-     - 5
-     - 64.1 to 66.0
-     - 2.0
+     - 7
+     - 68.3 to 69.3
+     - 1.0
 
 The figures are the tree builder's, at SS with placement parasitics. With
 the 5% derates of the constraints the timer puts the core_clk flops between
-226 and 235 ps and the macro pins between 237 and 251 ps.
+225 and 240 ps and the macro pins between 236 and 256 ps.
 
 Timing repair
 -------------
@@ -421,22 +421,28 @@ Timing repair
 Timing is repaired at two corners in one session: setup at SS (0.63 V,
 100 C) and hold at FF (0.77 V, 0 C), with hold checked at SS too. The
 macros have only a typical view, which serves both corners with the 10%
-derate of the constraints.
+derate of the constraints. Once both corners are loaded, every stage reads
+the constraints again, so that the port budgets count from a register that
+stands near the mean clock arrival at both corners. Sign-off picks that
+register for each corner, and with the slow corner alone the flow read the
+hold of the sample inputs at FF 4 ps better than sign-off did.
 
 The repair fixes slew, capacitance and fanout first, then setup with LVT
 cells alone. SLVT cells come in only where LVT falls short, in a second
 pass, and the stage stops if they pass 28% of the cells. On this netlist
-LVT met setup with 56 ps to spare, so the design holds no SLVT cell.
+LVT met setup with 59 ps to spare, so the design holds no SLVT cell.
 
-Hold is repaired with LVT buffers to a margin of 10 ps. Most of the 1,439
+Hold is repaired with LVT buffers to a margin of 10 ps. Most of the 1,349
 hold buffers serve the SRAM inputs, which need 50 ps of hold, and they take
 the strips that the floorplan left in front of the macro pins. A last round
 of slew repair sizes up any hold buffer that drives a wide macro net too
 slowly at the slow corner, and hold is repaired again after it.
 
 The setup margin of 10 ps and the hold margin of 10 ps cover the step from
-placement estimates to extracted wires. On this design setup gained 10 ps
-and hold lost 3 ps over that step, as the run table shows.
+placement estimates to extracted wires. On this design setup gained 7 ps
+over that step, and hold at FF lost up to 10 ps on the sample inputs, whose
+registers the routed clock reaches later than the estimate did. The routed
+repair pads those ends.
 
 Routing
 -------
@@ -464,8 +470,9 @@ Routed repair
 The ``eco`` stage reads the routed database and its SPEF. Where setup at
 SS or hold at either corner lies under 5 ps, or a pin breaks a slew or
 capacitance limit, it repairs that inside an incremental global route,
-legalizes, and routes the changed nets again in detail. Otherwise it saves
-the database unchanged. The margin of 5 ps covers the difference between
+legalizes, and routes the changed nets again in detail. Hold repair there
+pads only the ends that miss, which keeps the change small. Otherwise the
+stage saves the database unchanged. The margin of 5 ps covers the difference between
 the flow's extraction and sign-off's, which was under 1 ps of hold and
 7 ps of setup on the first routed layout.
 

@@ -15,3 +15,8 @@ route_slew_fix (global route),global_route,59.0,0.0,1072.5,0.0,2.5,0,-,3864.9
 route_slew_fix (detailed route),detail_route,66.2,0.0,1075.5,0.0,7.3,0,0,3864.9
 route_slew_fix (routed repair),eco,66.2,0.0,1075.5,0.0,7.3,0,0,3864.9
 signoff_full (whole sign-off),final,73.1,0.0,-,-,7.0,0,0,3866.1
+route_lane_copies (timing repair),repair_timing,59.3,0.0,-,-,10.1,-,-,3921.1
+route_lane_copies (global route),global_route,57.2,0.0,-,-,-4.0,0,-,3921.1
+route_lane_copies (detailed route),detail_route,66.4,0.0,-,-,0.4,0,0,3921.1
+route_lane_copies (routed repair),eco,66.4,0.0,-,-,6.2,0,0,3922.1
+signoff_full_2 (whole sign-off),final,80.0,0.0,-,-,6.3,0,0,3923.4
