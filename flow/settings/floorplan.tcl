@@ -6,8 +6,10 @@ set aspect_ratio 5
 set core_margin_x 0.54
 set core_margin_y 1.08
 
-# Die width frozen at RTL freeze, a whole number of sites plus both margins; empty follows the netlist
-set frozen_die_width ""
+# Die width frozen at RTL freeze (commit f9ea996), a whole number of sites plus both margins: 762 sites of
+# 0.054 um and two margins of 0.54 um. The netlist of that commit at 54% utilization in a 1:5 strip gave
+# this outline; an empty value follows the netlist again
+set frozen_die_width 42.228
 
 # Bands from south to north, each with the instance prefixes of its units
 set band_density 0.55
