@@ -70,3 +70,8 @@ max = 832
 [[goal]]
 figure = "bench_symbol_latency_cycles"
 max = 1400
+
+# Outline fixed at RTL freeze: 54% starting utilization of the frozen netlist in a 1:5 strip, 42.228 x 211.14 um
+[[goal]]
+figure = "die_area_um2"
+max = 8917
