@@ -46,7 +46,16 @@ foreach inst [[block] getInsts] {
   }
 }
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains Core
-add_pdn_connect -grid macros -layers $macro_connect
+foreach {layer width spacing pitch offset} $macro_straps {
+  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach pair $macro_connect {
+  if {[dict exists $cut_pitches $pair]} {
+    add_pdn_connect -grid macros -layers $pair -cut_pitch [dict get $cut_pitches $pair]
+  } else {
+    add_pdn_connect -grid macros -layers $pair
+  }
+}
 
 pdngen
 

@@ -8,7 +8,7 @@ set straps {
   M5 0.120 0.072  5.40 1.00
   M6 0.288 0.096  5.40 1.00
   M7 0.544 0.128 10.80 2.00
-  M8 1.600 1.000 10.80 2.00
+  M8 1.600 1.000  5.40 2.00
 }
 
 # Supply pins: M9 straps the height of the strip, this many pairs across the width
@@ -22,14 +22,23 @@ set cut_pitches {
   {M8 M9} {0.114 0.114}
 }
 
-# Macro supply pins on M4 reach the M5 straps that cross them
-set macro_connect {M4 M5}
+# Straps over the macros: layer, width, gap, pitch, offset from the macro's edge
+# Each bank draws about 6.8 mW through its M4 bars at the workload, so the core grid's one strap of each net
+# per bank left 15 mV on VDD. Straps at 2.16 um on M5 and M6 feed every bar from several points.
+set macro_straps {
+  M5 0.120 0.420 2.16 0.30
+  M6 0.288 0.252 2.16 0.30
+}
 
-# Drop estimate: the macro powers of the specification, and M8 and M9 resistance in kohm/um
-# at minimum width from the extraction rules, since the platform gives those layers none.
+# Macro supply pins on M4 reach the M5 straps that cross them, and the macro straps reach the core grid's M7
+set macro_connect {{M4 M5} {M5 M6} {M6 M7}}
+
+# Drop estimate: each macro's power at the workload, Liberty's internal power at the workload's activity
+# plus the specification's figure, as sign-off draws it. M8 and M9 resistance in kohm/um at minimum width
+# from the extraction rules, since the platform gives those layers none.
 set macro_power {
-  fakeregfile_64x64 1.2e-3
-  fakeram7_64x28    0.6e-3
+  fakeregfile_64x64 6.8e-3
+  fakeram7_64x28    1.4e-3
 }
 set supply_layer_resistance {
   M8 8.44656e-3

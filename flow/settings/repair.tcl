@@ -9,4 +9,4 @@ set slvt_limit_pct 28
 
 # Slack to aim for in ps, beyond what the placement estimates give, for the wires to come
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15

@@ -12,6 +12,7 @@ set route_threads 8
 set route_seed 1
 set route_iterations 64
 
-# The routed repair aims this far past zero, in ps, for what sign-off's own extraction may differ by
+# The routed repair aims this far past zero, in ps, for what sign-off's own extraction may differ by.
+# Hold keeps 10 ps more at FF, because timed flat at the chip level a block's hold reads 4 to 6 ps worse.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 12
