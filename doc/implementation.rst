@@ -241,59 +241,59 @@ so abutting strips continue the same M9 grid.
      - horizontal
      - 1.600
      - 1.000
-     - 10.80
+     - 5.40
    * - M9 (pins)
      - vertical
      - 1.600
      - 1.000
      - 20.979
+   * - M5 over the macros
+     - vertical
+     - 0.120
+     - 0.420
+     - 2.16
+   * - M6 over the macros
+     - horizontal
+     - 0.288
+     - 0.252
+     - 2.16
 
-The M5 straps cross the macros and reach their M4 supply bars, so every
-bank gets at least one strap of each net across all of its bars. V6 cuts
+The core's M5 straps cross the macros and reach their M4 supply bars. Over
+each macro a grid of its own adds M5 and M6 straps at 2.16 um, which feed
+every bar of a bank from three or four points and join the core's M7
+straps. Signals keep about two thirds of the M5 and M6 tracks over the
+macros. V6 cuts
 stand 0.078 um apart, because the DRC deck wants 45 nm between them, and V8
 cuts 0.114 um apart. The gap between M8 and M9 straps of 1 um is the
 spacing that wires of their width and length need.
 
-The drop was sized by hand and checked with the router's grid analysis. At
-the placed power of 22.8 mW, taken from the slow libraries at 0.63 V with
-the specification's macro powers (1.2 mW a bank, 0.6 mW a 64x28 table), the
-current density over the core is about 4.3 uA/um2. Each level of the grid,
-fed from both ends over its own span, then loses about half a millivolt or
-less:
+Sign-off reads the drop at the power of its workload. Each bank draws
+about 6.8 mW there and each 64x28 table 1.4 mW, because sign-off adds the
+specification's macro power (1.2 mW a bank, 0.6 mW a table) to the power
+that the macros' Liberty views give at the workload's activity. Together
+the macros draw 32.7 mW of the block's 41.2 mW. With the first grid, which
+had one M5 strap of each net across a bank and M8 at 10.8 um, sign-off
+read 15.0 mV (2.14%) on VDD at bank 1 and 2.11% on VSS, in run
+``signoff_clean_freeze``. A bank's 9.7 mA then came down one M7 strap and
+one or two M5 straps, through single V4 cuts into its bars.
 
-.. list-table::
-   :header-rows: 1
+This guide first gave 0.4% by hand and 0.94% from the router's analysis.
+Both took the specification's macro powers alone, and the router's
+analysis took the power of the placed design at SS, 22.8 mW. The macro
+power makes the whole gap. The routed layout's grid, solved with
+sign-off's power for every instance and the kit's sheet resistances, gives
+2.05% on VDD, and 0.60% with the specification's macro powers put back.
+Both analyses feed the grid at the M9 pins, and the resistance that the
+flow gives M8 and M9 (the extraction rules' 8.4 ohm/um at minimum width)
+changes the result by less than the rounding.
 
-   * - Level
-     - Span (um)
-     - Drop (mV)
-   * - M1 and M2 rails between M5 straps
-     - 5.4
-     - 0.23
-   * - M5 between M6 straps
-     - 5.4
-     - 0.32
-   * - M6 between M7 straps
-     - 10.8
-     - 0.44
-   * - M7 between M8 straps
-     - 10.8
-     - 0.49
-   * - M8 between M9 pins
-     - 21.0
-     - 0.53
-   * - via stack from M5 to the rails
-     -
-     - about 0.6
-
-That is about 2.6 mV, or 0.4% of the supply. The analysis gives a mean of
-1.8 mV and a worst point of 5.9 mV (0.94%) on VDD, in the channel between
-the banks, where the banks' 4.8 mW meets the channel's own cells. VSS is
-worst (7.9 mV, 1.25%) at the unit clock gates in the same channel, which
-with ideal clocks drive a thousand flops each directly. The limit is 3%.
-The platform gives M8 and M9 no resistance, so the analysis takes the
-extraction rules' values. The power rests on typical or abstract macro
-views and ideal clocks, so these figures are estimates.
+The macro straps and the halved M8 pitch bring the drop to 7.6 mV (1.09%)
+on VDD at bank 1 and 6.9 mV (0.98%) on VSS at bank 2, in run
+``closure_hold_drop``. The limit is 3%, which the block shares with the
+chip's M8 and M9 grid above it. The power rests on the macros' typical
+views and the specification's macro powers, so these figures are
+estimates. ``make layout-report`` gives the router's estimate at
+placement with the same macro powers.
 
 Signals route on M2 to M7, the clock on M4 to M7. M8 and M9 carry supply
 only.
@@ -432,15 +432,15 @@ cells alone. SLVT cells come in only where LVT falls short, in a second
 pass, and the stage stops if they pass 28% of the cells. On this netlist
 LVT met setup with 59 ps to spare, so the design holds no SLVT cell.
 
-Hold is repaired with LVT buffers to a margin of 10 ps. Most of the 1,349
+Hold is repaired with LVT buffers to a margin of 15 ps. Most of the 2,026
 hold buffers serve the SRAM inputs, which need 50 ps of hold, and they take
 the strips that the floorplan left in front of the macro pins. A last round
 of slew repair sizes up any hold buffer that drives a wide macro net too
 slowly at the slow corner, and hold is repaired again after it.
 
-The setup margin of 10 ps and the hold margin of 10 ps cover the step from
-placement estimates to extracted wires. On this design setup gained 7 ps
-over that step, and hold at FF lost up to 10 ps on the sample inputs, whose
+The setup margin of 10 ps and the hold margin of 15 ps cover the step from
+placement estimates to extracted wires. On this design setup gained 8 ps
+over that step, and hold at FF lost up to 13 ps on the sample inputs, whose
 registers the routed clock reaches later than the estimate did. The routed
 repair pads those ends.
 
@@ -468,13 +468,15 @@ Routed repair
 -------------
 
 The ``eco`` stage reads the routed database and its SPEF. Where setup at
-SS or hold at either corner lies under 5 ps, or a pin breaks a slew or
+SS lies under 5 ps, hold at either corner under 12 ps, or a pin breaks a slew or
 capacitance limit, it repairs that inside an incremental global route,
 legalizes, and routes the changed nets again in detail. Hold repair there
 pads only the ends that miss, which keeps the change small. Otherwise the
-stage saves the database unchanged. The margin of 5 ps covers the difference between
-the flow's extraction and sign-off's, which was under 1 ps of hold and
-7 ps of setup on the first routed layout.
+stage saves the database unchanged. The setup margin of 5 ps covers the
+difference between the flow's extraction and sign-off's, which was under
+1 ps of hold and 7 ps of setup on the first routed layout. Hold keeps 12 ps,
+because a block timed flat at the chip level reads its hold 4 to 6 ps worse
+than alone, and sign-off must see at least 10 ps at FF on every path.
 
 Fill and final database
 -----------------------
