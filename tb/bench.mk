@@ -21,7 +21,7 @@ $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_MODELS) $(RTL_FILES) des
 bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	tb/run_bench.sh $(BENCH_DIR)/two-state $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-# Run them again in four states
+# Run them again in four states, with the 1 ns time unit that sign-off gives the bench
 bench-four-state:
 	@mkdir -p $(BENCH_DIR)
-	tb/run_bench.sh $(BENCH_DIR)/four-state $(SIM) --top $(BENCH_TOP) -Itb $(BENCH_FILES)
+	tb/run_bench.sh $(BENCH_DIR)/four-state $(SIM) --timescale 1ns/1ps --top $(BENCH_TOP) -Itb $(BENCH_FILES)
