@@ -207,21 +207,46 @@ The front end serves one transfer at a time. A transfer to a register or a
 table crosses to the core_clk domain and back, and the core handles the
 accesses in the order of the transfers, so a read always returns the value
 left by every earlier write. With both clocks at their functional periods
-you can expect these wait states:
+you can expect these wait states, and no transfer that ends OKAY takes
+more than the bound:
 
 .. list-table::
    :header-rows: 1
 
    * - Transfer
      - Wait states
+     - Bound
    * - register read or write
      - 5
-   * - table read or write, memory free
-     - 7
-   * - register read right behind another transfer
+     - 9
+   * - register access right behind another transfer
      - 7, while the handshake returns to zero
+     - 9
+   * - register access in the first cycles after a reset
+     - 8, while the front end holds its request low
+     - 9
+   * - table read or write, memory free
+     - 6 or 7
+     - 60
+   * - table access right behind another transfer or after a reset
+     - up to 10
+     - 60
    * - table access while slices read that memory
-     - up to about 60 (126 core_clk cycles of slices)
+     - up to 60 (126 core_clk cycles of slices)
+     - 60
+
+The bounds follow from the handshake. The request to the core rises at most
+four fab_clk edges after the address phase, which is the case behind
+another transfer and during the hold-off after a reset. The core raises its
+acknowledge at most 5 core_clk cycles after the request rises for a
+register, and at most 134 for a table, of which up to 126 are the two
+slices that may hold the memory. The front end catches the acknowledge at
+the first fab_clk edge after it, at most 3 edges after the request for a
+register and 54 for a table, sees it through its synchronizer at the next
+edge and ends the data phase at the edge after that. A register access
+therefore takes at most 4 + 3 + 2 = 9 wait states and a table access at
+most 4 + 54 + 2 = 60. In silicon, a synchronizer stage that settles late
+can add one edge, which the bounds leave out.
 
 Where a transfer meets other activity, the outcomes are these.
 
@@ -266,7 +291,7 @@ rest of the engine is given in the specification.
        effect, and a table access that had not started is cancelled. The
        core_clk domain keeps its registers, counters, tables and symbols.
    * - transfer in the first cycle after ``fab_rst_n`` rises
-     - Taken, and answered correctly, after 7 or 8 wait states for a
+     - Taken, and answered correctly, after 8 or 9 wait states for a
        register.
    * - write and read in the first two cycles after ``fab_rst_n`` rises
      - Both end OKAY, and the read returns the written value.
