@@ -21,6 +21,10 @@
   localparam int AHB_WAIT_LIMIT = 400;
   localparam int AHB_RECORDS = 4096;
 
+  // Most wait states of an OKAY transfer, as the interface states them
+  localparam int REGISTER_WAIT_BOUND = 9;
+  localparam int TABLE_WAIT_BOUND = 60;
+
   typedef struct packed {
     logic        write;
     logic [11:0] address;
@@ -40,6 +44,18 @@
   logic [1:0] ahb_result [0:AHB_RECORDS-1];
   real ahb_accept_ns [0:AHB_RECORDS-1];
   real ahb_end_ns [0:AHB_RECORDS-1];
+  int ahb_accept_cycle [0:AHB_RECORDS-1];
+  int fab_cycle = 0;
+
+  // Least and most wait states of OKAY engine transfers, by kind
+  localparam int REGISTER_READ = 0;
+  localparam int REGISTER_WRITE = 1;
+  localparam int TABLE_READ = 2;
+  localparam int TABLE_WRITE = 3;
+
+  int wait_count [0:3] = '{0, 0, 0, 0};
+  int wait_least [0:3] = '{0, 0, 0, 0};
+  int wait_most [0:3] = '{0, 0, 0, 0};
 
   // Driver state
   logic ahb_address_busy = 1'b0;
@@ -89,6 +105,42 @@
     return ahb_result_data[id % AHB_RECORDS];
   endfunction
 
+  function automatic string wait_kind_name(int kind);
+    case (kind)
+      REGISTER_READ: return "register_read";
+      REGISTER_WRITE: return "register_write";
+      TABLE_READ: return "table_read";
+      default: return "table_write";
+    endcase
+  endfunction
+
+  // Count the wait states of an OKAY transfer against its bound
+  function automatic void record_wait_states(ahb_request_t request, int waits);
+    logic table_access;
+    int kind;
+    int bound;
+    table_access = request.address[11:8] == 4'h4 || request.address[11:8] == 4'h8;
+    kind = 2 * int'(table_access) + int'(request.write);
+    bound = table_access ? TABLE_WAIT_BOUND : REGISTER_WAIT_BOUND;
+    if (wait_count[kind] == 0 || waits < wait_least[kind]) wait_least[kind] = waits;
+    if (wait_count[kind] == 0 || waits > wait_most[kind]) wait_most[kind] = waits;
+    wait_count[kind]++;
+    if (waits > bound) begin
+      report_failure($sformatf("%s of 0x%03h took %0d wait states, above the bound of %0d", wait_kind_name(kind), request.address, waits, bound));
+    end
+  endfunction
+
+  function automatic void print_wait_states();
+    for (int kind = 0; kind < 4; kind++) begin
+      string bound;
+      bound = $sformatf("<=%0d", kind >= TABLE_READ ? TABLE_WAIT_BOUND : REGISTER_WAIT_BOUND);
+      if (wait_count[kind] != 0) begin
+        print_measure({wait_kind_name(kind), "_wait_states_least"}, $sformatf("%0d", wait_least[kind]), "fab_clk_cycles", bound);
+        print_measure({wait_kind_name(kind), "_wait_states_most"}, $sformatf("%0d", wait_most[kind]), "fab_clk_cycles", bound);
+      end
+    end
+  endfunction
+
   function automatic string outcome_name(logic [1:0] outcome);
     case (outcome)
       AHB_OKAY: return "OKAY";
@@ -101,6 +153,7 @@
   always @(posedge fab_clk) begin
     logic bus_ready;
     bus_ready = ahb_hready;
+    fab_cycle++;
 
     // End or accept phases
     if (!fab_rst_n) begin
@@ -119,12 +172,14 @@
             report_failure($sformatf("HRDATA is unknown at the end of the read of 0x%03h", ahb_data_request.address));
           end
           ahb_finish(ahb_data_id, ahb_hresp ? AHB_ERROR : AHB_OKAY, ahb_hrdata);
+          if (!ahb_hresp) record_wait_states(ahb_data_request, ahb_data_waits);
         end
         if (ahb_data_waits > ahb_longest_transfer) ahb_longest_transfer = ahb_data_waits;
       end
       ahb_data_busy = 1'b0;
       if (ahb_address_busy) begin
         ahb_accept_ns[ahb_address_id % AHB_RECORDS] = $realtime;
+        ahb_accept_cycle[ahb_address_id % AHB_RECORDS] = fab_cycle;
         if (ahb_address_request.kind[1]) begin
           ahb_data_busy = 1'b1;
           ahb_data_request = ahb_address_request;

@@ -9,6 +9,48 @@
     // the write-back of the pass before, so its latency cannot be shorter.
     localparam int SYMBOL_LATENCY_FLOOR = 20 * 32 + 3 * 63 + 22 * 10;
 
+    // Pass schedule of a lone symbol at n iterations: 4 + 8n transform passes,
+    // 1 + n slices, and a wait of 10 cycles before every pass after the first
+    function automatic int latency_floor(int iterations);
+      return (4 + 8 * iterations) * 32 + (1 + iterations) * 63 + (4 + 9 * iterations) * 10;
+    endfunction
+
+    // From the first input beat, the 33 beats after it and every pass but the final slice
+    function automatic int first_beat_floor(int iterations);
+      return 33 + (4 + 8 * iterations) * 32 + iterations * 63 + (4 + 9 * iterations) * 10;
+    endfunction
+
+    // Engine cycles of one symbol, which the interval cannot beat
+    function automatic int engine_work(int iterations);
+      return 191 + 319 * iterations;
+    endfunction
+
+    // Check a lone symbol's latency against the pass schedule
+    function automatic void check_latency_floor(int serial, int iterations);
+      int latency;
+      int first_latency;
+      latency = output_last_cycle[serial] - input_last_cycle[serial];
+      first_latency = output_first_cycle[serial] - input_first_cycle[serial];
+      if (latency < latency_floor(iterations)) begin
+        report_failure($sformatf("latency %0d cycles at an iteration count of %0d is below %0d, so a pass did not wait for the write-back", latency, iterations, latency_floor(iterations)));
+      end
+      if (first_latency < first_beat_floor(iterations)) begin
+        report_failure($sformatf("first beat latency %0d cycles at an iteration count of %0d is below %0d", first_latency, iterations, first_beat_floor(iterations)));
+      end
+    endfunction
+
+    // Check a steady-state interval against the engine's work, which it cannot beat
+    // At one and three iterations the specification sets no interval, so the
+    // work is also the bound, because the engine never idles in steady state.
+    function automatic void check_interval_work(real interval, int iterations);
+      if (interval < real'(engine_work(iterations))) begin
+        report_failure($sformatf("interval %0.2f cycles at an iteration count of %0d is below the engine's %0d cycles of work", interval, iterations, engine_work(iterations)));
+      end
+      if (iterations != 2 && interval > real'(engine_work(iterations))) begin
+        report_failure($sformatf("interval %0.2f cycles at an iteration count of %0d exceeds the engine's %0d cycles of work, so the engine idled", interval, iterations, engine_work(iterations)));
+      end
+    endfunction
+
     // Sustained traffic at two iterations, for throughput, latency and power
     task automatic run_workload();
       int latency;
@@ -34,6 +76,7 @@
         if (latency < SYMBOL_LATENCY_FLOOR) report_failure($sformatf("latency %0d cycles is below %0d, so a pass did not wait for the write-back", latency, SYMBOL_LATENCY_FLOOR));
       end
       latency = output_last_cycle[0] - input_last_cycle[0];
+      check_latency_floor(0, 2);
 
       // Stream the rest back to back
       stream_symbols(2, case_symbol_count - 2);
@@ -48,6 +91,10 @@
       $display("FIGURE symbol_latency_cycles %0d", latency);
       $display("FIGURE symbol_interval_cycles %0.2f", interval);
       if (interval > SYMBOL_INTERVAL_LIMIT) report_failure($sformatf("interval %0.2f cycles exceeds %0.0f", interval, SYMBOL_INTERVAL_LIMIT));
+      check_interval_work(interval, 2);
+      print_measure("symbol_interval_iterations_2", $sformatf("%0.2f", interval), "core_clk_cycles", $sformatf("<=%0.0f", SYMBOL_INTERVAL_LIMIT));
+      print_measure("symbol_latency_iterations_2", $sformatf("%0d", latency), "core_clk_cycles", $sformatf("<=%0d", SYMBOL_LATENCY_LIMIT));
+      print_measure("first_beat_latency_iterations_2", $sformatf("%0d", output_first_cycle[0] - input_first_cycle[0]), "core_clk_cycles", "-");
       check_counters();
       check_idle_status();
     endtask
@@ -61,6 +108,7 @@
       foreach (names[i]) begin
         load_case(names[i]);
         tables_in_force = -1;
+        if (names[i] != "mixed") time_iteration_count(case_iterations(0));
         source_gap_percent = names[i] == "mixed" ? 20 : 0;
         sink_mode = names[i] == "iter3" ? SINK_RANDOM : SINK_ALWAYS;
         stream_symbols(0, case_symbol_count);
@@ -69,6 +117,40 @@
       end
       stop_background_rewrites();
       check_idle_status();
+    endtask
+
+    // Time a lone symbol, then the interval over 40 symbols, as the workload run does
+    task automatic time_iteration_count(int iterations);
+      int lone;
+      int first;
+      int last;
+      int latency;
+      real interval;
+      for (int s = 0; s < case_symbol_count; s++) begin
+        if (case_iterations(s) != iterations) report_failure($sformatf("case %s symbol %0d does not have an iteration count of %0d", case_name, s, iterations));
+      end
+      source_gap_percent = 0;
+      sink_mode = SINK_ALWAYS;
+
+      // Lone symbol
+      lone = whole_pushed;
+      stream_symbol(0);
+      while (sequence_state[lone] != SEQUENCE_DONE) @(negedge core_clk);
+      latency = output_last_cycle[lone] - input_last_cycle[lone];
+      $display("bench: symbol alone at an iteration count of %0d, last input beat to last decision beat %0d cycles", iterations, latency);
+      check_latency_floor(lone, iterations);
+
+      // Back to back, leaving out the last symbol, which runs alone
+      stream_symbols(1, 45);
+      drain();
+      last = whole_pushed - 2;
+      first = last - 40;
+      interval = interval_cycles(first, last);
+      $display("bench: interval at an iteration count of %0d over symbols %0d to %0d", iterations, first, last);
+      check_interval_work(interval, iterations);
+      print_measure($sformatf("symbol_interval_iterations_%0d", iterations), $sformatf("%0.2f", interval), "core_clk_cycles", $sformatf("<=%0d", engine_work(iterations)));
+      print_measure($sformatf("symbol_latency_iterations_%0d", iterations), $sformatf("%0d", latency), "core_clk_cycles", "-");
+      check_counters();
     endtask
 
     // Bit loading of 0 and 6 bits on every bin and saturating symbols, in test mode
@@ -330,6 +412,66 @@
       check_counters();
       verify_tables();
       check_idle_status();
+      time_core_release();
+    endtask
+
+    // Time the first transfer of each port after a core reset
+    // The streaming ports get a whole symbol offered during the reset. The
+    // AHB-Lite port gets one CONTROL read in each trial, with its address phase
+    // at the k-th fab_clk edge after the release.
+    localparam int CORE_RELEASE_PROBES = 8;
+    localparam int CORE_RELEASE_ERROR_EDGES = 5;
+
+    task automatic time_core_release();
+      int sample_edges;
+      int decision_edges;
+      int first_okay;
+      int id;
+      int edge_count;
+      $display("bench: first transfers after a core reset");
+      assert_core_reset();
+      stream_symbol(0);
+      wait_core(20);
+      if (!source_presenting || !source_current.start) report_failure("no start beat waits as the core reset ends");
+      release_core_reset();
+      wait_received(symbols_received + 1);
+      sample_edges = sample_after_core_release;
+      decision_edges = decision_after_core_release;
+      $display("bench: after the core reset, the first sample beat was taken at edge %0d and the first decision beat at edge %0d", sample_edges, decision_edges);
+      if (sample_edges <= 2) report_failure($sformatf("the sample port took a beat at edge %0d after the core reset, inside the synchronizer's reach", sample_edges));
+      if (decision_edges < sample_edges + first_beat_floor(2)) report_failure($sformatf("the first decision beat came %0d edges after the core reset", decision_edges));
+      print_measure("core_reset_to_sample_beat", $sformatf("%0d", sample_edges), "core_clk_cycles", "-");
+      print_measure("core_reset_to_decision_beat", $sformatf("%0d", decision_edges), "core_clk_cycles", "-");
+      drain();
+      check_counters();
+
+      // One probe a trial, since a probe that ends with ERROR would hide the edges behind it
+      first_okay = 0;
+      for (int k = 1; k <= CORE_RELEASE_PROBES; k++) begin
+        assert_core_reset();
+        wait_fab(4);
+        if (k == 1) id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+        @(negedge fab_clk);
+        core_rst_n = 1'b1;
+        if (k > 1) begin
+          repeat (k - 2) @(negedge fab_clk);
+          id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+        end
+        ahb_wait(id);
+        edge_count = ahb_accept_cycle[id % AHB_RECORDS] - core_release_fab_cycle;
+        $display("bench: CONTROL read at fab_clk edge %0d after the core reset ended %s", edge_count, outcome_name(ahb_outcome(id)));
+        if (edge_count != k) report_failure($sformatf("probe %0d came at edge %0d after the core reset", k, edge_count));
+        if (ahb_outcome(id) == AHB_OKAY) begin
+          if (first_okay == 0) first_okay = edge_count;
+          check_table_read(id, CONTROL_RESET, "CONTROL after a core reset");
+        end else if (first_okay != 0 || edge_count > CORE_RELEASE_ERROR_EDGES) begin
+          report_failure($sformatf("a transfer at edge %0d after the core reset ended %s", edge_count, outcome_name(ahb_outcome(id))));
+        end
+      end
+      if (first_okay == 0) report_failure("no AHB-Lite transfer ended OKAY after the core reset");
+      print_measure("core_reset_to_ahb_transfer", $sformatf("%0d", first_okay), "fab_clk_cycles", $sformatf("<=%0d", CORE_RELEASE_ERROR_EDGES + 1));
+      check_counters();
+      check_idle_status();
     endtask
 
     // Fabric reset in mid-traffic
@@ -419,6 +561,57 @@
       if (ahb_outcome(write_id) != AHB_OKAY) report_failure("CONTROL write right after a fabric reset did not end OKAY");
       check_table_read(read_id, 32'h11, "CONTROL right after a fabric reset");
       write_control(2, 1'b0);
+      check_idle_status();
+      time_fabric_release();
+    endtask
+
+    // Time the first transfer of each port after a fabric reset
+    // Both streaming ports move a beat in every cycle across the reset: the
+    // sink drains a symbol's 16 queued beats and the source loads the next
+    // symbol into a free slot. Neither port is in the fabric's domain, so each
+    // must take a beat during the reset and at the first edge after it.
+    task automatic time_fabric_release();
+      int sample_during;
+      int decision_during;
+      int id;
+      int edge_count;
+      $display("bench: first transfers after a fabric reset");
+      sink_hold = 1'b1;
+      stream_symbol(0);
+      while (decision_valid !== 1'b1) @(negedge core_clk);
+      wait_core(100);
+
+      // Reset with both streams running, and a read in the first cycle after it
+      @(negedge fab_clk);
+      fab_reset_request = 1'b1;
+      sink_hold = 1'b0;
+      stream_symbol(1);
+      @(negedge fab_rst_n);
+      sample_during = beats_accepted;
+      decision_during = beats_received;
+      wait_fab(4);
+      fab_reset_request = 1'b0;
+      id = ahb_push(1'b0, CONTROL_ADDRESS, 32'h0);
+      @(posedge fab_rst_n);
+      sample_during = beats_accepted - sample_during;
+      decision_during = beats_received - decision_during;
+      ahb_wait(id);
+      edge_count = ahb_accept_cycle[id % AHB_RECORDS] - fabric_release_fab_cycle;
+      $display("bench: during the fabric reset %0d sample and %0d decision beats were taken", sample_during, decision_during);
+      $display("bench: after the fabric reset, the first sample beat was taken at edge %0d, the first decision beat at edge %0d and the first AHB-Lite transfer at edge %0d",
+               sample_after_fabric_release, decision_after_fabric_release, edge_count);
+      if (sample_during == 0 || decision_during == 0) report_failure("a streaming port stopped during the fabric reset");
+      if (sample_after_fabric_release != 1) report_failure($sformatf("the sample port did not take a beat at the first edge after the fabric reset (%0d)", sample_after_fabric_release));
+      if (decision_after_fabric_release != 1) report_failure($sformatf("the decision port did not take a beat at the first edge after the fabric reset (%0d)", decision_after_fabric_release));
+      if (edge_count != 1 || ahb_outcome(id) != AHB_OKAY) begin
+        report_failure($sformatf("the first AHB-Lite transfer came at edge %0d after the fabric reset and ended %s", edge_count, outcome_name(ahb_outcome(id))));
+      end
+      check_table_read(id, {27'h0, control_copy, 2'b00, 2'(control_iterations)}, "CONTROL in the first cycle after a fabric reset");
+      print_measure("fabric_reset_to_sample_beat", $sformatf("%0d", sample_after_fabric_release), "core_clk_cycles", "<=1");
+      print_measure("fabric_reset_to_decision_beat", $sformatf("%0d", decision_after_fabric_release), "core_clk_cycles", "<=1");
+      print_measure("fabric_reset_to_ahb_transfer", $sformatf("%0d", edge_count), "fab_clk_cycles", "<=1");
+      drain();
+      check_counters();
       check_idle_status();
     endtask
 

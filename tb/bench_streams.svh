@@ -72,6 +72,7 @@
   logic sequence_copy [0:MAX_SEQUENCES-1];
   int sequence_iterations [0:MAX_SEQUENCES-1];
   int sequence_state [0:MAX_SEQUENCES-1];
+  int input_first_cycle [0:MAX_SEQUENCES-1];
   int input_last_cycle [0:MAX_SEQUENCES-1];
   int output_first_cycle [0:MAX_SEQUENCES-1];
   int output_last_cycle [0:MAX_SEQUENCES-1];
@@ -88,6 +89,31 @@
   logic decision_held_start = 1'b0;
 
   always @(negedge core_rst_n) core_reset_pulse = 1'b1;
+
+  // Edges from each reset's release to the first beat that each streaming port takes
+  // A count of 1 means the beat was taken at the first core_clk edge after the release.
+  int core_release_cycle = 0;
+  int core_release_fab_cycle = 0;
+  int fabric_release_cycle = 0;
+  int fabric_release_fab_cycle = 0;
+  int sample_after_core_release = -1;
+  int decision_after_core_release = -1;
+  int sample_after_fabric_release = -1;
+  int decision_after_fabric_release = -1;
+
+  always @(posedge core_rst_n) begin
+    core_release_cycle = core_cycle;
+    core_release_fab_cycle = fab_cycle;
+    sample_after_core_release = -1;
+    decision_after_core_release = -1;
+  end
+
+  always @(posedge fab_rst_n) begin
+    fabric_release_cycle = core_cycle;
+    fabric_release_fab_cycle = fab_cycle;
+    sample_after_fabric_release = -1;
+    decision_after_fabric_release = -1;
+  end
 
   function automatic void track_core_reset();
     if (!core_rst_n || core_reset_pulse) core_edges_since_reset = 0;
@@ -131,13 +157,18 @@
     if (beat.prompt && core_cycle - source_offered_cycle > PROMPT_WAIT_LIMIT) begin
       report_failure($sformatf("beat %0d of a restarting symbol waited %0d cycles to be taken", beat.beat, core_cycle - source_offered_cycle));
     end
+    if (sample_after_core_release < 0) sample_after_core_release = core_cycle - core_release_cycle;
+    if (sample_after_fabric_release < 0) sample_after_fabric_release = core_cycle - fabric_release_cycle;
     if (beat.start) begin
       starts_accepted++;
       counted_symbols_in++;
     end
     if (beat.whole) begin
       serial = int'(beat.serial);
-      if (beat.beat == 6'd0) sequence_state[serial] = SEQUENCE_STARTED;
+      if (beat.beat == 6'd0) begin
+        sequence_state[serial] = SEQUENCE_STARTED;
+        input_first_cycle[serial] = core_cycle;
+      end
       if (beat.beat == 6'd33) begin
         sequence_state[serial] = SEQUENCE_LOADED;
         input_last_cycle[serial] = core_cycle;
@@ -159,6 +190,8 @@
     int serial;
     beats_received++;
     note_progress();
+    if (decision_after_core_release < 0) decision_after_core_release = core_cycle - core_release_cycle;
+    if (decision_after_fabric_release < 0) decision_after_fabric_release = core_cycle - fabric_release_cycle;
     sink_run = core_cycle == sink_last_take_cycle + 1 ? sink_run + 1 : 1;
     sink_last_take_cycle = core_cycle;
     if (sink_allowance > 0) sink_allowance--;
@@ -360,6 +393,7 @@
   task automatic finish_bench();
     $display("bench: %0d sample beats taken, %0d decision beats compared over %0d symbols, %0d AHB-Lite transfers, longest wait %0d fab_clk cycles",
              beats_accepted, beats_received, symbols_received, ahb_ended, ahb_longest_transfer);
+    print_wait_states();
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;

@@ -17,6 +17,11 @@
     end
   endfunction
 
+  // Print a figure for the latency table, with its bound or '-'
+  function automatic void print_measure(string name, string value, string unit, string bound);
+    $display("MEASURE %s %s %s %s", name, value, unit, bound);
+  endfunction
+
   function automatic void note_progress();
     progress_ns = $realtime;
   endfunction
