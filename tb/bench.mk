@@ -25,3 +25,12 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 bench-four-state:
 	@mkdir -p $(BENCH_DIR)
 	tb/run_bench.sh $(BENCH_DIR)/four-state $(SIM) --timescale 1ns/1ps --top $(BENCH_TOP) -Itb $(BENCH_FILES)
+
+# Table of the measured latencies and wait states from a folder of bench logs
+LATENCY_LOGS ?= $(BENCH_DIR)/two-state
+LATENCY_TABLE := $(BENCH_DIR)/latency_table.rst
+
+.PHONY: latency-table
+latency-table:
+	python3 tb/latency_table.py $(LATENCY_LOGS) $(LATENCY_TABLE)
+	@cat $(LATENCY_TABLE)
