@@ -144,6 +144,24 @@ Checks
        least 1,049 cycles, its 23 passes with a wait of L = 10 cycles
        between each two, so a pass that starts before the write-back of
        the one before fails even where the labels stay right.
+   * - pass schedule
+     - at n iterations a lone symbol's latency is at least
+       (4 + 8n) x 32 + (1 + n) x 63 + (4 + 9n) x 10 cycles (640, 1,049
+       and 1,458), and its first-beat latency at least
+       33 + (4 + 8n) x 32 + 63n + (4 + 9n) x 10 (610, 1,019 and 1,428).
+       At one and three iterations the interval equals the engine's work
+       of 191 + 319n cycles (510 and 1,148), since the engine never idles
+       in steady state. At two iterations it may not be below 829.
+   * - wait states
+     - every transfer to a register or table that ends OKAY takes at most
+       9 and 60 wait states, the interface's bounds
+   * - first transfers after a reset
+     - after ``core_rst_n`` rises, the sample port takes no beat within
+       the two edges of the synchronizer's reach, and every CONTROL read
+       at the sixth fab_clk edge or later ends OKAY with the reset value.
+       Across a fabric reset both streaming ports keep taking beats and
+       take one at the first edge after it, and the AHB-Lite port takes a
+       read in the first cycle.
 
 Runs
 ----
@@ -162,9 +180,11 @@ Runs
        always-ready source and sink for the interval
    * - ``iterations``
      - iter1, iter3, mixed
-     - one and three iterations, then a count that changes with every
-       symbol in mid-traffic, with source gaps and coefficients rewritten
-       with unchanged values at random times
+     - one and three iterations, first a lone symbol for the latency and
+       45 back to back with an always-ready sink for the interval, then a
+       count that changes with every symbol in mid-traffic, with source
+       gaps and coefficients rewritten with unchanged values at random
+       times
    * - ``loading``
      - load0, load6, corners
      - code 0 and code 3 on every bin, and saturating symbols, with
@@ -199,14 +219,19 @@ Runs
        waiting as it ends, CONTROL back at its reset value, the rest of the
        interrupted symbol dropped and counted, and later symbols right with
        the tables that survived. A second reset hits a full decision FIFO,
-       whose beats must never appear.
+       whose beats must never appear. Then a reset with a whole symbol
+       waiting times the first sample and decision beats, and eight more,
+       each with one CONTROL read at the first to eighth fab_clk edge after
+       the release, find the first transfer that ends OKAY.
    * - ``fabric_reset``
      - workload
      - ``fab_rst_n`` in mid-traffic with a write half way across, then a
        write and a read in the first two cycles after the release. Then
        eight resets cut a table access issued during a final slice, and the
        register and table reads that follow must get their own answers.
-       Traffic and counters carry on unharmed.
+       Traffic and counters carry on unharmed. A last reset comes while
+       the sink drains 16 queued beats and the source loads a symbol, one
+       beat a cycle each, and times the first transfer of each port.
    * - ``core_reset_sweep``
      - workload
      - ``core_rst_n`` pulses of 0.5, 1, 2 and 5 ns, placed in 0.25 ns steps
@@ -238,11 +263,42 @@ workload run prints them as ``FIGURE symbol_interval_cycles`` and
 ``FIGURE symbol_latency_cycles``, which sign-off reads as
 ``bench_symbol_interval_cycles`` and ``bench_symbol_latency_cycles``.
 
+Latency table
+-------------
+
+The runs also print the figures that integration needs, one a line, as
+``MEASURE name value unit bound``, for example::
+
+   MEASURE symbol_latency_iterations_2 1064 core_clk_cycles <=1400
+   MEASURE table_write_wait_states_most 52 fab_clk_cycles <=60
+
+The bound is ``-`` where none applies. The latencies and intervals at one
+and three iterations use the definitions above, with the ``iterations``
+run in place of the workload run. The first-beat latency runs from the
+edge at which a lone symbol's first beat is taken to the edge at which its
+first decision beat is taken. Wait states are the cycles with
+``ahb_hready`` low in the data phase of a transfer that ends OKAY. Every
+run prints the fewest and the most of each kind that it saw. The first
+transfer after a reset is counted in edges of the port's clock, from the
+release to the edge at which the port takes the transfer, so 1 is the first
+edge. An AHB-Lite transfer counts as taken when it ends OKAY, and its edge
+is that of its address phase.
+
+``make latency-table`` reads the logs of ``make bench`` and writes
+``build/bench/latency_table.rst``, with the figure, its unit, its bound
+and the run that measured it. For the wait states it takes the fewest and
+the most over all runs. To read sign-off's logs, give
+``LATENCY_LOGS=build/signoff-bench/bench``. The script fails on a missing
+log or figure, a ``MEASURE`` line that it cannot read, a run that did not
+pass, a figure that two runs print, and a value above its bound. The run
+record ``runs/bench_latency.rst`` holds the table of its run.
+
 Results
 -------
 
 All twelve runs pass on the RTL in sign-off's bench group. Run one after
-the other by ``make bench``, they take about 11 seconds together.
+the other by ``make bench``, they took about 6 seconds together in the run
+of ``runs/bench_latency.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +365,10 @@ case before it was trusted.
    * - a restart waits for the slot like a new symbol
      - ``malformed``
      - beat 2 of the restarted symbol waited 2,018 cycles
+
+The checks of the latency table were seen to fail on copies of the bench
+with a tightened bound or a moved stimulus, as ``runs/bench_latency.rst``
+records.
 
 Coverage and mutants
 --------------------
