@@ -93,32 +93,63 @@ $(FINAL_GDS): $(LAYOUT_DIR)/final.odb flow/gds.py
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@grep "^gds:" $(LAYOUT_DIR)/gds.log
 
-# Hand-off views: GDS, abstract, timing views and parasitics of each corner, netlist, constraints, pins
+# Hand-off views: GDS, abstract, timing views, parasitics, netlists, constraints, pins and clock arrivals
 HANDOFF_DIR := $(BUILD)/handoff
+VIEW_WORK_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
-HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/hurley_ssbi_$(corner).lib)
-HANDOFF_SDC := $(HANDOFF_DIR)/sdc/hurley_ssbi.func.sdc
+SHIFT_VIEW_CORNERS := SS FF
+HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/spef/hurley_ssbi_$(corner).spef)
+HANDOFF_SDC := $(HANDOFF_DIR)/sdc/hurley_ssbi.func.sdc $(HANDOFF_DIR)/sdc/hurley_ssbi.shift.sdc
+FUNC_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/hurley_ssbi_$(corner).lib)
+SHIFT_VIEWS := $(foreach corner,$(SHIFT_VIEW_CORNERS),$(HANDOFF_DIR)/lib/hurley_ssbi_shift_$(corner).lib)
+HANDOFF_CLOCKS := $(HANDOFF_DIR)/clocks.txt
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR)
 
-# Drop the port drivers from the constraints that the views are timed with
-$(HANDOFF_SDC): $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
+# Run one router session of the hand-off and print its progress lines: name, script, log, settings
+define handoff_session
+@echo "views: $(1)"
+@mkdir -p $(VIEW_WORK_DIR)
+@$(HANDOFF_ENV) $(4) $(PNR) -log $(VIEW_WORK_DIR)/$(3).log $(2) > /dev/null || { tail -25 $(VIEW_WORK_DIR)/$(3).log; exit 1; }
+@grep -E "^(views|handoff-sdc|parasitics):" $(VIEW_WORK_DIR)/$(3).log
+endef
+
+# Extract once; the kit has one set of extraction rules, so every corner's file holds the same figures
+$(HANDOFF_SPEF) &: $(LAYOUT_DIR)/final.odb flow/parasitics.tcl
+	@mkdir -p $(HANDOFF_DIR)/spef
+	$(call handoff_session,parasitics,flow/parasitics.tcl,parasitics,SPEF=$(VIEW_WORK_DIR)/final.spef)
+	@for spef in $(HANDOFF_SPEF); do cp $(VIEW_WORK_DIR)/final.spef $$spef; done
+
+# Resolve each mode's reference registers at SS, TT and FF together, and leave out the port drivers
+$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/hurley_ssbi.%.sdc: constraints/hurley_ssbi.%.sdc $(COMMON_SDC) $(LAYOUT_DIR)/final.odb \
+    $(HANDOFF_DIR)/spef/hurley_ssbi_SS.spef flow/handoff_sdc.tcl flow/settings/corners.tcl
 	@mkdir -p $(HANDOFF_DIR)/sdc
-	@for sdc in $^; do grep -v "set_driving_cell" $$sdc > $(HANDOFF_DIR)/sdc/$$(basename $$sdc); done
+	$(call handoff_session,$* constraints,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$* SPEF=$(HANDOFF_DIR)/spef/hurley_ssbi_SS.spef)
 
-$(HANDOFF_DIR)/lib/hurley_ssbi_%.lib: $(LAYOUT_DIR)/final.odb $(HANDOFF_SDC) flow/views.tcl flow/settings/corners.tcl
-	@echo "views: $*"
-	@mkdir -p $(HANDOFF_DIR)/lib
-	@$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* $(PNR) -log $(HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -25 $(HANDOFF_DIR)/views_$*.log; exit 1; }
-	@grep "^views:" $(HANDOFF_DIR)/views_$*.log
+# Write each mode and corner's timing view in a session of its own, so that no other corner's delays leak in
+VIEW_INPUTS := $(LAYOUT_DIR)/final.odb flow/views.tcl flow/settings/corners.tcl
+
+$(FUNC_VIEWS): $(HANDOFF_DIR)/lib/hurley_ssbi_%.lib: $(HANDOFF_DIR)/sdc/hurley_ssbi.func.sdc $(HANDOFF_DIR)/spef/hurley_ssbi_%.spef $(VIEW_INPUTS)
+	$(call handoff_session,func $*,flow/views.tcl,views_func_$*,VIEW_MODE=func VIEW_CORNER=$*)
+
+$(SHIFT_VIEWS): $(HANDOFF_DIR)/lib/hurley_ssbi_shift_%.lib: $(HANDOFF_DIR)/sdc/hurley_ssbi.shift.sdc $(HANDOFF_DIR)/spef/hurley_ssbi_%.spef $(VIEW_INPUTS)
+	$(call handoff_session,shift $*,flow/views.tcl,views_shift_$*,VIEW_MODE=shift VIEW_CORNER=$*)
+
+# Gather the clock arrivals that the functional sessions measured, one corner each
+$(HANDOFF_CLOCKS): $(FUNC_VIEWS)
+	@{ echo "# hurley_ssbi clock insertion delay in ps from the clock pin, functional mode, derates of the constraints"; \
+	  printf "%-8s %-4s %-9s %6s %9s %9s %9s\n" clock corner sinks pins earliest mean latest; \
+	  cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK_DIR)/clocks_$(corner).txt); } > $@
+	@cat $@
 
 .PHONY: gds views handoff final route-picture
 gds: $(FINAL_GDS)
 
-views: $(HANDOFF_LIBS) $(FINAL_GDS)
+views: $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF_CLOCKS) $(FINAL_GDS)
 	@cp $(FINAL_GDS) $(HANDOFF_DIR)/hurley_ssbi.gds
 	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/hurley_ssbi.v
 	@cp $(LAYOUT_DIR)/final_physical.v $(HANDOFF_DIR)/hurley_ssbi_physical.v
 	@cp flow/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
-	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/sdc/cell
 
 handoff: views
 
@@ -128,3 +159,4 @@ final: $(LAYOUT_DIR)/final.odb gds views
 route-picture: $(LAYOUT_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_RESOLUTION=0.3 openroad -exit -no_splash flow/picture.tcl
+
