@@ -160,3 +160,11 @@ route-picture: $(LAYOUT_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_RESOLUTION=0.3 openroad -exit -no_splash flow/picture.tcl
 
+# Integrator's read: the views, the abstract, the netlist and the constraints in fresh sessions, block and cell
+HANDOFF_READ_DIR := $(BUILD)/handoff-read
+HANDOFF_READER ?= $(PNR)
+
+.PHONY: handoff-read
+handoff-read: views
+	@python3 flow/read_handoff.py --reader "$(HANDOFF_READER)" --script flow/read_handoff.tcl --handoff $(HANDOFF_DIR) \
+	  --work $(HANDOFF_READ_DIR) --platform $(PLATFORM_DIR)
