@@ -93,7 +93,7 @@ $(FINAL_GDS): $(LAYOUT_DIR)/final.odb flow/gds.py
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@grep "^gds:" $(LAYOUT_DIR)/gds.log
 
-# Hand-off views: GDS, abstract, timing views, parasitics, netlists, constraints, pins and clock arrivals
+# Hand-off views: GDS, abstract, timing views, parasitics, netlists, constraints, pins, chains and clock arrivals
 HANDOFF_DIR := $(BUILD)/handoff
 VIEW_WORK_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
@@ -149,6 +149,7 @@ views: $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF_CLOCKS) $(FINAL_GDS)
 	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/hurley_ssbi.v
 	@cp $(LAYOUT_DIR)/final_physical.v $(HANDOFF_DIR)/hurley_ssbi_physical.v
 	@cp flow/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+	@cp $(LAYOUT_DIR)/chains.txt $(HANDOFF_DIR)/scan_chains.txt
 	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/sdc/cell
 
 handoff: views
