@@ -94,7 +94,11 @@ if {$view eq "block"} {
   read_sdc $handoff_dir/sdc/hurley_ssbi.$mode.sdc
   check_constrained
   puts "read: figure setup [format %.1f [worst_slack -max]]"
+  puts "read: figure setup_tns [format %.1f [total_negative_slack -max]]"
   puts "read: figure hold [format %.1f [worst_slack -min]]"
+  foreach clock [all_clocks] {
+    puts "read: figure setup_[get_name $clock] [worst_path_slack -path_group [get_name $clock] -path_delay max]"
+  }
   report_port_slack
 } else {
   # Read the abstract over the kit's technology
