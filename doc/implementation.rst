@@ -505,36 +505,32 @@ that sky130 blocks need does not apply here.
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/handoff``:
+``make handoff`` writes the views under ``build/handoff``, and the
+integration guide describes each file for the chip team. The views follow
+the final database, so they change with every layout.
 
-.. list-table::
-   :header-rows: 1
+The parasitics are extracted once, since the kit has one set of
+extraction rules, and copied for SS, TT and FF. The hand-off constraints
+are the project's own without ``set_driving_cell`` and without the
+sign-off helper. A session that loads SS, TT and FF together lets the
+helper pick each clock's reference register, the register nearest the
+mean arrival at all three corners, and writes its clock pin into the
+constraints as the ``-reference_pin`` of every port delay. It reads the
+project's constraints beside the driver-free shared ones, because a driver
+on the clock port would put every arrival 23 ps later than the views see
+it.
 
-   * - File
-     - Content
-   * - ``hurley_ssbi.gds``
-     - layout, with the SRAMs as abstracts
-   * - ``hurley_ssbi.lef``
-     - abstract: pins, and an obstruction over every layer used
-   * - ``lib/hurley_ssbi_SS.lib``, ``_TT``, ``_FF``
-     - timing views of the functional mode
-   * - ``spef/hurley_ssbi_SS.spef``, ``_TT``, ``_FF``
-     - parasitics
-   * - ``hurley_ssbi.v``, ``hurley_ssbi_physical.v``
-     - netlist without and with the physical cells
-   * - ``sdc/``
-     - constraints of both modes, without ``set_driving_cell``
-   * - ``pin_order.txt``, ``hurley_ssbi.pins``
-     - pin order of both short edges, and every signal pin's edge, place
-       and layer
+Each timing view is then written in a session of its own for each mode
+and corner, func at SS, TT and FF and shift at SS and FF, which reads its
+own corner's libraries alone. With several corners loaded, the fast view
+would take the slow clock-to-output and hide hold misses at the top. The
+same session writes the port budgets of the block as a cell, with the
+reference register's arrival folded into each number, and the functional
+sessions measure each clock's insertion delay into ``clocks.txt``. The
+slow functional session also writes the abstract and the pin list.
 
-Each timing view is written in a session that reads its own corner's
-libraries alone. With several corners loaded, the fast view would take the
-slow clock-to-output and hide hold misses at the top. The views are timed
-from the constraints without their ``set_driving_cell`` lines, since the
-model would otherwise count the clock port's driver into every arc and make
-hold look better than it is. The kit has one set of extraction rules, so
-the three SPEF files hold the same figures.
+``make handoff-read`` reads the views back in fresh sessions, as
+``runs/handoff_read.rst`` records.
 
 Running the flow
 ----------------
@@ -599,9 +595,12 @@ set-up, the constraints or the database before it. The hashes stand in a
    * - ``gds``
      - GDS alone
      - ``final.gds``
-   * - ``views``
+   * - ``handoff`` (``views``)
      - hand-off views
      - ``build/handoff/``
+   * - ``handoff-read``
+     - integrator's read of the views
+     - ``build/handoff-read/``
    * - ``route-picture``
      - picture of the routed design
      - ``layout.png``

@@ -1,0 +1,462 @@
+hurley-ssbi integration guide
+=============================
+
+The hurley-ssbi engine is a hard macro of 42.228 x 211.14 um, a strip five
+times taller than it is wide. The chip places 320 copies of it, 80 for each
+lane, side by side in rows along the lane spine. Each copy takes its
+samples and returns its decisions on the south edge, which faces the spine,
+and takes the AHB-Lite port, the clocks, the resets and the scan ports on
+the north edge. The long edges carry no pins, so neighbouring copies abut
+on them.
+
+Figures in this guide come from the run ``handoff_read`` in ``runs/``
+unless another run is named. That run built the views from the layout of
+commit 4c2c3b4. The layout is still changing (the power grid and the hold
+repair), so take the current figures from your own build of the views,
+where every file named below is written again.
+
+Placement in the row
+--------------------
+
+You place every copy in orientation R0, at a pitch of exactly 42.228 um,
+with its south edge on the spine side. The width is a whole number of
+placement sites (782 sites of 0.054 um), and the height a whole number of
+rows (782 rows of 0.27 um), so abutted copies keep the site and row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What it holds
+   * - west and east (long edges)
+     - no pins. The core stands 0.54 um inside the edge. The SRAM columns
+       stand flush with the core edge on both sides, with keep-outs of
+       1.08 um beside them and 0.54 um above and below, and every row ends
+       in a tap cell.
+   * - south
+     - 62 signal pins on M5, the core 1.08 um inside the edge
+   * - north
+     - 108 signal pins on M5, the core 1.08 um inside the edge
+
+The abstract (``hurley_ssbi.lef``) obstructs every layer from M1 to M9
+over the whole outline, so nothing of the chip may cross the block below
+M9, and nothing of a neighbour may reach into it. A mirrored copy (MY)
+would move its supply pins off the grid described under Supply, so do not
+mirror the engine.
+
+Pins
+----
+
+``pin_order.txt`` gives the order of the signal pins on each short edge
+from west to east, and ``hurley_ssbi.pins`` gives every pin's edge,
+direction, centre, layer and width in that order, with the supply pins
+after them. Each signal pin is a 0.024 um wide M5 shape that reaches
+0.216 um into the block from its edge. The pins of an edge are spread
+evenly across the core width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order from west to east
+   * - south
+     - ``sample_valid``, ``sample_start``, ``sample_data[0]`` to
+       ``sample_data[31]``, ``sample_ready``, ``decision_ready``,
+       ``decision_valid``, ``decision_start``, ``decision_data[0]`` to
+       ``decision_data[23]``
+   * - north
+     - ``ahb_hwdata[0:6]``, ``scan_in[0]``, ``scan_out[0]``,
+       ``ahb_hwdata[7:20]``, ``scan_in[1]``, ``scan_out[1]``,
+       ``ahb_hwdata[21:31]``, ``ahb_hsel``, ``ahb_htrans[0:1]``,
+       ``scan_in[2]``, ``scan_out[2]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``,
+       ``ahb_hready``, ``ahb_haddr[0:6]``, ``core_clk``, ``core_rst_n``,
+       ``scan_in[3]``, ``scan_out[3]``, ``ahb_haddr[7:11]``, ``fab_rst_n``,
+       ``fab_clk``, ``scan_in[7]``, ``scan_out[7]``, ``test_mode``,
+       ``scan_en``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_in[4]``,
+       ``scan_out[4]``, ``ahb_hrdata[0:13]``, ``scan_in[5]``,
+       ``scan_out[5]``, ``ahb_hrdata[14:27]``, ``scan_in[6]``,
+       ``scan_out[6]``, ``ahb_hrdata[28:31]``
+
+Every port that switches is behind a buffer inside the block. The register
+map leaves some ports idle, and no timing arc reaches them: the inputs
+``ahb_htrans[0]`` and ``ahb_hwdata[31:28]`` are not read, and the outputs
+``ahb_hrdata[31:28]`` are tied low. The ports themselves are described in
+the interface document.
+
+Supply
+------
+
+The supply pins are four M9 straps, 1.6 um wide, that run from y = 1.071
+to y = 210.069 um. Inside the block they feed straps on M8 (horizontal,
+10.8 um pitch) down to the rails on M1 and M2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x from the west edge (um)
+   * - VSS
+     - 7.657 to 9.257
+   * - VDD
+     - 10.257 to 11.857
+   * - VSS
+     - 28.771 to 30.371
+   * - VDD
+     - 31.371 to 32.971
+
+The pairs repeat at half the block's width, 21.114 um, so a row of copies
+at the 42.228 um pitch presents one M9 grid of that pitch along the whole
+row. Your M9 straps must lie on these pins, each at least as wide, and run
+the height of the row. Your M8 straps cannot cross the block, because its
+own M8 grid lies under the whole outline. Run them between the rows and
+join them to your M9 straps there. No chip grid has been built against the
+abstract yet, so this connection is unchecked.
+
+The static drop limit of 3% on each rail is shared between the chip's grid
+and the block's, because the drops add. The block's own drop, with ideal
+sources on its M9 pins and the workload power at TT, is ___% on VDD and
+___% on VSS, from the final sign-off run. The last whole sign-off run,
+``signoff_clean_freeze``, read 2.14% on VDD and 2.11% on VSS on a grid
+that is being reworked. Your grid must hold the drop at the block's M9
+pins to what is left of the 3%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Drives
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - everything but the AHB-Lite front end
+   * - ``fab_clk``
+     - 400 MHz, asynchronous to core_clk
+     - 100 MHz
+     - the AHB-Lite front end and its half of the handshake
+
+Each clock has its own tree inside the block, and the SRAMs hang on the
+core_clk tree at the same depth as the registers. Your chip tree must
+balance each clock pin of the engine to its insertion delay, which
+``clocks.txt`` gives at SS, TT and FF. The times below run from an ideal
+edge at the clock pin to the registers' and the SRAMs' clock pins, with
+the block's 5% derates, so the earliest time is an early arrival and the
+latest a late one. The mean is the mean over the pins of the midpoint of
+each pin's early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - core_clk
+     - SS
+     - 4,214 registers
+     - 161.4
+     - 179.9
+     - 220.3
+   * - core_clk
+     - SS
+     - 12 SRAM clock pins
+     - 173.1
+     - 197.9
+     - 221.0
+   * - core_clk
+     - TT
+     - 4,214 registers
+     - 117.9
+     - 133.7
+     - 158.7
+   * - core_clk
+     - TT
+     - 12 SRAM clock pins
+     - 127.0
+     - 143.7
+     - 159.3
+   * - core_clk
+     - FF
+     - 4,214 registers
+     - 93.0
+     - 107.4
+     - 123.7
+   * - core_clk
+     - FF
+     - 12 SRAM clock pins
+     - 100.8
+     - 112.9
+     - 124.3
+   * - fab_clk
+     - SS
+     - 88 registers
+     - 52.2
+     - 56.8
+     - 61.7
+   * - fab_clk
+     - TT
+     - 88 registers
+     - 39.0
+     - 42.4
+     - 46.1
+   * - fab_clk
+     - FF
+     - 88 registers
+     - 31.4
+     - 34.2
+     - 37.2
+
+The Liberty views carry the same insertion delay as their clock tree
+paths, and their port arcs include it. Time the engine with propagated
+clocks. With an ideal clock the timer takes the view's insertion delay off
+again, and the port arcs then read about 170 ps early at SS.
+
+Resets
+------
+
+Both resets are active low. ``core_rst_n`` is asynchronous. It is asserted
+at once, and its release is synchronized inside the block to core_clk, and
+through a second synchronizer to fab_clk. ``fab_rst_n`` is the fabric's
+HRESETn. It must be released synchronously to fab_clk, because it resets
+the front end as a synchronous reset with a fab_clk input budget.
+
+At power-up both resets must be asserted while both clocks run, and either
+may then be released first. A core released from reset while the front
+end has never been reset, or while fab_clk is stopped, may take a request
+that no transfer raised. What each reset alone clears, and how a transfer
+ends across a reset, is given in the specification and the interface
+document.
+
+``core_rst_n`` has no input budget. The constraints bound it by 1 ns from
+the port (``set_max_delay -ignore_clock_latency``) and drop its hold
+check, and the functional views carry it as setup checks against both
+clocks and as a combinational arc to ``sample_ready`` and
+``decision_valid``. Constrain the reset net at the chip as an asynchronous
+signal in the same way.
+
+Port timing
+-----------
+
+The Liberty views hold the port timing of the functional mode at SS, TT
+and FF (``lib/hurley_ssbi_SS.lib``, ``_TT``, ``_FF``) and of the shift
+mode at SS and FF (``lib/hurley_ssbi_shift_SS.lib``, ``_FF``). Each was
+written in a timing session that loaded its own corner alone, from the
+hand-off constraints, which drive no port, so no driver delay is counted
+into the arcs.
+
+The block was closed to these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - samples and decisions
+     - core_clk
+     - 450 and 0
+     - 450 and 0
+   * - AHB-Lite and ``fab_rst_n``
+     - fab_clk
+     - 1,100 and 0
+     - 1,100 and 0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - core_clk
+     - 500 and 0
+     - 500 and 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - fab_clk
+     - 1,250 and 0
+     - 1,250 and 0
+   * - ``scan_en``, ``test_mode``
+     - both
+     - 500 and 0 on core_clk, 1,250 and 0 on fab_clk
+     -
+   * - every port, shift mode
+     - its clock
+     - 5,000 and 0
+     - 5,000 and 0
+
+The budgets count from the clock arrival at one register of each clock,
+the register nearest the mean arrival of all its registers at SS, TT and
+FF. ``sdc/hurley_ssbi.func.sdc`` and ``sdc/hurley_ssbi.shift.sdc`` name
+that register's clock pin as the ``-reference_pin`` of every port delay
+and give its arrivals in their first comment. The launch or capture of a
+budget takes that register's early or late arrival as any clock path
+would. An input's max delay and an output's min delay take the late
+arrival, and an input's min delay and an output's max delay the early
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - SS, early and late (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk
+     - ``u_working_memory/lane_sample[114]$_DFF_P_``
+     - 166.6 and 192.8
+     - 123.9 and 143.3
+     - 99.5 and 114.8
+   * - fab_clk
+     - ``u_ahb_slave/ahb_hrdata[19]$_SDFFE_PP0P_``
+     - 52.5 and 61.0
+     - 39.3 and 45.5
+     - 31.9 and 36.6
+
+To time the engine as a cell you need budgets at its own pins. The files
+``sdc/cell/hurley_ssbi.MODE.CORNER.sdc`` give them, with the reference
+register's arrival at that corner added to each input delay and taken off
+each output delay, so they count from the clock edge at the engine's
+clock pin. They also derate the view's delay arcs by the block's 5%,
+because the views hold their clock-to-output and combinational delays
+without the block's derates, and their setup and hold checks with them.
+Timed that way, the cell view gives the block's own input slack exactly
+and its output slack 3 to 5.5 ps lower, which is the clock reconvergence
+credit that a cell cannot carry.
+
+The sample port's hold binds at FF. Its worst input, ``sample_data[31]``,
+must stay stable until 93.8 ps after the core_clk edge at the engine's pin
+(the view's hold check of 85.8 ps and the 8 ps uncertainty). The budget
+allows a change from 99.5 ps on, which leaves 5.7 ps. Your spine must
+therefore change the samples no earlier than about 94 ps after the edge
+that the engine sees at FF, with your own uncertainty on top.
+
+Two timers read the same ``-reference_pin`` differently on outputs. The
+router's timer takes the reference register's early arrival for an
+output's setup capture and its late one for hold, as above. OpenROAD 26Q2
+takes the late one for setup and the early one for hold, and its output
+slack at SS reads 26.6 ps better for setup and 18.8 ps for hold. The cell
+budgets follow the first reading, which is the safer one.
+
+Scan
+----
+
+Scan is full scan in eight chains, each within one clock domain. Every
+chain starts and ends in the north band, at the scan ports above the
+column of flops that it covers. ``scan_chains.txt`` lists each chain's
+clock, length and first and last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0, 1, 2, 4, 5
+     - ``scan_in[i]``, ``scan_out[i]``
+     - core_clk
+     - 600 each
+   * - 3, 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - core_clk
+     - 601 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - fab_clk
+     - 86
+
+The scan flops have only an inverted output, so every stage inverts. A
+chain of odd length (3 and 6 here) returns its input inverted at
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_rst_n``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - as in use
+     - 1.0 GHz and 400 MHz
+   * - shift
+     - 1
+     - 1
+     - held high
+     - 100 MHz each
+
+``test_mode`` opens every clock gate and bypasses both reset
+synchronizers, so that ``core_rst_n`` reaches the synchronous resets and
+the gating of ``sample_ready`` and ``decision_valid`` directly. You must
+hold ``core_rst_n`` high while the chains shift. Both stages of each reset
+synchronizer stay plain flops on no chain. Only the functional and shift
+modes are timed, in the views as in sign-off. The capture cycle of a scan
+test has no mode and no view of its own.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff`` from the committed
+files, and the layout before them where it is not built yet. ``make
+handoff-read`` then reads them as an integrator would, in fresh timing
+sessions that see only ``build/handoff`` and the kit, and fails on any
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``hurley_ssbi.gds``
+     - layout, with the SRAMs as their abstracts
+   * - ``hurley_ssbi.lef``
+     - abstract: outline, pins and an obstruction on every layer used
+   * - ``lib/hurley_ssbi_SS.lib``, ``_TT``, ``_FF``
+     - timing views of the functional mode
+   * - ``lib/hurley_ssbi_shift_SS.lib``, ``_FF``
+     - timing views of the shift mode
+   * - ``hurley_ssbi.v``, ``hurley_ssbi_physical.v``
+     - netlist without and with taps, fillers and supplies
+   * - ``spef/hurley_ssbi_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so the three files are the same.
+   * - ``sdc/hurley_ssbi.func.sdc``, ``.shift.sdc``,
+       ``hurley_ssbi.common.sdc``
+     - the block's constraints, with the reference registers named and
+       without port drivers
+   * - ``sdc/cell/hurley_ssbi.MODE.CORNER.sdc``
+     - port budgets at the engine's pins for the cell views
+   * - ``pin_order.txt``, ``hurley_ssbi.pins``
+     - pin order and every pin's place and layer
+   * - ``clocks.txt``
+     - insertion delay of each clock at SS, TT and FF
+   * - ``scan_chains.txt``
+     - chains, their clocks, lengths and end flops
+
+To time the engine flat, read the netlist with the kit's cells and the
+SRAMs' views, its SPEF and ``sdc/hurley_ssbi.MODE.sdc``. With a timer
+based on OpenSTA, the shift mode then leaves the registers behind clock
+gates untimed, because such a timer passes no clock edge through a gate
+whose test enable is held at 1. The router's timer and the shift views
+time them.
+
+Estimates
+---------
+
+The SRAM macros have only a typical timing view and no layout. Their view
+serves every corner with a 10% derate, so all timing at SS and FF that
+passes through an SRAM, and the insertion delay at their clock pins, are
+estimates. The GDS holds them as their abstracts. Their power is the
+figure of the specification, 1.2 mW for each 64x64 bank and 0.6 mW for
+each 64x28 table, so the block's power (41.2 mW at TT in the workload run
+of ``signoff_clean_freeze``) and its static drop are estimates too.
+
+Latencies
+---------
+
+The measured latency of a symbol at each iteration count will be given in
+this section.

@@ -83,7 +83,8 @@ netlist and the early sign-off run on the placed layout. It takes about
 4 minutes in a clean checkout of commit d638c10, with four threads for each tool.
 
 The whole flow, the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC in `build/handoff/`) and the sign-off run with the own checks:
+SDC in `build/handoff/`, described in `doc/integration.rst`) and the
+sign-off run with the own checks:
 
 ```
 make signoff
@@ -91,7 +92,9 @@ make signoff
 
 This took 12 minutes with four threads for each tool. Every stage saves its
 database in `build/layout/` and runs again only when the content of its
-inputs changes.
+inputs changes. `make handoff` builds the hand-off views alone, and
+`make handoff-read` reads them back in fresh timing sessions as the chip
+team would (`runs/handoff_read.rst`).
 
 ## Tools
 
@@ -108,4 +111,6 @@ layout pictures.
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/model.rst`, `doc/verification.rst`, `doc/implementation.rst`
+- `doc/integration.rst`: placement, pins, supply, clocks, resets, port
+  timing, scan and the hand-off views, for the chip team
 - `runs/`: the run table (`runs.csv`) and a record of each run
