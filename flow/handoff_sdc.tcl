@@ -109,7 +109,8 @@ puts $file ""
 puts $file "# Port budgets count from the clock arrival at one register of each clock, the register nearest the"
 puts $file "# mean arrival of all registers at SS, TT and FF. A budget's launch or capture takes that register's"
 puts $file "# early or late arrival, as for any clock path: input -max and output -min take the late one, input"
-puts $file "# -min and output -max the early one. Arrivals from the clock port, with the derates below:"
+puts $file "# -min and output -max the early one. OpenROAD 26Q2 reads the outputs the other way round. Arrivals"
+puts $file "# from an ideal edge at the clock port, with the derates of the shared constraints:"
 puts $file [join $notes \n]
 puts -nonewline $file $body
 puts $file ""

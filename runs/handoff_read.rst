@@ -240,6 +240,13 @@ stopped when ``set_input_delay`` found no reference pin, and the cell
 session at TT failed on the pin that the abstract and the view do not
 share and stopped where the view's pins differ from the netlist's.
 
+The two generators stopped on faulty inputs too. The constraints
+generator, given a copy of the functional constraints that also sources a
+file under ``/tmp``, stopped on that line. The views script, given
+hand-off constraints with an added ``set_input_transition``, wrote the
+Liberty view and then stopped, because the cell budgets have no rule for
+that command.
+
 Not checked
 -----------
 
