@@ -97,7 +97,7 @@ foreach pattern {at_mean_arrival mean_clock_arrival /opt/} {
   }
 }
 foreach line [split $mode_text \n] {
-  if {[regexp {^\s*source\s} $line] && ![string match {*[file dirname [info script]]*} $line]} {
+  if {[regexp {^\s*source\s} $line] && [string first {[file dirname [info script]]} $line] < 0} {
     error "handoff-sdc: the $mode constraints source a file outside the hand-off: $line"
   }
 }
