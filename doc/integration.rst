@@ -458,5 +458,95 @@ of ``signoff_clean_freeze``) and its static drop are estimates too.
 Latencies
 ---------
 
-The measured latency of a symbol at each iteration count will be given in
-this section.
+The testbench measures these figures on the RTL, with both clocks at their
+functional periods, in the run ``bench_latency`` (``runs/bench_latency.rst``,
+commit ddcc8c9). ``make latency-table`` writes the table again from the logs
+of any bench run. The bench column names the run that measured each figure.
+Cycles are core_clk cycles for the streaming ports and fab_clk cycles for
+the AHB-Lite port, and a reset's release counts as edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Bound
+     - Bench run
+   * - symbol interval, one iteration
+     - 510 cycles
+     - 510
+     - ``test=iterations``
+   * - symbol interval, two iterations
+     - 829 cycles
+     - 832
+     - ``test=workload``
+   * - symbol interval, three iterations
+     - 1,148 cycles
+     - 1,148
+     - ``test=iterations``
+   * - lone symbol, last input beat to last decision beat, one iteration
+     - 655 cycles
+     -
+     - ``test=iterations``
+   * - lone symbol, last input beat to last decision beat, two iterations
+     - 1,064 cycles
+     - 1,400
+     - ``test=workload``
+   * - lone symbol, last input beat to last decision beat, three iterations
+     - 1,473 cycles
+     -
+     - ``test=iterations``
+   * - first input beat to first decision beat, two iterations
+     - 1,037 cycles
+     -
+     - ``test=workload``
+   * - register read, wait states
+     - 5 to 8
+     - 9
+     - ``test=workload``, ``test=core_reset``
+   * - register write, wait states
+     - 5 to 8
+     - 9
+     - ``test=iterations``, ``test=fabric_reset``
+   * - table read, wait states
+     - 6 to 19
+     - 60
+     - ``test=core_reset``, ``test=fabric_reset``
+   * - table write, wait states
+     - 6 to 52
+     - 60
+     - ``test=iterations``, ``test=rewrite``
+   * - ``core_rst_n`` release to the first sample beat taken
+     - 5 cycles
+     -
+     - ``test=core_reset``
+   * - ``core_rst_n`` release to the first decision beat
+     - 1,042 cycles
+     -
+     - ``test=core_reset``
+   * - ``core_rst_n`` release to the first AHB-Lite transfer that ends OKAY
+     - 5 fab_clk cycles
+     - 6
+     - ``test=core_reset``
+   * - ``fab_rst_n`` release to the first sample beat taken
+     - 1 cycle
+     - 1
+     - ``test=fabric_reset``
+   * - ``fab_rst_n`` release to the first decision beat
+     - 1 cycle
+     - 1
+     - ``test=fabric_reset``
+   * - ``fab_rst_n`` release to the first AHB-Lite transfer that ends OKAY
+     - 1 fab_clk cycle
+     - 1
+     - ``test=fabric_reset``
+
+The interval at one and three iterations equals the engine's work for a
+symbol, 191 + 319 n cycles for n iterations, since the engine never idles
+in steady state. The specification bounds the interval and the latency at
+two iterations only. The first decision beat after ``core_rst_n`` belongs
+to a symbol that was offered during the reset, so it is its 5 cycles to the
+first sample beat plus its first-beat latency. A wait-state bound holds
+at the functional clock periods, and it leaves out a synchronizer stage
+that settles late in silicon, which can add one fab_clk cycle. The
+interface document derives the bounds.
