@@ -74,11 +74,20 @@
     // Bit loading of 0 and 6 bits on every bin and saturating symbols, in test mode
     task automatic run_loading();
       string names[3] = '{"load0", "load6", "corners"};
-      // Raise test_mode only once the reset is over. The two-state simulation
-      // of the synthesized netlist misses a core_rst_n release while test_mode
-      // is high and keeps the core-in-reset mark set, which four states do not.
-      reset_both();
+      int edges;
+
+      // Raise test_mode before the first clock edge, so that the first reset is passed straight through
       test_mode = 1'b1;
+      reset_both();
+
+      // Check that the core has left reset and that transfers end OKAY
+      edges = 0;
+      while (sample_ready !== 1'b1 && edges < 100) begin
+        wait_core(1);
+        edges++;
+      end
+      if (sample_ready !== 1'b1) report_failure("sample_ready still low 110 cycles after core_rst_n rose in test mode");
+      else $display("bench: sample_ready high within %0d cycles of the reset release in test mode", edges + 10);
       check_reset_values();
       sink_mode = SINK_RANDOM;
       sink_ready_percent = 60;
