@@ -63,3 +63,7 @@ SIM_NETLIST := $(SIM) -nospecify $(addprefix -v ,$(KIT_CELL_MODELS))
 OWN_SCAN_SIM := $(SIM_NETLIST) --top scan_shift_tb
 OWN_RESET_SIM := $(SIM) --top reset_unknown_tb
 OWN_RESET_NETLIST_SIM := $(SIM_NETLIST) --top reset_unknown_tb
+
+# Gate-level loading run in test mode: the bench on a netlist, from unknown flops, all ones and three random draws
+OWN_TEST_MODE_SIM := $(SIM_NETLIST) --top hurley_ssbi_tb -Itb --timescale 1ns/1ps
+OWN_TEST_MODE_STARTS := unknown= ones=-initreg,1 random1=-initreg,random:1 random2=-initreg,random:2 random3=-initreg,random:3
