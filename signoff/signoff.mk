@@ -75,7 +75,7 @@ OWN_PYTHON := timeout $(OWN_TIMEOUT) python3
 OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAIL: timed out after $(OWN_TIMEOUT) s"; fi; exit $$status
 
 # Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss
-OWN_CHECKS := scan-shift reset-unknown slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack
+OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
 signoff: own-checks
@@ -113,6 +113,13 @@ own-reset-unknown:
 	  --netlist $(OWN_NETLIST) --macros $(OWN_MACRO_MODELS) --testbench signoff/checks/reset_unknown_tb.sv \
 	  --simulator "$(OWN_RESET_SIM)" --netlist-simulator "$(OWN_RESET_NETLIST_SIM)" \
 	  --work $(OWN_DIR)/reset_unknown --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
+
+# Run the loading run on the synthesized and the layout's netlist, with test_mode high from the start
+own-test-mode-netlist:
+	@$(OWN_PYTHON) signoff/checks/test_mode_netlist.py --netlists synth=$(SYNTH_NETLIST) $(OWN_STAGE)=$(OWN_NETLIST) \
+	  --testbench tb/hurley_ssbi_tb.sv --macros $(OWN_MACRO_MODELS) --design design.json \
+	  --simulator "$(OWN_TEST_MODE_SIM)" --starts $(OWN_TEST_MODE_STARTS) \
+	  --work $(OWN_DIR)/test_mode_netlist --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
 
 # Count the SLVT cells of the netlist
 own-slvt-share:
