@@ -167,8 +167,10 @@ Runs
        with unchanged values at random times
    * - ``loading``
      - load0, load6, corners
-     - code 0 and code 3 on every bin, and saturating symbols, with
-       ``test_mode`` high from the end of the reset and a random sink
+     - ``test_mode`` high from time 0 through the first reset, with
+       ``sample_ready`` high within 110 cycles of the release and the
+       register reset values read OKAY, then code 0 and code 3 on every
+       bin and saturating symbols with a random sink
    * - ``rewrite``
      - rewrite
      - the codes of the inactive copy rewritten while the other copy's
@@ -380,12 +382,20 @@ are all right.
 Limits of the bench
 -------------------
 
-The loading run raises ``test_mode`` only after the reset. With
-``test_mode`` high from the start, the two-state gate-level simulation in
-sign-off misses the release of ``core_rst_n`` on the synthesized and the
-final netlist, keeps the core-in-reset mark set and ends every AHB-Lite
-transfer with ERROR. The RTL passes that run in two and four states, and
-so does the synthesized netlist in four states.
+The loading run fails in sign-off's gate-level simulation on the
+synthesized and the final netlist, from every start, and both items are
+listed in ``signoff/pending`` as faults of the tool. Verilator factors the
+term ``!core_rst_n & test_mode`` out of the mapped test-mode reset muxes
+and evaluates it only at time 0. With ``test_mode`` high from the start,
+the term stays 1, so ``core_rst`` and the core-in-reset mark never fall
+and every AHB-Lite transfer ends with ERROR. The netlists are equivalent
+to the RTL with ``test_mode`` at 1, the same build passes with
+``-fno-dfg``, and the own check ``own-test-mode-netlist`` runs the loading
+run on both netlists in the four-state simulator and passes. The run
+record ``runs/gatesim_test_mode.rst`` holds the trace. Because of these
+two items, a whole sign-off run ends SIGNOFF OPEN and not PASS. Every
+other run keeps ``test_mode`` at 0 from the start, where the stale term is
+right, so none of them depends on this fault.
 
 The bench sees only the ports, so some rules are checked by their effect
 alone. It cannot tell whether a table access was held off by a slice when
@@ -429,6 +439,12 @@ placed design timed by the router.
        ``chains.txt``
      - 8 chains, 4,272 flops (seven of 598, one of 86)
      - final netlist
+   * - test mode from reset
+     - ``own-test-mode-netlist``, ``test_mode_netlist.py``
+     - the loading run passes on the synthesized and the final netlist
+       from every start
+     - 10 of 10 runs pass, 5 starts on each netlist
+     - synthesized and final netlist, run ``gatesim_test_mode``
    * - four-state resets
      - ``own-reset-unknown``, ``reset_unknown.py``
      - no unknown value on ``sample_ready``, ``decision_valid``,
@@ -482,6 +498,14 @@ LVT and SLVT cells are simulated with the kit's RVT models, which have the
 same function, so the script renames the masters in a copy of the netlist
 under ``build/own-checks``.
 
+The test-mode check stands in for sign-off's gate-level loading run,
+which the simulator fault above stops. It runs the bench's loading run in
+the four-state simulator on copies of both netlists with the kit's cell
+models and the cells' timing off. Each netlist runs from unknown flops,
+from flop tables started at all ones, and from three random draws of
+them. A run passes on a single ``BENCH PASS`` line, exit status 0 and the
+bench's line that ``sample_ready`` rose after the release.
+
 The four-state reset runs start from unknown values with both resets low.
 The other domain's reset is released first and the one under test last
 (``core``, ``fabric``, or both together). From that release on, the five
@@ -516,6 +540,11 @@ Each check was seen to fail on a bad input made by hand under
      - a copy of the netlist in which one flop's scan input skips the flop
        before it
      - chain 4 returned the pattern after 597 edges, inverted
+   * - test mode from reset
+     - a copy of the synthesized netlist whose inverter of ``core_rst_n``
+       into the test-mode muxes has its input tied low
+     - ``sample_ready`` still low 110 cycles after the release, in all
+       five runs of that netlist
    * - four-state resets
      - a netlist synthesized from RTL whose ``clock_gate`` does not open in
        reset

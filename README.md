@@ -18,6 +18,13 @@ Every figure below comes from the run `signoff_clean_freeze` (see
 commit 2d76ba9, which holds the frozen RTL of commit f9ea996. The
 command's verdict was SIGNOFF PASS, and the own checks passed.
 
+The design is not signed off at the current commit. Since that run, the
+bench's loading run holds `test_mode` high from the first reset, and
+sign-off's gate-level simulation fails it on both netlists through a fault
+of the simulator, not of the netlist (`runs/gatesim_test_mode.rst`). The
+two items stand in `signoff/pending`, so a whole run now ends SIGNOFF
+OPEN, and the own check `own-test-mode-netlist` passes in their place.
+
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed |
