@@ -25,3 +25,4 @@ closure_hold_drop (routed repair),eco,67.7,0.0,1066.9,0.0,12.3,0,0,3974.8
 closure_hold_drop (sign-off slack and drop),final,81.0,0.0,-,-,12.1,0,0,-
 bench_latency (sign-off bench group on the RTL),bench,-,-,-,-,-,-,-,-
 handoff_read (hand-off views read flat and as a cell),final,66.4,0.0,1071.2,0.0,5.7,-,-,-
+gatesim_test_mode (gate-level loading run in test mode),final,-,-,-,-,-,-,-,-
