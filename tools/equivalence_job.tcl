@@ -1,6 +1,9 @@
 # Equivalence job for the scan-stitched netlist
 
-lassign $argv netlist stages out_dir lib_dir
+lassign $argv netlist stages out_dir lib_dir test_mode
+if {$test_mode eq ""} {
+    set test_mode 0
+}
 
 # Copy the netlist without its scan outputs, which the reference lacks too
 set source [open $netlist]
@@ -53,7 +56,7 @@ puts $job "mode: replace"
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \[core_clk, fab_clk\]"
-puts $job "constants: {scan_en: 0, test_mode: 0}"
+puts $job "constants: {scan_en: 0, test_mode: $test_mode}"
 puts $job "control_rule: off"
 puts $job "ignored_cells: \[TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL\]"
 puts $job "hints: \['in/stages'\]"

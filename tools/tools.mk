@@ -40,6 +40,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl de
 EQUIV := eqcheck
 EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_NETLIST ?= $(BUILD)/layout/detail_place.v
+EQUIV_TEST_MODE ?= 0
 
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
@@ -47,7 +48,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: reference from $(words $(RTL_FILES)) RTL files"
 	$(SYNTH) ref --top hurley_ssbi --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	tclsh tools/equivalence_job.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ASAP7_LIB_DIR)
+	tclsh tools/equivalence_job.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ASAP7_LIB_DIR) $(EQUIV_TEST_MODE)
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -E "Verdict" eqcheck.out; exit $$status
 
