@@ -527,9 +527,11 @@ Each unit has a clock gate (an ICG behind the ``clock_gate`` wrapper) whose
 test enable is ``test_mode``. Synchronous resets need clock edges, so the
 wrapper opens its gate when the unit enable or the domain's reset is
 asserted. The transform datapath and the squarer are enabled while one of
-their groups is between issue and write-back. The canceller is enabled while
-one of its bins is in the loop or a table request is pending, and the
-egress while it has a label, a final slice or a decision beat to take. Both
+their groups is between issue and write-back, so that their clocks give
+edges E0 to E9 of each group (see Transform loop) and no others. The
+canceller is enabled while one of its bins is in the loop (edges E0 to E9)
+or a table request is pending, and the egress while it has a label, a final
+slice, a decision beat to take or a pulse for the SYMBOLS_OUT counter. Both
 stay enabled for three cycles after that and after a reset, so that their
 input registers empty and the canceller's table port rearms with the
 request low. The ingress is enabled while ``sample_valid`` is high or it

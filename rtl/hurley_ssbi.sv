@@ -568,4 +568,115 @@ module hurley_ssbi (
     end
   end
 
+  // Check every unit clock against its rule
+  // The rules are rebuilt from the pass in issue, the units' valid bits and the table request,
+  // never from the enables that drive the gates. A gated edge shows one edge later, as the change
+  // of a register that toggles on it and that a reset holds high. test_mode can change at a
+  // core_clk edge, so a cycle on either side of the change may run or stop.
+  logic [LOOP_LATENCY-1:0] transform_in_loop;
+  logic [LOOP_LATENCY-1:0] squarer_in_loop;
+  logic [LOOP_LATENCY-1:0] slice_in_loop;
+  logic       canceller_work;
+  logic       egress_work;
+  logic [2:0] canceller_work_history;
+  logic [2:0] egress_work_history;
+  logic       test_mode_before;
+  logic [4:0] clock_rule;
+  logic [4:0] clock_required;
+  logic [4:0] clock_allowed;
+  logic [4:0] clock_required_seen;
+  logic [4:0] clock_allowed_seen;
+  logic       ingress_toggle;
+  logic       transform_toggle;
+  logic       squarer_toggle;
+  logic       canceller_toggle;
+  logic       egress_toggle;
+  logic [4:0] clock_toggle;
+  logic [4:0] clock_toggle_seen;
+  logic [4:0] clock_edge;
+  logic [1:0] clock_check_armed;
+
+  // Follow each group and bin from issue to write-back
+  always_ff @(posedge core_clk) begin
+    transform_in_loop <= {transform_in_loop[LOOP_LATENCY-2:0], pass_valid & (pass_type == 2'd0)} & {LOOP_LATENCY{!core_rst}};
+    squarer_in_loop <= {squarer_in_loop[LOOP_LATENCY-2:0], pass_valid & (pass_type == 2'd1)} & {LOOP_LATENCY{!core_rst}};
+    slice_in_loop <= {slice_in_loop[LOOP_LATENCY-2:0], pass_valid & (pass_type == 2'd2)} & {LOOP_LATENCY{!core_rst}};
+  end
+
+  // Keep three cycles of canceller and egress work, a reset counting as work
+  assign canceller_work = (|slice_in_loop) | table_request | core_rst;
+  assign egress_work = final_issue | label_valid | egress_valid | symbol_sent | core_rst;
+
+  always_ff @(posedge core_clk) begin
+    canceller_work_history <= {canceller_work_history[1:0], canceller_work};
+    egress_work_history <= {egress_work_history[1:0], egress_work};
+    test_mode_before <= test_mode;
+  end
+
+  // Form the rule of each clock, from bit 0 for the ingress to bit 4 for the egress
+  assign clock_rule[0] = sample_valid | ingress_busy | core_rst;
+  assign clock_rule[1] = (|transform_in_loop) | core_rst;
+  assign clock_rule[2] = (|squarer_in_loop) | core_rst;
+  assign clock_rule[3] = canceller_work | (|canceller_work_history);
+  assign clock_rule[4] = egress_work | (|egress_work_history);
+  assign clock_required = clock_rule | {5{test_mode & test_mode_before}};
+  assign clock_allowed = clock_rule | {5{test_mode | test_mode_before}};
+
+  // Toggle on every gated edge
+  always_ff @(posedge ingress_clk) begin
+    ingress_toggle <= !ingress_toggle | core_rst;
+  end
+
+  always_ff @(posedge transform_clk) begin
+    transform_toggle <= !transform_toggle | core_rst;
+  end
+
+  always_ff @(posedge squarer_clk) begin
+    squarer_toggle <= !squarer_toggle | core_rst;
+  end
+
+  always_ff @(posedge canceller_clk) begin
+    canceller_toggle <= !canceller_toggle | core_rst;
+  end
+
+  always_ff @(posedge egress_clk) begin
+    egress_toggle <= !egress_toggle | core_rst;
+  end
+
+  assign clock_toggle = {egress_toggle, canceller_toggle, squarer_toggle, transform_toggle, ingress_toggle};
+  assign clock_edge = clock_toggle ^ clock_toggle_seen;
+
+  // Arm the checks two edges after a reset ends, once the toggles count again
+  always_ff @(posedge core_clk) begin
+    clock_toggle_seen <= clock_toggle;
+    clock_required_seen <= clock_required;
+    clock_allowed_seen <= clock_allowed;
+    clock_check_armed <= {clock_check_armed[0], clock_check_armed[0] | core_rst} & {2{core_rst_n_sync}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && core_rst_n_sync && clock_check_armed[1]) begin
+      assert (clock_edge[0] || !clock_required_seen[0])
+        else $error("ingress clock stopped with a beat offered or held or a counter pulse");
+      assert (!clock_edge[0] || clock_allowed_seen[0])
+        else $error("ingress clock ran with no beat offered or held and no counter pulse");
+      assert (clock_edge[1] || !clock_required_seen[1])
+        else $error("transform clock stopped with a group between issue and write-back");
+      assert (!clock_edge[1] || clock_allowed_seen[1])
+        else $error("transform clock ran with no group between issue and write-back");
+      assert (clock_edge[2] || !clock_required_seen[2])
+        else $error("squarer clock stopped with a group between issue and write-back");
+      assert (!clock_edge[2] || clock_allowed_seen[2])
+        else $error("squarer clock ran with no group between issue and write-back");
+      assert (clock_edge[3] || !clock_required_seen[3])
+        else $error("canceller clock stopped within three cycles of a bin, a table request or a reset");
+      assert (!clock_edge[3] || clock_allowed_seen[3])
+        else $error("canceller clock ran three cycles after its last bin, table request and reset");
+      assert (clock_edge[4] || !clock_required_seen[4])
+        else $error("egress clock stopped within three cycles of a label, final slice, decision beat, sent pulse or reset");
+      assert (!clock_edge[4] || clock_allowed_seen[4])
+        else $error("egress clock ran three cycles after its last label, final slice, decision beat, sent pulse and reset");
+    end
+  end
+
 endmodule
