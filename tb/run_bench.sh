@@ -24,8 +24,18 @@ for run in "${runs[@]}"; do
   log="$log_folder/run.$name.log"
   start=$(date +%s.%N)
   "$@" $run +period_ns="$period" > "$log" 2>&1
+  status=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+
+  # A failed assertion or a non-zero exit fails the run even after BENCH PASS, because the
+  # four-state simulator reports an assertion and carries on.
+  error=$(grep -m1 -E '%Error|^ERROR|Assertion failed' "$log")
+  if [ -n "$error" ] && [ "$verdict" = "BENCH PASS" ]; then
+    verdict="BENCH PASS with an error: $error"
+  elif [ "$status" -ne 0 ] && [ "$verdict" = "BENCH PASS" ]; then
+    verdict="BENCH PASS with exit status $status"
+  fi
   if grep -q '^BENCH FAIL' "$log" || [ "$verdict" != "BENCH PASS" ]; then
     [ -n "$verdict" ] || verdict="no verdict, see $log"
     if [ -f tb/pending ] && grep -q "^hurley_ssbi:bench:run/$name\b" tb/pending; then
