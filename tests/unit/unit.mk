@@ -127,3 +127,13 @@ integration-test:
 			|| { echo "integration: $$run failed, see $(CONTROL_UNIT_DIR)/integration_$$name.log"; exit 1; }; \
 	done
 	@echo "integration: $(words $(CONTROL_INTEGRATION_RUNS)) runs passed"
+
+# Clock-enable mutants: each one, applied to a copy of the RTL, must fail a clock rule of the bench runs
+CLOCK_MUTANT_DIR := $(BUILD)/clock-rule-mutants
+
+.PHONY: clock-rule-mutants
+unit-test: clock-rule-mutants
+
+clock-rule-mutants:
+	$(PYTHON) tests/unit/clock_rule_mutants.py --work $(CLOCK_MUTANT_DIR) --models $(BENCH_MODELS) \
+		--build "$(SIM_VERILATE) $(BENCH_OPTIONS)"
