@@ -128,12 +128,12 @@ integration-test:
 	done
 	@echo "integration: $(words $(CONTROL_INTEGRATION_RUNS)) runs passed"
 
-# Clock-enable mutants: each one, applied to a copy of the RTL, must fail a clock rule of the bench runs
-CLOCK_MUTANT_DIR := $(BUILD)/clock-rule-mutants
+# Mutant survivors: each one, applied to a copy of the RTL, must fail an assertion of the bench runs
+ASSERTION_MUTANT_DIR := $(BUILD)/assertion-mutants
 
-.PHONY: clock-rule-mutants
-unit-test: clock-rule-mutants
+.PHONY: assertion-mutants
+unit-test: assertion-mutants
 
-clock-rule-mutants:
-	$(PYTHON) tests/unit/clock_rule_mutants.py --work $(CLOCK_MUTANT_DIR) --models $(BENCH_MODELS) \
+assertion-mutants:
+	$(PYTHON) tests/unit/assertion_mutants.py --work $(ASSERTION_MUTANT_DIR) --models $(BENCH_MODELS) \
 		--build "$(SIM_VERILATE) $(BENCH_OPTIONS)"

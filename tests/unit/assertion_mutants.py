@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock-enable mutants against the clock rules
+# Survivors of the mutant draws against the RTL assertions
 
 import argparse
 import json
@@ -11,48 +11,91 @@ import time
 from pathlib import Path
 
 # Each mutant is a list of (file, text, replacement), and each text must occur exactly once.
-# They copy the five clock-enable survivors of the sign-off mutant draw, one instance at a time.
+# They copy survivors of the sign-off mutant draws, named after their draw and number, one
+# instance at a time. The hold mutants add a parameter so that one instance changes. Each must
+# fail a run on a clock rule, unless CAUGHT_BY names another assertion for it.
+HOLD_PARAMETER = ("rtl/activity_hold.sv",
+                  "  parameter int HOLD = 3\n",
+                  "  parameter int HOLD = 3,\n  parameter bit MUTANT = 1'b0\n")
+
+
+def on_instance(name):
+    return ("rtl/hurley_ssbi.sv",
+            f"    .HOLD(3)\n  ) {name} (",
+            f"    .HOLD(3),\n    .MUTANT(1'b1)\n  ) {name} (")
+
+
 MUTANTS = {
-    "egress_gate_enable_stuck_1": [
+    "default_16_egress_gate_enable_stuck_1": [
         ("rtl/hurley_ssbi.sv",
          "    .enable      (egress_enable),\n",
          "    .enable      (1'b1),\n"),
     ],
-    "egress_hold_count_condition_stuck_1": [
-        ("rtl/activity_hold.sv",
-         "  parameter int HOLD = 3\n",
-         "  parameter int HOLD = 3,\n  parameter bit MUTANT = 1'b0\n"),
+    "default_18_egress_hold_count_condition_stuck_1": [
+        HOLD_PARAMETER,
         ("rtl/activity_hold.sv",
          "end else if (remaining != 4'd0) begin",
          "end else if ((remaining != 4'd0) | MUTANT) begin"),
-        ("rtl/hurley_ssbi.sv",
-         "    .HOLD(3)\n  ) u_egress_hold (",
-         "    .HOLD(3),\n    .MUTANT(1'b1)\n  ) u_egress_hold ("),
+        on_instance("u_egress_hold"),
     ],
-    "canceller_hold_count_by_zero": [
-        ("rtl/activity_hold.sv",
-         "  parameter int HOLD = 3\n",
-         "  parameter int HOLD = 3,\n  parameter bit MUTANT = 1'b0\n"),
+    "default_91_canceller_hold_count_by_zero": [
+        HOLD_PARAMETER,
         ("rtl/activity_hold.sv",
          "remaining <= remaining - 4'd1;",
          "remaining <= remaining - (MUTANT ? 4'd0 : 4'd1);"),
-        ("rtl/hurley_ssbi.sv",
-         "    .HOLD(3)\n  ) u_canceller_hold (",
-         "    .HOLD(3),\n    .MUTANT(1'b1)\n  ) u_canceller_hold ("),
+        on_instance("u_canceller_hold"),
     ],
-    "canceller_active_inverted_after_stage_2": [
+    "default_98_canceller_active_inverted_after_stage_2": [
         ("rtl/bank_addressing.sv",
          "canceller_active = canceller_active | (delay_line[i].valid & (delay_line[i].kind == TYPE_SLICE));",
          "canceller_active = (canceller_active | (delay_line[i].valid & (delay_line[i].kind == TYPE_SLICE))) ^ (i == 2);"),
     ],
-    "transform_active_stage_0_valid_inverted": [
+    "default_102_transform_active_stage_0_valid_inverted": [
         ("rtl/bank_addressing.sv",
          "transform_active = transform_active | (delay_line[i].valid & (delay_line[i].kind == TYPE_TRANSFORM));",
          "transform_active = transform_active | ((delay_line[i].valid ^ (i == 0)) & (delay_line[i].kind == TYPE_TRANSFORM));"),
     ],
+    "seed2_16_egress_hold_count_condition_inverted": [
+        HOLD_PARAMETER,
+        ("rtl/activity_hold.sv",
+         "end else if (remaining != 4'd0) begin",
+         "end else if ((remaining != 4'd0) ^ MUTANT) begin"),
+        on_instance("u_egress_hold"),
+    ],
+    "seed2_26_stage_9_kind_bit_0_stuck_0": [
+        ("rtl/bank_addressing.sv",
+         "delay_line[i].kind <= delay_line[i - 1].kind;",
+         "delay_line[i].kind <= delay_line[i - 1].kind & ((i == 9) ? 2'b10 : 2'b11);"),
+    ],
+    "seed2_90_egress_activity_label_stuck_1": [
+        ("rtl/hurley_ssbi.sv",
+         ".activity(final_issue | label_valid | egress_valid | symbol_sent),",
+         ".activity(final_issue | 1'b1 | egress_valid | symbol_sent),"),
+    ],
+    "seed3_90_canceller_active_stage_2_kind_inverted": [
+        ("rtl/bank_addressing.sv",
+         "canceller_active = canceller_active | (delay_line[i].valid & (delay_line[i].kind == TYPE_SLICE));",
+         "canceller_active = canceller_active | (delay_line[i].valid & ((delay_line[i].kind == TYPE_SLICE) ^ (i == 2)));"),
+    ],
+    "seed3_94_egress_hold_count_bit_1_stuck_1": [
+        HOLD_PARAMETER,
+        ("rtl/activity_hold.sv",
+         "    end else if (remaining != 4'd0) begin\n      remaining <= remaining - 4'd1;\n    end",
+         "    end else begin\n      remaining <= ((remaining != 4'd0) ? remaining - 4'd1 : remaining) | (MUTANT ? 4'd2 : 4'd0);\n    end"),
+        on_instance("u_egress_hold"),
+    ],
+    "seed2_93_spectrum_0_read_for_both_slots": [
+        ("rtl/canceller.sv",
+         "assign spectrum_read[s] = issue_valid & (issue_slot == 1'(s)) & ~issue_first;",
+         "assign spectrum_read[s] = issue_valid & ((s == 0) ? 1'b1 : (issue_slot == 1'(s))) & ~issue_first;"),
+    ],
 }
 
-CLOCK_RULE = re.compile(r"(ingress|transform|squarer|canceller|egress) clock (stopped|ran) [^\n]*")
+CLOCK_RULE = re.compile(r"(ingress|transform|squarer|canceller|egress) clock (?:stopped|ran) [^\n]*")
+CAUGHT_BY = {
+    "seed2_93_spectrum_0_read_for_both_slots": re.compile(r"spectrum_check\[\d\][^\n]*"),
+}
+
 RUN_TIMEOUT_S = 120
 BUILD_TIMEOUT_S = 900
 
@@ -96,7 +139,7 @@ def build_bench(folder, design, models, build_command):
     return folder / "obj" / "bench"
 
 
-def run_bench(binary, folder, design):
+def run_bench(binary, folder, design, expected):
     period = design["clocks"][0]["period_ns"]
     results = []
     for plusargs in design["bench"]["plusargs"]:
@@ -115,15 +158,15 @@ def run_bench(binary, folder, design):
         verdicts = [line for line in lines if re.match(r"BENCH (PASS|FAIL)", line)]
         passed = status == 0 and bool(verdicts) and verdicts[-1] == "BENCH PASS" and "BENCH FAIL" not in text \
             and "%Error" not in text
-        rule = CLOCK_RULE.search(text)
+        rule = expected.search(text)
         error = next((line for line in lines if "%Error" in line or line.startswith("BENCH FAIL")), "")
         results.append({"run": name, "passed": passed, "rule": rule.group(0) if rule else "",
                         "error": error, "log": log})
     return results
 
 
-def count_failures(binary, folder, design, run):
-    """Rerun one run past its first error and count the failed clock rules"""
+def count_failures(binary, folder, design, run, expected):
+    """Rerun one run past its first error and count the failed assertions"""
     period = design["clocks"][0]["period_ns"]
     plusargs = next(entry for entry in design["bench"]["plusargs"] if entry.lstrip("+").replace(" +", ",") == run)
     log = folder / f"count.{run}.log"
@@ -131,8 +174,8 @@ def count_failures(binary, folder, design, run):
     with open(log, "w") as handle:
         subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
     counts = {}
-    for match in CLOCK_RULE.finditer(log.read_text(errors="replace")):
-        key = f"{match.group(1)} {match.group(2)}"
+    for match in expected.finditer(log.read_text(errors="replace")):
+        key = " ".join(match.group(0).split()[:3])
         counts[key] = counts.get(key, 0) + 1
     return ", ".join(f"{key} {count}" for key, count in sorted(counts.items()))
 
@@ -149,7 +192,7 @@ def main():
     names = arguments.only if arguments.only else list(MUTANTS)
     unknown = [name for name in names if name not in MUTANTS]
     if unknown:
-        print(f"clock-rule-mutants FAIL: unknown mutants {', '.join(unknown)}")
+        print(f"assertion-mutants FAIL: unknown mutants {', '.join(unknown)}")
         return 1
 
     passed = 0
@@ -160,16 +203,16 @@ def main():
     for name in ["none"] + names:
         folder = work / name
         start = time.time()
-        print(f"clock-rule-mutants: {name}, building", flush=True)
+        print(f"assertion-mutants: {name}, building", flush=True)
         try:
             copy_design(root, folder, design)
             if name != "none":
                 apply_mutant(folder, MUTANTS[name])
             binary = build_bench(folder, design, arguments.models, arguments.build)
-            print(f"clock-rule-mutants: {name}, running {len(design['bench']['plusargs'])} runs", flush=True)
-            results = run_bench(binary, folder, design)
+            print(f"assertion-mutants: {name}, running {len(design['bench']['plusargs'])} runs", flush=True)
+            results = run_bench(binary, folder, design, CAUGHT_BY.get(name, CLOCK_RULE))
         except (RuntimeError, OSError, subprocess.TimeoutExpired) as problem:
-            print(f"clock-rule-mutants: {name} could not run: {problem}")
+            print(f"assertion-mutants: {name} could not run: {problem}")
             failed += 1
             rows.append((name, "-", "-", f"not run: {problem}"))
             continue
@@ -179,13 +222,13 @@ def main():
         if name == "none":
             if failing:
                 for result in failing:
-                    print(f"clock-rule-mutants: without a mutant, {result['run']} fails: {result['error']}")
+                    print(f"assertion-mutants: without a mutant, {result['run']} fails: {result['error']}")
                 failed += 1
                 rows.append((name, f"{len(failing)} of {len(results)}", failing[0]["run"], "runs fail without a mutant"))
             else:
                 passed += 1
                 rows.append((name, f"0 of {len(results)}", "-", "every run passes"))
-            print(f"clock-rule-mutants: {name}, {len(failing)} of {len(results)} runs fail, {seconds:.1f} s", flush=True)
+            print(f"assertion-mutants: {name}, {len(failing)} of {len(results)} runs fail, {seconds:.1f} s", flush=True)
             continue
 
         caught = [result for result in failing if result["rule"]]
@@ -193,21 +236,21 @@ def main():
             passed += 1
             first = caught[0]
             rows.append((name, f"{len(caught)} of {len(results)}", first["run"], first["rule"]))
-            print(f"clock-rule-mutants: {name} caught by {first['run']}: {first['rule']}, {seconds:.1f} s", flush=True)
-            counts = count_failures(binary, folder, design, first["run"])
-            print(f"clock-rule-mutants: {name}, failed cycles over the whole of {first['run']}: {counts}", flush=True)
+            print(f"assertion-mutants: {name} caught by {first['run']}: {first['rule']}, {seconds:.1f} s", flush=True)
+            counts = count_failures(binary, folder, design, first["run"], CAUGHT_BY.get(name, CLOCK_RULE))
+            print(f"assertion-mutants: {name}, failed cycles over the whole of {first['run']}: {counts}", flush=True)
         else:
             failed += 1
             other = failing[0]["error"] if failing else "no run fails"
-            rows.append((name, f"0 of {len(results)}", "-", f"not caught by a clock rule ({other})"))
-            print(f"clock-rule-mutants: {name} NOT caught by a clock rule: {other}", flush=True)
+            rows.append((name, f"0 of {len(results)}", "-", f"not caught by its assertion ({other})"))
+            print(f"assertion-mutants: {name} NOT caught by its assertion: {other}", flush=True)
 
     # Summarize
     print()
-    print(f"{'mutant':42} {'runs caught':12} {'first run':22} assertion")
+    print(f"{'mutant':52} {'runs caught':12} {'first run':22} assertion")
     for row in rows:
-        print(f"{row[0]:42} {row[1]:12} {row[2]:22} {row[3]}")
-    print(f"clock-rule-mutants: logs in {work}")
+        print(f"{row[0]:52} {row[1]:12} {row[2]:22} {row[3]}")
+    print(f"assertion-mutants: logs in {work}")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
