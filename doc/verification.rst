@@ -48,7 +48,11 @@ decision mismatch reads like this::
    BENCH FAIL at 12476.500 ns: symbol 5 (case workload symbol 5) beat 3: decision 0x06fad4, expected 0x06fa94
 
 A run stops after 20 failures, after 400 us of simulated time, or when no
-transfer happens on any port for 30 us.
+transfer happens on any port for 30 us. A failed assertion of the RTL stops
+a two-state run before its verdict. The four-state simulator reports one
+and carries on, so ``tb/run_bench.sh`` also fails a run whose log holds a
+failed assertion or whose exit status is not zero, even after
+``BENCH PASS``.
 
 Structure
 ---------
@@ -144,6 +148,73 @@ Checks
        least 1,049 cycles, its 23 passes with a wait of L = 10 cycles
        between each two, so a pass that starts before the write-back of
        the one before fails even where the labels stay right.
+
+Assertions in the RTL
+---------------------
+
+The RTL holds assertions that every bench run evaluates, in Verilator as
+sign-off builds the bench and in the four-state simulator. Synthesis drops
+them together with the registers that only they read, so the netlist is
+the same with and without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - File
+     - Rule
+   * - loop latency and write controls
+     - ``hurley_ssbi.sv``
+     - every pass write comes 10 edges after its read, and each compute
+       unit's result lines up with its write controls, once no reset has
+       been seen for 10 cycles
+   * - spectrum port
+     - ``canceller.sv``
+     - no spectrum memory is read and written in the same cycle
+   * - clock rules
+     - ``hurley_ssbi.sv``
+     - each unit clock gives an edge in exactly the cycles that its rule
+       names, from the second edge after a reset ends
+
+The clock rules hold each gated clock to the rule of the specification
+(Clocks, resets and modes). A gated edge is seen one edge late, through a
+register that toggles on the gated clock, and is compared with the rule of
+its cycle. The clock must run in every cycle in which the rule holds and
+stop in every other one. A reset or ``test_mode`` opens every gate, and
+because ``test_mode`` can change at a clock edge, the cycle on either side
+of a change may go either way. The rules are rebuilt from the pass in issue
+(``pass_valid`` and ``pass_type`` of the scheduler, delayed through ten
+stages of their own) and from the units' ports, never from the enables and
+holds that drive the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Runs in cycle t when
+   * - ingress
+     - ``sample_valid`` is high, or the ingress holds a beat or a counter
+       pulse (``ingress_busy``)
+   * - transform datapath
+     - a transform group was issued in one of cycles t - 10 to t - 1, so
+       that its edges E0 to E9 run
+   * - squarer
+     - a squaring group was issued in one of cycles t - 10 to t - 1
+   * - canceller
+     - in one of cycles t - 3 to t, a slice bin was in the loop (issued in
+       the ten cycles before), ``table_request`` was high or the core was
+       in reset
+   * - egress
+     - in one of cycles t - 3 to t, ``final_issue``, ``label_valid``, the
+       decision FIFO's output valid or ``symbol_sent`` was high, or the
+       core was in reset
+
+Note that the ingress rule is written in the same terms as its enable, so
+it checks the gate and its wiring but not how ``ingress_busy`` is formed.
+The canceller and egress rules take the units' own valid bits, so a fault
+that moves a label and its clock together is left to the checks at the
+ports. No edge is checked while the core is in reset and for the first
+edge after it.
 
 Runs
 ----
@@ -309,14 +380,18 @@ case before it was trusted.
    * - a restart waits for the slot like a new symbol
      - ``malformed``
      - beat 2 of the restarted symbol waited 2,018 cycles
+   * - the transform clock rule one stage short, in the RTL assertion
+     - ``workload``
+     - transform clock ran with no group between issue and write-back, in
+       sign-off's bench, ``make bench`` and ``make bench-four-state``
 
 Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks run the same twelve runs, and CI
 runs both with the bench (``make signoff-function``, about 5 minutes).
-The runs reach all 869 counted lines and all 350 counted branches of the
-RTL. The sign-off configuration leaves out two groups of points that no
+The runs reach all 893 counted lines and all 351 counted branches of the
+RTL, in the sign-off run of ``runs/mutants_seeds.rst``. The sign-off configuration leaves out two groups of points that no
 input reaches:
 
 .. list-table::
@@ -338,44 +413,157 @@ Before the twiddle table was cut to the exponents that the passes form,
 the runs reached 93.0% of the lines and 84.5% of the branches. The misses
 were the 64 entries that no pass reads and the saturation of Z[k].
 
-Of the drawn mutants the runs catch 28 of 30 over all modules and 17 of
-20 in control logic, and sign-off proves 2 more in control logic
-equivalent. The FIFO fill of
-the decision stall run and the restarts of the malformed run were added
-for two earlier survivors, which they now catch. The five survivors left
-all change a unit's clock enable:
+Sign-off draws 30 mutants over all modules and 20 more in control logic.
+The default draw is the one that CI and the whole sign-off run use. Seeds 2
+and 3 were drawn once to see how far the score holds (run record
+``runs/mutants_seeds.rst``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Draw
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Survivors
+   * - default
+     - 28 of 30
+     - 17 of 20, 2 more proved equivalent
+     - 5, all clock enables
+   * - seed 2
+     - 24 of 30, 1 more proved equivalent, below the bar
+     - 17 of 20, 1 more proved equivalent
+     - 9, of which 3 are clock enables
+   * - seed 3
+     - 29 of 30, 2 more proved equivalent, 1 set aside
+     - 17 of 20, 1 set aside
+     - 4, of which 2 are clock enables
+
+The FIFO fill of the decision stall run and the restarts of the malformed
+run were added for two earlier survivors, which they now catch.
+
+Ten survivors change a unit's clock enable. No test at the ports can catch
+them. Each one only adds clock edges, or removes an edge at which the unit
+holds no valid bin or group. Such an edge changes registers that a valid
+bit qualifies or that are written again before they are read, so the ports
+see the same values. The loading run shows it for the extra edges, because
+``test_mode`` opens every gate in every cycle there, and its labels,
+counters and table reads are all right. The clock rules catch all ten, but
+only in the RTL. Sign-off's mutant runs simulate a netlist that Yosys
+writes from the mutated design, and that netlist holds no assertions, so
+these mutants stay survivors of sign-off's draws. ``make
+assertion-mutants`` (part of ``make unit-test``, about 30 seconds) applies
+each one by hand to a copy of the RTL, runs the twelve runs, and fails
+unless an assertion catches it and the copy without a mutant passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
      - Effect on the clock
-   * - ``u_egress_gate`` enable stuck at 1
+     - First failure, in the ``workload`` run
+   * - default, 16
+     - ``u_egress_gate`` enable stuck at 1
      - the egress clock never stops
-   * - ``u_egress_hold`` count-down condition stuck at 1
-     - the egress hold wraps around, so its clock stops only one cycle in
+     - egress clock ran
+   * - default, 18
+     - ``u_egress_hold`` count-down condition stuck at 1
+     - the hold wraps around, so the egress clock stops only one cycle in
        16 while idle
-   * - ``u_canceller_hold`` count-down by zero
+     - egress clock ran
+   * - default, 91
+     - ``u_canceller_hold`` count-down by zero
      - the canceller clock never stops once a reset has ended
-   * - ``canceller_active`` inverted after delay stages 0 to 2
+     - canceller clock ran
+   * - default, 98
+     - ``canceller_active`` inverted after delay stages 0 to 2
      - the canceller clock also runs while no bin is in the loop. Its
-       activity drops for up to three cycles while the first bins of a
-       slice pass are in stages 0 to 2, and the three-cycle hold keeps the
-       gate open through them.
-   * - ``transform_active`` with the valid bit of delay stage 0 inverted
+       activity drops while the first bins of a pass are in stages 0 to 2,
+       and the hold keeps the gate open through them.
+     - canceller clock ran
+   * - default, 102
+     - ``transform_active`` with the valid bit of delay stage 0 inverted
      - the transform clock also runs while stage 0 holds an idle entry of
        transform kind, and stops at the edge at which a lone group moves
-       from stage 0 to stage 1. The datapath takes a group only from the
-       lane register one edge later, so it holds no valid group at that
-       edge.
+       from stage 0 to stage 1, before the datapath holds it
+     - transform clock ran (also 225 cycles in which it stopped)
+   * - seed 2, 16
+     - ``u_egress_hold`` count-down condition inverted
+     - the hold stays at 3, so the egress clock never stops
+     - egress clock ran
+   * - seed 2, 26
+     - bit 0 of the kind stuck at 0 as it enters delay stage 9
+     - a squaring group in stage 9 counts as a transform group, so the
+       squarer loses edge E9 and the transform clock gains one
+     - transform clock ran (also 96 cycles in which the squarer stopped)
+   * - seed 2, 90
+     - ``label_valid`` stuck at 1 in the egress hold's activity
+     - the egress clock never stops
+     - egress clock ran
+   * - seed 3, 90
+     - the slice kind test of delay stage 2 inverted in ``canceller_active``
+     - the canceller clock runs for groups of other kinds in stage 2
+     - canceller clock ran
+   * - seed 3, 94
+     - bit 1 of the egress hold's next count stuck at 1
+     - the hold counts 3, 2, 3 and never reaches zero, so the egress
+       clock never stops
+     - egress clock ran
 
-No test at the ports can catch these mutants. Each one only adds clock
-edges, or removes an edge at which the unit holds no valid bin or group.
-Such an edge changes registers that a valid bit qualifies or that are
-written again before they are read, so the ports see the same values. The
-loading run shows it for the extra edges, because ``test_mode`` opens
-every gate in every cycle there, and its labels, counters and table reads
-are all right.
+The other survivors of seeds 2 and 3 cannot be caught at the ports by a
+rule that the specification or the interface states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
+     - Why no test at the ports catches it
+   * - seed 2, 13
+     - positive saturation value of the quarter scaling inverted, lane 2
+       real part of the transform
+     - The saturation needs two members at +32,767 and two at -32,768 in
+       one group. A received sample reaches only +32,512, the first IFFT
+       pass reads half its inputs as zero, and the specification bounds
+       every pass by its largest input and the exact transform (Table
+       scaling), so no pass is expected to form +32,767. This rests on
+       that reasoning, not on a proof or a search.
+   * - seed 2, 15
+     - ``bank_write_enable`` set in reset
+     - The banks are written while the core is in reset. A core reset
+       empties both slots, and every bank word that a later pass reads is
+       written first by a load or an earlier pass.
+   * - seed 2, 20
+     - read enable of bank 0 stuck at 1
+     - The bank also reads in cycles in which no lane selects it, and the
+       lane register's value is used only in cycles in which its bank was
+       read.
+   * - seed 2, 28
+     - ``last_slot`` set to slot 1 at every issue
+     - Slot 0 then wins a tie, where both slots become ready in the same
+       cycle after slot 0 issued last. That changes only the cycles at
+       which later beats leave, and a probe found no such tie in any run.
+   * - seed 2, 93
+     - spectrum memory 0 read during slot 1's slices as well
+     - The extra reads are never used. The spectrum assertion of the RTL
+       catches it in 3 of the 12 runs by hand (``make assertion-mutants``).
+   * - seed 2, 105
+     - the incoming copy bit written by every first beat
+     - It changes STATUS bits 12 and 13 only while the slot holds no
+       incoming symbol, and the interface does not define them then.
+   * - seed 3, 24
+     - ``start_allowed[1]`` stuck at 1
+     - A first beat for a slot whose incoming symbol has not taken over
+       never reaches the head of the skid buffer. The incoming symbol's 32
+       data beats load only after the slot's final slice issues, and the
+       other slot's symbol needs 35 more beats, so the next first beat for
+       the slot comes at least 67 cycles after that issue. The final slice
+       hands the slot over 63 cycles after its issue. A probe found no
+       such beat in any run.
+   * - seed 3, 109
+     - ``ahb_hrdata`` loaded in every cycle and not only at the acknowledge
+     - ``ahb_hrdata`` then changes during the wait states of a transfer,
+       where AHB-Lite leaves it undefined. The interface states no more.
 
 Limits of the bench
 -------------------

@@ -21,3 +21,7 @@ route_lane_copies (detailed route),detail_route,66.4,0.0,-,-,0.4,0,0,3921.1
 route_lane_copies (routed repair),eco,66.4,0.0,-,-,6.2,0,0,3922.1
 route_lane_copies (whole sign-off),final,80.0,0.0,-,-,6.3,0,0,3923.4
 signoff_clean_freeze (whole sign-off, clean checkout),final,80.0,0.0,-,-,6.3,0,0,3923.3
+mutants_seeds (placement of the netlist with the clock rules),detail_place,-,-,-,-,-,-,-,3816.1
+mutants_seeds (mutants at the default draw),rtl,-,-,-,-,-,-,-,-
+mutants_seeds (mutants at seed 2),rtl,-,-,-,-,-,-,-,-
+mutants_seeds (mutants at seed 3),rtl,-,-,-,-,-,-,-,-

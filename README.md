@@ -56,8 +56,12 @@ Open, or resting on estimates:
 - The SRAM macros have only typical views, so timing at SS and FF, the
   power and the static drop rest on those views with the derate of the
   constraints and the macro powers of the specification.
-- Five mutants that change a unit's clock enable survive. No test at the
-  ports can see them, as `doc/verification.rst` explains.
+- Five mutants that change a unit's clock enable survive sign-off's draw.
+  No test at the ports can see them, as `doc/verification.rst` explains.
+  The clock rules asserted in the RTL catch them when they are applied by
+  hand (`make assertion-mutants`), but sign-off's mutant runs simulate a
+  netlist without assertions. At seed 2 the draw stays below its bar over
+  all modules, 24 of 30, as `runs/mutants_seeds.rst` records.
 - The equivalence check covers functional mode only, with scan held off.
 - The two-state gate-level run with `test_mode` high from reset misses the
   release of core_rst_n, as `doc/verification.rst` describes under the
