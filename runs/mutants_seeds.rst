@@ -27,7 +27,7 @@ To see that the bench evaluates the new assertions, the transform rule was
 cut one stage short in a scratch edit that was not committed. Sign-off's
 bench group then failed 10 of 12 runs (``signoff run
 signoff/hurley_ssbi.toml --only lock,design,bench --out
-build/signoff-broken-rule``); the loading run, whose ``test_mode`` opens
+build/signoff-broken-rule``). The loading run, whose ``test_mode`` opens
 every gate, and the registers run, which issues no pass, passed::
 
    FAIL  bench        6 of 16 items passed, 32 s
@@ -74,22 +74,26 @@ default draw is the same as before the assertions, with the same verdicts.
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
      - Verdict
-     - Survivors, all and control
+     - Survivors over all modules
+     - Survivors in control logic
    * - default
      - 28 of 30
      - 17 of 20, 2 proved equivalent
      - pass
-     - 16, 18; 91, 98, 102
+     - 16, 18
+     - 91, 98, 102
    * - seed 2
      - 24 of 30, 1 proved equivalent
      - 17 of 20, 1 proved equivalent
      - fail
-     - 13, 15, 16, 20, 26, 28; 90, 93, 105
+     - 13, 15, 16, 20, 26, 28
+     - 90, 93, 105
    * - seed 3
      - 29 of 30, 2 proved equivalent, 1 set aside
      - 17 of 20, 1 set aside
      - pass
-     - 24; 90, 94, 109
+     - 24
+     - 90, 94, 109
 
 The seed 2 line of the report::
 
