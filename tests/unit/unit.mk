@@ -127,3 +127,13 @@ integration-test:
 			|| { echo "integration: $$run failed, see $(CONTROL_UNIT_DIR)/integration_$$name.log"; exit 1; }; \
 	done
 	@echo "integration: $(words $(CONTROL_INTEGRATION_RUNS)) runs passed"
+
+# Mutant survivors: each one, applied to a copy of the RTL, must fail an assertion of the bench runs
+ASSERTION_MUTANT_DIR := $(BUILD)/assertion-mutants
+
+.PHONY: assertion-mutants
+unit-test: assertion-mutants
+
+assertion-mutants:
+	$(PYTHON) tests/unit/assertion_mutants.py --work $(ASSERTION_MUTANT_DIR) --models $(BENCH_MODELS) \
+		--build "$(SIM_VERILATE) $(BENCH_OPTIONS)"
