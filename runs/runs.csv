@@ -30,3 +30,4 @@ mutants_seeds (placement of the netlist with the clock rules),detail_place,-,-,-
 mutants_seeds (mutants at the default draw),rtl,-,-,-,-,-,-,-,-
 mutants_seeds (mutants at seed 2),rtl,-,-,-,-,-,-,-,-
 mutants_seeds (mutants at seed 3),rtl,-,-,-,-,-,-,-,-
+drc_windows (sign-off drc, no seed and seeds 2 to 11; own check on 15 windows),final,-,-,-,-,-,-,0,-

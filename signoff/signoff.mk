@@ -75,7 +75,7 @@ OWN_PYTHON := timeout $(OWN_TIMEOUT) python3
 OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAIL: timed out after $(OWN_TIMEOUT) s"; fi; exit $$status
 
 # Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss
-OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack
+OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack window-drc
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
 signoff: own-checks
@@ -120,6 +120,14 @@ own-test-mode-netlist:
 	  --testbench tb/hurley_ssbi_tb.sv --macros $(OWN_MACRO_MODELS) --design design.json \
 	  --simulator "$(OWN_TEST_MODE_SIM)" --starts $(OWN_TEST_MODE_STARTS) \
 	  --work $(OWN_DIR)/test_mode_netlist --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
+
+# Run the kit's deck on the design rule windows that sign-off's draw did not reach in eleven draws
+OWN_WINDOWS := 0,11 0,12 0,13 0,14 0,15 0,16 0,19 3,19 4,9 4,12 4,13 4,14 4,15 4,16 4,19
+OWN_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt
+own-window-drc:
+	@$(OWN_PYTHON) signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
+	  --windows $(OWN_WINDOWS) --stock $(OWN_DRC_STOCK) --work $(OWN_DIR)/window_drc --jobs 4 --timeout $(OWN_TIMEOUT); $(OWN_TIMED_OUT)
 
 # Count the SLVT cells of the netlist
 own-slvt-share:
