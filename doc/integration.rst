@@ -9,11 +9,10 @@ and takes the AHB-Lite port, the clocks, the resets and the scan ports on
 the north edge. The long edges carry no pins, so neighbouring copies abut
 on them.
 
-Figures in this guide come from the run ``handoff_read`` in ``runs/``
-unless another run is named. That run built the views from the layout of
-commit 4c2c3b4. The layout is still changing (the power grid and the hold
-repair), so take the current figures from your own build of the views,
-where every file named below is written again.
+Figures in this guide come from the run ``signoff_closure`` in ``runs/``
+unless another run is named. That run is the whole sign-off of the final
+layout of commit d5889ad, and the views that ``make handoff`` builds from
+the same layout. You rebuild every file named below with ``make handoff``.
 
 Placement in the row
 --------------------
@@ -88,7 +87,8 @@ Supply
 
 The supply pins are four M9 straps, 1.6 um wide, that run from y = 1.071
 to y = 210.069 um. Inside the block they feed straps on M8 (horizontal,
-10.8 um pitch) down to the rails on M1 and M2.
+5.4 um pitch) down to the rails on M1 and M2. Over the SRAMs, M5 and M6
+straps at 2.16 um feed the macros' supply bars.
 
 .. list-table::
    :header-rows: 1
@@ -113,12 +113,11 @@ join them to your M9 straps there. No chip grid has been built against the
 abstract yet, so this connection is unchecked.
 
 The static drop limit of 3% on each rail is shared between the chip's grid
-and the block's, because the drops add. The block's own drop, with ideal
-sources on its M9 pins and the workload power at TT, is ___% on VDD and
-___% on VSS, from the final sign-off run. The last whole sign-off run,
-``signoff_clean_freeze``, read 2.14% on VDD and 2.11% on VSS on a grid
-that is being reworked. Your grid must hold the drop at the block's M9
-pins to what is left of the 3%.
+and the block's, because the drops add. With ideal sources on its M9 pins
+and the workload power at TT, the block's own grid drops 7.6 mV (1.09%) on
+VDD, at bank 1, and 6.9 mV (0.98%) on VSS, at bank 2. Your grid must hold
+the drop at the block's M9 pins within the rest, 1.9% on VDD and 2.0% on
+VSS, under the current of every copy in the row.
 
 Clocks
 ------
@@ -160,51 +159,51 @@ each pin's early and late arrival.
    * - core_clk
      - SS
      - 4,214 registers
-     - 161.4
-     - 179.9
-     - 220.3
+     - 163.3
+     - 181.6
+     - 223.5
    * - core_clk
      - SS
      - 12 SRAM clock pins
-     - 173.1
-     - 197.9
-     - 221.0
+     - 174.7
+     - 200.1
+     - 224.2
    * - core_clk
      - TT
      - 4,214 registers
-     - 117.9
-     - 133.7
-     - 158.7
+     - 119.4
+     - 135.1
+     - 160.9
    * - core_clk
      - TT
      - 12 SRAM clock pins
-     - 127.0
-     - 143.7
-     - 159.3
+     - 128.2
+     - 145.4
+     - 161.6
    * - core_clk
      - FF
      - 4,214 registers
-     - 93.0
-     - 107.4
-     - 123.7
+     - 94.3
+     - 108.5
+     - 125.4
    * - core_clk
      - FF
      - 12 SRAM clock pins
-     - 100.8
-     - 112.9
-     - 124.3
+     - 101.8
+     - 114.2
+     - 126.0
    * - fab_clk
      - SS
      - 88 registers
-     - 52.2
+     - 52.1
      - 56.8
-     - 61.7
+     - 61.6
    * - fab_clk
      - TT
      - 88 registers
      - 39.0
      - 42.4
-     - 46.1
+     - 46.0
    * - fab_clk
      - FF
      - 88 registers
@@ -303,15 +302,15 @@ one.
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - ``u_working_memory/lane_sample[114]$_DFF_P_``
-     - 166.6 and 192.8
-     - 123.9 and 143.3
-     - 99.5 and 114.8
+     - ``u_bank_addressing/delay_line[7][10]$_DFF_P_``
+     - 168.8 and 195.3
+     - 125.6 and 145.2
+     - 100.9 and 116.3
    * - fab_clk
      - ``u_ahb_slave/ahb_hrdata[19]$_SDFFE_PP0P_``
      - 52.5 and 61.0
-     - 39.3 and 45.5
-     - 31.9 and 36.6
+     - 39.4 and 45.5
+     - 31.9 and 36.7
 
 To time the engine as a cell you need budgets at its own pins. The files
 ``sdc/cell/hurley_ssbi.MODE.CORNER.sdc`` give them, with the reference
@@ -321,15 +320,17 @@ clock pin. They also derate the view's delay arcs by the block's 5%,
 because the views hold their clock-to-output and combinational delays
 without the block's derates, and their setup and hold checks with them.
 Timed that way, the cell view gives the block's own input slack exactly
-and its output slack 3 to 5.5 ps lower, which is the clock reconvergence
+and its output slack 2.9 to 5.1 ps lower, which is the clock reconvergence
 credit that a cell cannot carry.
 
-The sample port's hold binds at FF. Its worst input, ``sample_data[31]``,
-must stay stable until 93.8 ps after the core_clk edge at the engine's pin
-(the view's hold check of 85.8 ps and the 8 ps uncertainty). The budget
-allows a change from 99.5 ps on, which leaves 5.7 ps. Your spine must
-therefore change the samples no earlier than about 94 ps after the edge
-that the engine sees at FF, with your own uncertainty on top.
+The sample port's hold binds at FF. Its worst input, ``sample_data[26]``,
+must stay stable until 88.7 ps after the core_clk edge at the engine's pin
+(the view's hold check of 80.7 ps and the 8 ps uncertainty). The budget
+allows a change from 100.9 ps on, which leaves 12.2 ps. Your spine must
+therefore change the samples no earlier than about 89 ps after the edge
+that the engine sees at FF, with your own uncertainty on top. Timed flat
+inside the chip, the block's hold reads a few ps worse than alone, which
+the 12 ps cover.
 
 Two timers read the same ``-reference_pin`` differently on outputs. The
 router's timer takes the reference register's early arrival for an
@@ -450,10 +451,12 @@ Estimates
 The SRAM macros have only a typical timing view and no layout. Their view
 serves every corner with a 10% derate, so all timing at SS and FF that
 passes through an SRAM, and the insertion delay at their clock pins, are
-estimates. The GDS holds them as their abstracts. Their power is the
-figure of the specification, 1.2 mW for each 64x64 bank and 0.6 mW for
-each 64x28 table, so the block's power (41.2 mW at TT in the workload run
-of ``signoff_clean_freeze``) and its static drop are estimates too.
+estimates. The GDS holds them as their abstracts. Their power is what
+their Liberty view gives at the workload's activity plus the
+specification's figure (1.2 mW for each 64x64 bank and 0.6 mW for each
+64x28 table), 6.8 mW for each bank and 1.4 mW for each table. The block's
+power, 41.2 mW at TT of which 32.7 mW in the macros, and its static drop
+are therefore estimates too.
 
 Latencies
 ---------

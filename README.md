@@ -13,69 +13,90 @@ port on fab_clk and eight scan chains.
 
 ## Targets and results
 
-Every figure below comes from the run `signoff_clean_freeze` (see
-`runs/signoff_clean_freeze.rst`): `make signoff` from a clean checkout of
-commit 2d76ba9, which holds the frozen RTL of commit f9ea996. The
-command's verdict was SIGNOFF PASS, and the own checks passed.
+Every figure below comes from the run `signoff_closure`
+(`runs/signoff_closure.rst`): the whole sign-off command and the own
+checks on the final layout of commit d5889ad. The RTL is that of the
+freeze at commit f9ea996, with clock-rule assertions that synthesis
+ignores.
 
-The design is not signed off at the current commit. Since that run, the
-bench's loading run holds `test_mode` high from the first reset, and
-sign-off's gate-level simulation fails it on both netlists through a fault
-of the simulator, not of the netlist (`runs/gatesim_test_mode.rst`). The
-two items stand in `signoff/pending`, so a whole run now ends SIGNOFF
-OPEN, and the own check `own-test-mode-netlist` passes in their place.
+The verdict is SIGNOFF OPEN, not PASS. The only open check is the
+gate-level simulation of the loading run with `test_mode` high from
+reset, which fails on both netlists through a fault of the simulator,
+not of the netlist (`runs/gatesim_test_mode.rst`). Its two items stand in
+`signoff/pending` with reasons that start with `tool:`, and the own check
+`test-mode-netlist` runs the same case in the four-state simulator and
+passes in their place.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed |
+| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, gatesim open on two `tool:` items |
 | Symbol interval at two iterations (cycles) | at most 832 | 829 |
 | First-symbol latency (cycles) | at most 1,400 | 1,064 |
-| Setup slack, core_clk at 1.0 GHz, func SS (ps) | at least 0 | +80.0 |
-| Hold slack, worst corner FF (ps) | at least 0 | +6.3 |
-| Setup slack, shift SS (ps) | at least 0 | +815.5 |
-| Port clock skew, core_clk, func SS (ps) | at most 50 | 7.7 |
-| Static drop, VDD (%) | at most 3 | 2.14 |
+| Setup slack, core_clk at 1.0 GHz, func SS (ps) | at least 0 | +81.0 |
+| Hold slack, worst corner FF (ps) | at least 0, 10 kept for the chip | +12.1 |
+| Setup slack, shift SS (ps) | at least 0 | +810.3 |
+| Port clock skew, core_clk, func SS (ps) | at most 50 | 8.6 |
+| Static drop, VDD and VSS (%) | at most 3 | 1.09 and 0.98 |
 | Slew and capacitance misses, all corners | 0 | 0 |
 | Router violations and deck violations | 0 | 0 and 0 |
 | Line and branch coverage (%) | at least 90 | 100 and 100, with the excluded points and their reasons in the verification guide |
-| Mutants caught, all and control logic (%) |  | 93.3 and 85.0 |
+| Mutants caught, all and control logic (%) | at least 85 and 70 | 93.3 and 85.0 |
 | SLVT share of cells (%) | at most 28 | 0 |
 | Transform loop latency (cycles) | at most 11 | 10 |
-| Utilization at floorplan and after routing (%) | 54 at floorplan | 54.0 and 61.2 |
-| Die outline (um) | 1:5 strip | 42.228 x 211.14 (8,916 um2) |
-| Placed cells, synthesized cells |  | 26,141 and 23,567 |
+| Utilization at floorplan and after routing (%) | 54 at floorplan | 54.0 and 61.8 |
+| Die outline (um) | 1:5 strip, at most 8,917 um2 | 42.228 x 211.14 (8,916 um2) |
+| Placed cells, synthesized cells |  | 26,804 and 23,567 |
 | Power, workload at TT (mW) |  | 41.2, of which 32.7 in the macros |
-| Own sign-off checks | all pass | 8 of 8 pass |
+| Own sign-off checks | all pass | 10 of 10 pass |
+
+The latencies at one and three iterations, the AHB-Lite wait states and
+the first transfers after each reset are measured by the testbench and
+listed in `doc/integration.rst` (run `bench_latency`).
 
 ## What is closed and what is open
 
 Closed: the full RTL at its full size passes the testbench against the
 reference model with both goals met, coverage and mutants run in CI, the
-layout is routed and streamed, and the whole sign-off run in func and
-shift modes at SS, TT and FF passes. The own sign-off checks listed in
-`doc/verification.rst` pass on the final layout. The RTL is frozen at
-commit f9ea996, and the die outline is fixed at 42.228 x 211.14 um
-(8,916 um2), with a core of 41.148 x 208.98 um (8,599 um2), as
-`runs/rtl_freeze.rst` records.
+layout is routed and streamed, and every sign-off check but the
+gate-level test-mode run passes in func and shift modes at SS, TT and FF.
+The RTL is frozen at commit f9ea996, and the die outline is fixed at
+42.228 x 211.14 um (8,916 um2), with a core of 41.148 x 208.98 um
+(8,599 um2), as `runs/rtl_freeze.rst` records. Hold keeps 12.1 ps at FF
+and the grid drops 1.09% (`runs/closure_hold_drop.rst`). The hand-off
+views are built by `make handoff` and read back as an integrator would
+(`runs/handoff_read.rst`).
 
 Open, or resting on estimates:
 
+- Sign-off's gate-level run of the loading run with `test_mode` high from
+  reset fails on both netlists, from a fault of the simulator that
+  `runs/gatesim_test_mode.rst` traces. Both netlists are proved equal to
+  the RTL with `test_mode` at 1, and the own check `test-mode-netlist`
+  stands in. A whole run ends SIGNOFF OPEN, and `signoff run --release`
+  fails on it.
 - The SRAM macros have only typical views, so timing at SS and FF, the
   power and the static drop rest on those views with the derate of the
-  constraints and the macro powers of the specification.
+  constraints, and on their Liberty power plus the specification's macro
+  powers.
 - Five mutants that change a unit's clock enable survive sign-off's draw.
-  No test at the ports can see them, as `doc/verification.rst` explains.
-  The clock rules asserted in the RTL catch them when they are applied by
-  hand (`make assertion-mutants`), but sign-off's mutant runs simulate a
-  netlist without assertions. At seed 2 the draw stays below its bar over
-  all modules, 24 of 30, as `runs/mutants_seeds.rst` records.
-- The equivalence check covers functional mode only, with scan held off.
-- The two-state gate-level run with `test_mode` high from reset misses the
-  release of core_rst_n, as `doc/verification.rst` describes under the
-  limits of the bench.
-- The design rule deck runs on a sample of the die's windows, and the
-  SRAMs are black boxes in the deck and in the connectivity check.
-- The cell count is 26,141 placed cells, under the estimate of about
+  The clock rules asserted in the RTL catch each of them, and the five
+  of the other draws, when they are applied by hand (`make
+  assertion-mutants`), but sign-off's mutant runs simulate a netlist
+  without assertions. At seed 2 the draw stays below its bar over all
+  modules, 24 of 30, with eight survivors that no rule of the
+  specification lets a test see, as `runs/mutants_seeds.rst` records.
+- Sign-off's design rule draw never reaches the 15 windows over the SRAMs
+  in eleven draws, which cover the other 95 (`runs/drc_windows.rst`). The
+  own check `window-drc` runs the kit's deck on those 15. The SRAMs are
+  black boxes in the deck and in the connectivity check.
+- CI proves the placed netlist equal to the RTL with `scan_en` and
+  `test_mode` at 0. With `test_mode` at 1 the final netlist was proved
+  equal by hand (`make equivalence EQUIV_TEST_MODE=1`), and the shift path
+  is checked by the own check `scan-shift` alone.
+- The Liberty views hold their clock-to-output and combinational arcs
+  without the block's 5% derate, so the cell constraints in the hand-off
+  add it (`runs/handoff_read.rst`).
+- The cell count is 26,804 placed cells, under the estimate of about
   50,000 in the requirements. The specification's size table holds the
   figures of the first synthesis.
 
@@ -91,7 +112,7 @@ It runs the model tests, the RTL unit tests, the testbench with coverage
 and mutants under the sign-off command, synthesis, the layout through
 detailed placement with its checks, the equivalence check of the placed
 netlist and the early sign-off run on the placed layout. It takes about
-4 minutes in a clean checkout of commit d638c10, with four threads for each tool.
+5 minutes in a clean checkout of commit d9f3bc0, with four threads for each tool.
 
 The whole flow, the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
 SDC in `build/handoff/`, described in `doc/integration.rst`) and the
@@ -101,7 +122,7 @@ sign-off run with the own checks:
 make signoff
 ```
 
-This took 12 minutes with four threads for each tool. Every stage saves its
+This takes about 20 minutes with four threads for each tool. Every stage saves its
 database in `build/layout/` and runs again only when the content of its
 inputs changes. `make handoff` builds the hand-off views alone, and
 `make handoff-read` reads them back in fresh timing sessions as the chip
