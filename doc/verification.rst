@@ -685,8 +685,8 @@ placed design timed by the router.
      - ``own-scan-shift``, ``scan_shift.py``
      - every chain returns the pattern after exactly its length in
        ``chains.txt``
-     - 8 chains, 4,272 flops (seven of 598, one of 86)
-     - final netlist
+     - 8 chains, 4,288 flops (five of 600, two of 601, one of 86)
+     - final netlist, run ``signoff_closure``
    * - test mode from reset
      - ``own-test-mode-netlist``, ``test_mode_netlist.py``
      - the loading run passes on the synthesized and the final netlist
@@ -702,8 +702,8 @@ placed design timed by the router.
    * - SLVT share
      - ``own-slvt-share``, ``slvt_share.py``
      - at most 28% of cells
-     - 0.00% (0 of 25,645 cells)
-     - final netlist
+     - 0.00% (0 of 26,804 cells)
+     - final netlist, run ``signoff_closure``
    * - loop latency
      - ``own-loop-latency``, ``loop_latency.py``
      - at most 11 cycles
@@ -712,8 +712,8 @@ placed design timed by the router.
    * - utilization
      - ``own-utilization``, ``utilization.tcl``
      - reported, 54% at the floorplan
-     - 61.18% (54.04% at the floorplan)
-     - final layout
+     - 61.82% (54.01% at the floorplan)
+     - final layout, run ``signoff_closure``
    * - pin sides
      - ``own-pin-sides``, ``pin_sides.tcl``
      - none east or west, sample and decision pins south, the rest north,
@@ -723,13 +723,19 @@ placed design timed by the router.
    * - fan-out registers
      - ``own-fanout-paths``, ``fanout_paths.py``
      - none of the 100 worst setup paths starts at one
-     - none, 281 registers listed, 100th path at 99.6 ps
-     - whole sign-off run, func at SS
+     - none, 297 registers listed, 100th path at 111.0 ps
+     - run ``signoff_closure``, func at SS
    * - slack to ``scan_out``
      - ``own-scan-out-slack``, ``scan_out_slack.py``
      - at least 0 in func mode at SS
-     - 338.7 ps (``scan_out[1]``)
-     - whole sign-off run, func at SS
+     - 331.2 ps (``scan_out[2]``)
+     - run ``signoff_closure``, func at SS
+   * - design rule windows outside the draw
+     - ``own-window-drc``, ``window_drc.py``
+     - no marker of the kit's deck beyond the 15 stock rules that
+       sign-off lists, in the 15 windows that its draw never reaches
+     - none in 15 windows
+     - final GDS, run ``drc_windows``
 
 The timing figures rest on the macros' typical-only views, so they are
 estimates. The block is one flat level, so flat timing across a hierarchy
