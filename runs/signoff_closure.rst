@@ -85,6 +85,63 @@ Decks, connectivity, function and goals::
      - 8 of 8
      - 10 of 10
 
+Hand-off views of this layout
+-----------------------------
+
+``make handoff handoff-read`` then built the views from the same layout
+and read them back in fresh sessions::
+
+   read-handoff PASS: 10 sessions, 10 warnings, no error
+
+The warnings are those that ``runs/handoff_read.rst`` explains: the 18
+kit cells without a LEF master, marked dont-use in the five flat sessions,
+and the four idle ``ahb_hrdata`` outputs without a timing group in each of
+the five views. The reference registers of the port budgets are
+``u_bank_addressing/delay_line[7][10]$_DFF_P_`` for core_clk and
+``u_ahb_slave/ahb_hrdata[19]$_SDFFE_PP0P_`` for fab_clk. The clock
+insertion delays (``clocks.txt``)::
+
+   # hurley_ssbi clock insertion delay in ps from the clock pin, functional mode, derates of the constraints
+   clock    corner sinks       pins  earliest      mean    latest
+   core_clk SS   registers   4214     163.3     181.6     223.5
+   core_clk SS   macros        12     174.7     200.1     224.2
+   fab_clk  SS   registers     88      52.1      56.8      61.6
+   core_clk TT   registers   4214     119.4     135.1     160.9
+   core_clk TT   macros        12     128.2     145.4     161.6
+   fab_clk  TT   registers     88      39.0      42.4      46.0
+   core_clk FF   registers   4214      94.3     108.5     125.4
+   core_clk FF   macros        12     101.8     114.2     126.0
+   fab_clk  FF   registers     88      31.4      34.2      37.2
+
+The port slack of the block read flat and of the cell views against the
+cell budgets (``port_slack.txt``, in ps)::
+
+   mode  corner check          block_ps   cell_ps  cell-block_ps
+   func  SS     input_setup       111.5     111.5           +0.0
+   func  SS     input_hold         36.4      36.4           +0.0
+   func  SS     output_setup      152.0     146.9           -5.1
+   func  SS     output_hold        63.7      58.6           -5.1
+   func  TT     input_setup       230.8     230.8           +0.0
+   func  TT     input_hold         21.1      21.1           +0.0
+   func  TT     output_setup      261.5     257.6           -3.9
+   func  TT     output_hold        38.8      35.2           -3.6
+   func  FF     input_setup       292.4     292.4           +0.0
+   func  FF     input_hold         12.2      12.2           +0.0
+   func  FF     output_setup      325.8     322.6           -3.2
+   func  FF     output_hold        24.6      21.7           -2.9
+   shift SS     input_setup      4561.5    4561.5           +0.0
+   shift SS     input_hold         36.4      36.4           +0.0
+   shift SS     output_setup     4650.6    4645.5           -5.1
+   shift SS     output_hold        63.7      58.6           -5.1
+   shift FF     input_setup      4742.4    4742.4           +0.0
+   shift FF     input_hold         12.2      12.2           +0.0
+   shift FF     output_setup     4806.2    4803.1           -3.1
+   shift FF     output_hold        24.6      21.7           -2.9
+
+The worst input hold at FF is ``sample_data[26]``, which must stay stable
+until 88.7 ps after the core_clk edge at the engine's pin and may change
+from 100.9 ps on.
+
 Not checked or estimated: the SRAMs have typical views only, which serve
 SS and FF with the derate of the constraints, and their power is their
 Liberty power at the workload plus the specification's figure. The SRAMs
