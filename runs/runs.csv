@@ -32,3 +32,4 @@ mutants_seeds (mutants at seed 2),rtl,-,-,-,-,-,-,-,-
 mutants_seeds (mutants at seed 3),rtl,-,-,-,-,-,-,-,-
 drc_windows (sign-off drc, no seed and seeds 2 to 11; own check on 15 windows),final,-,-,-,-,-,-,0,-
 signoff_closure (whole sign-off with --record),final,81.0,0.0,-,-,12.1,0,0,3976.1
+release_1_0 (make signoff and --release, clean checkout of c9714bd),final,81.0,0.0,-,-,12.1,0,0,3976.1

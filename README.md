@@ -11,15 +11,24 @@ port on fab_clk and eight scan chains.
 
 <img src="doc/images/layout.png" alt="Routed layout" height="420">
 
+## Release
+
+Release 1.0 is commit c9714bd, tagged `v1.0`. `make signoff` and
+`signoff run --release` ran on a fresh clone of it into an empty build
+folder, as `runs/release_1_0.rst` records. The release is not signed off:
+the release bars fail on the one open item below, which is listed in
+`signoff/pending` as a fault of the tool.
+
 ## Targets and results
 
-Every figure below comes from the run `signoff_closure`
-(`runs/signoff_closure.rst`): the whole sign-off command and the own
-checks on the final layout of commit d5889ad. The RTL is that of the
-freeze at commit f9ea996, with clock-rule assertions that synthesis
-ignores.
+Every figure below comes from the run `release_1_0`
+(`runs/release_1_0.rst`): `make signoff` from a clean checkout of commit
+c9714bd, whose figures equal those of the run `signoff_closure` on the
+same layout. The RTL is that of the freeze at commit f9ea996, with
+clock-rule assertions that synthesis ignores.
 
-The verdict is SIGNOFF OPEN, not PASS. The only open check is the
+The verdict is SIGNOFF OPEN, not PASS, and the release run with
+`--release` ends SIGNOFF FAIL. The only open check is the
 gate-level simulation of the loading run with `test_mode` high from
 reset, which fails on both netlists through a fault of the simulator,
 not of the netlist (`runs/gatesim_test_mode.rst`). Its two items stand in
@@ -29,7 +38,7 @@ passes in their place.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, gatesim open on two `tool:` items |
+| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, gatesim open on two `tool:` items; `--release` fails on them |
 | Symbol interval at two iterations (cycles) | at most 832 | 829 |
 | First-symbol latency (cycles) | at most 1,400 | 1,064 |
 | Setup slack, core_clk at 1.0 GHz, func SS (ps) | at least 0 | +81.0 |
@@ -122,7 +131,7 @@ sign-off run with the own checks:
 make signoff
 ```
 
-This takes about 20 minutes with four threads for each tool. Every stage saves its
+This took 19 minutes for the release, with four threads for each tool. Every stage saves its
 database in `build/layout/` and runs again only when the content of its
 inputs changes. `make handoff` builds the hand-off views alone, and
 `make handoff-read` reads them back in fresh timing sessions as the chip
