@@ -121,7 +121,7 @@ It runs the model tests, the RTL unit tests, the testbench with coverage
 and mutants under the sign-off command, synthesis, the layout through
 detailed placement with its checks, the equivalence check of the placed
 netlist and the early sign-off run on the placed layout. It takes about
-5 minutes in a clean checkout of commit d9f3bc0, with four threads for each tool.
+5 minutes in a clean checkout of commit c9714bd, with four threads for each tool.
 
 The whole flow, the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
 SDC in `build/handoff/`, described in `doc/integration.rst`) and the
