@@ -280,12 +280,14 @@ one or two M5 straps, through single V4 cuts into its bars.
 This guide first gave 0.4% by hand and 0.94% from the router's analysis.
 Both took the specification's macro powers alone, and the router's
 analysis took the power of the placed design at SS, 22.8 mW. The macro
-power makes the whole gap. The routed layout's grid, solved with
+power makes most of the gap. The routed layout's grid, solved with
 sign-off's power for every instance and the kit's sheet resistances, gives
-2.05% on VDD, and 0.60% with the specification's macro powers put back.
-Both analyses feed the grid at the M9 pins, and the resistance that the
-flow gives M8 and M9 (the extraction rules' 8.4 ohm/um at minimum width)
-changes the result by less than the rounding.
+2.05% on VDD, and 0.83% with the specification's macro powers put back.
+The rest is the cells' power, placed at SS in the router's analysis and
+simulated at TT in sign-off's. Both analyses feed the grid at the M9 pins.
+The resistance that the flow gives M8 and M9 (the extraction rules'
+8.4 ohm/um at minimum width, 0.34 ohm a square against sign-off's 0.40)
+lowers the result by 0.04 points.
 
 The macro straps and the halved M8 pitch bring the drop to 7.6 mV (1.09%)
 on VDD at bank 1 and 6.9 mV (0.98%) on VSS at bank 2, in run

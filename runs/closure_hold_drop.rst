@@ -51,9 +51,18 @@ To find the cause, the routed layout's grid was rebuilt with each variant
 and solved by the router's grid analysis, with sign-off's power for every
 instance and the kit's sheet resistances. The baseline gave 2.05% on VDD
 and 2.24% on VSS there, against sign-off's 2.14% and 2.11%. With the
-specification's macro powers in place of sign-off's, it gave 0.60% on both
-nets. The macro power is therefore the whole gap to the implementation
-guide's earlier 0.4% by hand and 0.94% from the router.
+specification's macro powers in place of sign-off's, it gave 0.83% on VDD
+and 0.86% on VSS, and with the flow's resistance of M8 and M9 (0.34 and
+0.36 ohm a square, against sign-off's 0.40) 2.01% and 2.17%. The macro
+power therefore makes most of the gap to the implementation guide's
+earlier 0.4% by hand and 0.94% from the router, and the rest is the cells'
+power, which the router took from the placed design at SS.
+
+An earlier solve of the same kind gave 0.60% with the specification's
+macro powers. It ran on sign-off's own copy of the database, whose
+escaped instance names matched only 3,283 of the 26,148 instances, so
+the macros drew no power there. It was run again on the flow's database,
+where every instance matched, and the figures above are those.
 
 .. list-table::
    :header-rows: 1
