@@ -2,7 +2,19 @@
 
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
-BUILD := build
+
+# Grades of the block, each with its level name, build folder, constraint setting (the core_clk period)
+# and sign-off configuration. The 1.0 GHz block builds in build/; GRADE=1g2 builds the 1.2 GHz grade in
+# build/1g2, and flow/settings/LEVEL.tcl, where it exists, sets the layout settings in which it differs.
+GRADES := 1g2
+GRADE ?=
+LEVEL := hurley_ssbi$(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_SDC := constraints/$(LEVEL).grade.sdc
+GRADE_SETTINGS := $(wildcard flow/settings/$(LEVEL).tcl)
+ifeq ($(wildcard signoff/$(LEVEL).toml),)
+$(error no grade $(GRADE): signoff/$(LEVEL).toml is missing)
+endif
 
 include tools/tools.mk
 include model/model.mk
@@ -15,3 +27,12 @@ include signoff/signoff.mk
 all: place
 
 test: model-test unit-test bench
+
+# TARGET-GRADE makes TARGET of that grade, beside the 1.0 GHz targets: make place-1g2, make signoff-1g2
+define grade_targets
+%-$(1):
+	@$$(MAKE) --no-print-directory $$* GRADE=$(1)
+endef
+ifeq ($(GRADE),)
+$(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
+endif

@@ -1,5 +1,10 @@
 # hurley_ssbi common constraints
 
+# The grade's setting, read first, gives the core_clk period in ps
+if {![info exists core_clk_period]} {
+  error "constraints: no grade setting read ahead of the common constraints"
+}
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -18,7 +23,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
 
 # Asynchronous reset
 # Bound core_rst_n to one core_clk period, since it is asynchronous and its release is left to the two reset synchronizers
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Drop its hold check, since no clock launches it
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -27,17 +32,17 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # From fab_clk to core_clk
 # Bound the request into its synchronizer to one core_clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_ahb_slave/request$*}] -to [get_cells {u_cdc_handshake/u_request_sync/stage*}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_cells {u_ahb_slave/request$*}] -to [get_cells {u_cdc_handshake/u_request_sync/stage*}]
 # Drop the request's hold check, since it is asynchronous to core_clk
 set_false_path -hold -from [get_cells {u_ahb_slave/request$*}] -to [get_cells {u_cdc_handshake/u_request_sync/stage*}]
 
 # Bound the held request fields to one core_clk period, which keeps them ahead of the synchronized request that takes them two cycles later
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_ahb_slave/request_*}] -to [get_cells {u_cdc_handshake/access_*}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_cells {u_ahb_slave/request_*}] -to [get_cells {u_cdc_handshake/access_*}]
 # Drop the fields' hold check, since they stay still while the request is high
 set_false_path -hold -from [get_cells {u_ahb_slave/request_*}] -to [get_cells {u_cdc_handshake/access_*}]
 
 # Bound the front end's core-in-reset mark into its synchronizer to one core_clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_reset_control/u_mark_sync/stage*}] -to [get_cells {u_cdc_handshake/u_mark_sync/stage*}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_cells {u_reset_control/u_mark_sync/stage*}] -to [get_cells {u_cdc_handshake/u_mark_sync/stage*}]
 # Drop the mark's hold check, since it is asynchronous to core_clk
 set_false_path -hold -from [get_cells {u_reset_control/u_mark_sync/stage*}] -to [get_cells {u_cdc_handshake/u_mark_sync/stage*}]
 

@@ -1,7 +1,10 @@
 # hurley_ssbi functional mode
 
-# core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# core_clk, at the period of the grade setting read ahead of this file
+if {![info exists core_clk_period]} {
+  error "constraints: no grade setting read ahead of the functional constraints"
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -37,12 +40,13 @@ set_input_delay {*}$fab_edge -min 0 $ahb_inputs
 set_output_delay {*}$fab_edge -max 1100 $ahb_outputs
 set_output_delay {*}$fab_edge -min 0 $ahb_outputs
 
-# Scan chains 0 to 6 on core_clk
+# Scan chains 0 to 6 on core_clk, with half the period outside
+set core_half_period [expr {$core_clk_period / 2.0}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 500 $core_scan_in
+set_input_delay {*}$core_edge -max $core_half_period $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 500 $core_scan_out
+set_output_delay {*}$core_edge -max $core_half_period $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 
 # Scan chain 7 on fab_clk
@@ -53,7 +57,7 @@ set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[7]}]
 
 # Scan and test enables, which reach both domains
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge -max 500 $test_inputs
+set_input_delay {*}$core_edge -max $core_half_period $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
 set_input_delay {*}$fab_edge -max 1250 -add_delay $test_inputs
 set_input_delay {*}$fab_edge -min 0 -add_delay $test_inputs

@@ -1,8 +1,8 @@
 # Floorplan and scan checks
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/scan.tcl
+source_settings floorplan
+source_settings scan
 set checked_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "detail_place"}]
 open_stage $checked_stage
 

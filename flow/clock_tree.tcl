@@ -1,9 +1,9 @@
 # Clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/clock.tcl
-source $flow_dir/settings/scan.tcl
+source_settings place
+source_settings clock
+source_settings scan
 open_stage detail_place
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

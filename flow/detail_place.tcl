@@ -1,7 +1,7 @@
 # Detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/place.tcl
+source_settings place
 open_stage scan_stitch
 set_dont_use $place_dont_use
 

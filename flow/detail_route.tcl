@@ -1,8 +1,8 @@
 # Detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/clock.tcl
-source $flow_dir/settings/route.tcl
+source_settings clock
+source_settings route
 set ::clock_tree_built 1
 open_stage global_route
 source $flow_dir/scenes.tcl

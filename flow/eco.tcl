@@ -1,9 +1,9 @@
 # Routed repair
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/clock.tcl
-source $flow_dir/settings/repair.tcl
-source $flow_dir/settings/route.tcl
+source_settings clock
+source_settings repair
+source_settings route
 set ::clock_tree_built 1
 open_stage detail_route
 source $flow_dir/scenes.tcl

@@ -1,7 +1,7 @@
 # Final database
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/final.tcl
+source_settings final
 set ::clock_tree_built 1
 open_stage eco
 

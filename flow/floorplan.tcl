@@ -1,7 +1,7 @@
 # Floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
+source_settings floorplan
 
 # Read the netlist
 read_lef $tech_lef

@@ -4,13 +4,14 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) GRADE_SDC=$(GRADE_SDC) SDC=$(LAYOUT_SDC) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR)
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 
 # Stages in order, each with its inputs besides its own script
 LAYOUT_STAGES := floorplan grid scan_swap global_place scan_stitch detail_place
-LAYOUT_COMMON := flow/setup.tcl flow/settings/design.tcl $(LAYOUT_SDC) $(COMMON_SDC)
+LAYOUT_COMMON := flow/setup.tcl flow/settings/design.tcl $(GRADE_SDC) $(LAYOUT_SDC) $(COMMON_SDC) $(GRADE_SETTINGS)
 floorplan_INPUTS := $(LAYOUT_NETLIST) flow/settings/floorplan.tcl flow/pin_order.txt
 grid_INPUTS := $(LAYOUT_DIR)/floorplan.odb flow/settings/grid.tcl
 scan_swap_INPUTS := $(LAYOUT_DIR)/grid.odb flow/settings/scan.tcl
@@ -120,7 +121,7 @@ $(HANDOFF_SPEF) &: $(LAYOUT_DIR)/final.odb flow/parasitics.tcl
 	@for spef in $(HANDOFF_SPEF); do cp $(VIEW_WORK_DIR)/final.spef $$spef; done
 
 # Resolve each mode's reference registers at SS, TT and FF together, and leave out the port drivers
-$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/hurley_ssbi.%.sdc: constraints/hurley_ssbi.%.sdc $(COMMON_SDC) $(LAYOUT_DIR)/final.odb \
+$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/hurley_ssbi.%.sdc: $(GRADE_SDC) constraints/hurley_ssbi.%.sdc $(COMMON_SDC) $(LAYOUT_DIR)/final.odb \
     $(HANDOFF_DIR)/spef/hurley_ssbi_SS.spef flow/handoff_sdc.tcl flow/settings/corners.tcl
 	@mkdir -p $(HANDOFF_DIR)/sdc
 	$(call handoff_session,$* constraints,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$* SPEF=$(HANDOFF_DIR)/spef/hurley_ssbi_SS.spef)

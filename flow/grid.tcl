@@ -1,7 +1,7 @@
 # Power grid
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/grid.tcl
+source_settings grid
 open_stage floorplan
 
 # Connect the supply pins

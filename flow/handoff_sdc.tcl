@@ -46,6 +46,7 @@ set file [open $unresolved_sdc w]
 puts -nonewline $file $mode_text
 close $file
 set ::clock_tree_built 1
+read_sdc $::env(GRADE_SDC)
 read_sdc $unresolved_sdc
 file delete $unresolved_sdc
 

@@ -1,9 +1,9 @@
 # Timing repair
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/clock.tcl
-source $flow_dir/settings/repair.tcl
+source_settings place
+source_settings clock
+source_settings repair
 set ::clock_tree_built 1
 open_stage clock_tree
 source $flow_dir/scenes.tcl

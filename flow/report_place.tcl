@@ -1,8 +1,8 @@
 # Placement report
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/grid.tcl
+source_settings floorplan
+source_settings grid
 open_stage detail_place
 set report_dir $layout_dir/report
 file mkdir $report_dir

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/scan.tcl
+source_settings scan
 open_stage global_place
 
 # Sort the scan flops by the clock that reaches their clock pin

@@ -1,7 +1,7 @@
 # Scan flop swap
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/settings/scan.tcl
+source_settings scan
 open_stage grid
 
 # Find the scan enable net

@@ -11,6 +11,16 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 
+# Source settings files by name, each followed by the grade's own settings, which override the values they set
+proc source_settings {args} {
+  foreach name $args {
+    uplevel #0 [list source $::flow_dir/settings/$name.tcl]
+    if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+      uplevel #0 [list source $::env(GRADE_SETTINGS)]
+    }
+  }
+}
+
 proc block {} {
   return [ord::get_db_block]
 }
@@ -102,8 +112,9 @@ proc read_pin_order {path} {
   return $pin_edges
 }
 
-# Read the constraints, stopping on a line that matches nothing or an endpoint left unconstrained
+# Read the grade's setting and the constraints, stopping on a line that matches nothing or an endpoint left unconstrained
 proc read_constraints {} {
+  read_sdc $::env(GRADE_SDC)
   with_output_to_variable sdc_log { read_sdc $::env(SDC) }
   puts $sdc_log
   set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_log]

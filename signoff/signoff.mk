@@ -1,6 +1,6 @@
 # Sign-off runs and CI
 
-SIGNOFF_CONFIG := signoff/hurley_ssbi.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 
 .PHONY: signoff-design signoff-bench signoff-function signoff-early ci
@@ -21,8 +21,10 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# Run every CI step in order, stopping at the first that fails
-CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check
+# Run every CI step in order, stopping at the first that fails; the 1.2 GHz grade adds its synthesis, placement,
+# equivalence and early sign-off
+CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
+  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2
 
 ci:
 	@passed=0; \
@@ -40,7 +42,8 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-# Whole sign-off of the routed and streamed layout, rebuilt first; run it alone, since it takes about twenty minutes
+# Whole sign-off of the routed and streamed layout, rebuilt first; run it alone, since it takes about twenty minutes.
+# make signoff signs off the 1.0 GHz block and then each grade, one after the other.
 .PHONY: signoff signoff-full
 signoff-full: final
 	@if pgrep -f "signoff [r]un" > /dev/null; then echo "signoff-full: another sign-off run is going on"; exit 1; fi
@@ -169,3 +172,8 @@ own-fanout-paths: own-setup-paths
 # Hold the functional setup slack to scan_out non-negative
 own-scan-out-slack: own-setup-paths
 	@$(OWN_PYTHON) signoff/checks/scan_out_slack.py --paths $(OWN_PATHS); $(OWN_TIMED_OUT)
+
+# The grades follow the 1.0 GHz block, one sign-off at a time
+ifeq ($(GRADE),)
+signoff: $(addprefix signoff-,$(GRADES))
+endif
