@@ -1,9 +1,10 @@
 # hurley_ssbi synthesis
 
-# Take the output folder, the SDC and the RTL from the command line
+# Take the output folder, the grade's setting, the SDC and the RTL from the command line
 set out_dir [lindex $argv 0]
-set sdc_file [lindex $argv 1]
-set rtl_files [lrange $argv 2 end]
+set grade_sdc [lindex $argv 1]
+set sdc_file [lindex $argv 2]
+set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
 set_thread_count 4
 
@@ -46,6 +47,8 @@ set_flatten_separator /
 
 # Read the design and its constraints
 read_rtl -top hurley_ssbi {*}$rtl_files
+# The constraints see copies of the script's variables, so the grade's setting is read here
+source $grade_sdc
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Derate late cell delays 5% beyond the constraints, for the scan flops, the clock tree and the wires that layout adds
@@ -55,7 +58,11 @@ set_timing_derate -late -cell_delay 1.10
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # Synthesize
-synthesize -stages $out_dir/stages
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 
 # Write the netlist and the reports
 write_netlist -flat -paths $out_dir/hurley_ssbi.v

@@ -21,17 +21,24 @@ PNR := laypnr -threads 4 -no_init -no_splash -exit
 SYNTH := gatesyn
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/hurley_ssbi.v
-SYNTH_VT ?= LVT
+# Threshold flavours and effort of each grade: the 1.0 GHz block maps to LVT alone; the 1.2 GHz grade mixes in
+# SLVT, which synthesis then takes where LVT falls short, and searches harder
+SYNTH_VT_hurley_ssbi := LVT
+SYNTH_EFFORT_hurley_ssbi := medium
+SYNTH_VT_hurley_ssbi_1g2 := LVT SLVT
+SYNTH_EFFORT_hurley_ssbi_1g2 := high
+SYNTH_VT ?= $(SYNTH_VT_$(LEVEL))
+SYNTH_EFFORT ?= $(SYNTH_EFFORT_$(LEVEL))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(GRADE_SDC) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl design.json tools/tools.mk
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
-	@echo "synth: $(words $(RTL_FILES)) RTL files, $(SYNTH_VT) cells, constraints $(FUNC_SDC)"
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(SYNTH_VT) cells, $(SYNTH_EFFORT) effort, constraints $(GRADE_SDC) $(FUNC_SDC)"
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_VT="$(SYNTH_VT)" $(SYNTH) tools/synthesize.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) tools/synthesize.tcl $(SYNTH_DIR) $(GRADE_SDC) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E "SDC-[0-9]+\] [^:]*\.sdc:" $(SYNTH_DIR)/synth.log; then echo "synth: a constraint failed or matched nothing"; rm -f $@; exit 1; fi
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cells_by_unit.txt
