@@ -536,6 +536,97 @@ slow functional session also writes the abstract and the pin list.
 ``make handoff-read`` reads the views back in fresh sessions, as
 ``runs/handoff_read.rst`` records.
 
+The 1.2 GHz grade
+-----------------
+
+The grade ``hurley_ssbi_1g2`` runs core_clk at 833 ps with the frozen
+RTL, the pins, the pin order, the outline, the bands and the macro places
+of the 1.0 GHz block. The 1.0 GHz block stays as released and rebuilds
+byte-identical. ``GRADE=1g2``, or a target's ``-1g2`` form such as ``make
+place-1g2``, builds the grade in ``build/1g2``:
+
+- ``constraints/hurley_ssbi_1g2.grade.sdc`` gives the period, which the
+  unchanged mode files follow: the functional clock, the bounds of the
+  core reset and of the crossings into core_clk, and half the period for
+  the core scan ports and test inputs. The sample, decision and AHB-Lite
+  budgets stay at 450 ps and 1.1 ns, as the specification gives them in
+  ns. The 1.0 GHz block reads ``constraints/hurley_ssbi.grade.sdc``.
+- ``signoff/hurley_ssbi_1g2.toml`` holds the grade's limits, files and
+  modes beside the entries that both grades share, and runs the workload
+  for power at 833 ps.
+- ``flow/settings/hurley_ssbi_1g2.tcl`` follows each settings file and
+  changes only what differs: the SLVT fillers and the routed hold margin.
+- Synthesis maps the grade to LVT and SLVT at high effort
+  (``tools/tools.mk``).
+
+Plan, from the 1.0 GHz layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-report`` times a routed database at SS by unit, and gives the
+SLVT share of each. Timed at 833 ps with the router's extraction, the
+1.0 GHz layout had 430 of 9,418 setup endpoints below zero, the worst at
+-99.3 ps: 223 in the transform datapath (the products of the three
+twiddle lanes and the butterfly sums), 101 in the canceller (the
+equalizer multiplier, the targets and the channel products), 99 in the
+squarer, 5 in the egress and 2 on port paths (``runs/grade_1g2.rst``).
+These are the multiply and add trees of the datapath. The control, the
+banks' addressing and the register port kept their margins. The plan for
+each class:
+
+- Synthesis at the new period. Synthesis builds each chain of sums and
+  products as one tree of adders with one carry network, and picks the
+  partial products, the tree and the network by the timing of each bit;
+  no option names a form. So the products and trees are re-mapped by
+  synthesizing at 833 ps, with the library and the threshold flavours
+  given, not by a different adder map. With LVT alone its estimate
+  missed by 99 ps. With LVT and SLVT it missed by 33 to 40 ps, at 16 to
+  18% SLVT and 4% fewer cells. Its worst path in each trial was the port
+  reset synchronizer's path to ``decision_valid``, which it charges with
+  the clock tree's delay, since before the tree the output budget counts
+  from the ideal edge. That path had +177.5 ps in sign-off at 1.0 GHz.
+- SLVT budget. The specification allows 28% of the cells, about 7,500 of
+  27,000. Synthesis spends it on the paths above: of its 3,808 SLVT cells,
+  2,002 are in the transform datapath, 834 in the squarer and 779 in the
+  canceller, 22%, 19% and 23% of those units, and under 7% elsewhere.
+  Timing-driven placement and the repair before the tree keep SLVT out of
+  what they size, and after the tree the repair takes LVT first and SLVT
+  only where LVT falls short. The budget is then spent where the paths
+  are, and leakage and hold stay those of LVT elsewhere.
+- Sizing and the port registers' clock arrival. The port budgets count
+  from the mean clock arrival at the registers, so the tree's insertion
+  delay cancels on port paths once it is built. The output path from the
+  port reset synchronizer has two gates. Sign-off's +177.5 ps at
+  1.0 GHz less 167 ps leaves about 10 ps at 833 ps, and the router read
+  -15.5 ps on the 1.0 GHz layout, so its gates are sized up or made SLVT
+  in synthesis, where its estimate already marks it worst. The ingress registers sit behind their clock gate, so
+  the sample inputs gain setup and lose hold as at 1.0 GHz.
+- Placement. The multipliers of the transform lie in its band between
+  the ingress and the banks, and the equalizer and channel multipliers in
+  the canceller band beside their tables. Every endpoint below zero is a
+  register inside its unit or one of the two output ports above, none a
+  macro pin, so no macro moves for them: the floorplan and macro places stay those of 1.0.
+- Hold at FF. Flops, clock buffers and hold buffers stay LVT. SLVT data
+  cells shorten some short paths too, so hold is repaired as at 1.0 GHz
+  (15 ps before routing), and the routed repair aims at 14 ps, 2 ps more
+  than for the 1.0 GHz block, for the 10 ps that the chip keeps.
+
+Each run was judged at placement and at global route, and the paths read
+before the next.
+
+Result
+~~~~~~
+
+The first layout met the plan (``runs/grade_1g2.rst``). Placement left
+1,275 of the SLVT cells of synthesis; after the tree the LVT repair alone
+reached +19.2 ps at SS, so the SLVT step never ran. Global routing had no
+overflow and +14.0 ps; the routed design +23.3 ps in the router and
++27.5 ps in sign-off, with 839 SLVT cells (3.12%): 414 in the transform
+datapath, 212 in the squarer, 208 in the canceller and 5 at the top. The
+first sign-off read 10.8 ps of hold at FF on a scan path into the
+squarer, which the routed hold margin of 14 ps took to 12.4 ps. The port
+reset synchronizer's output path kept 96.4 ps, since synthesis made its
+gates SLVT.
+
 Running the flow
 ----------------
 

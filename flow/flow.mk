@@ -170,3 +170,14 @@ HANDOFF_READER ?= $(PNR)
 handoff-read: views
 	@python3 flow/read_handoff.py --reader "$(HANDOFF_READER)" --script flow/read_handoff.tcl --handoff $(HANDOFF_DIR) \
 	  --work $(HANDOFF_READ_DIR) --platform $(PLATFORM_DIR)
+
+# Setup slack and SLVT share by unit of the routed database; UNITS_DB and UNITS_SPEF may name another grade's layout
+UNITS_DB ?= $(LAYOUT_DIR)/eco.odb
+UNITS_SPEF ?= $(LAYOUT_DIR)/eco.spef
+UNITS_REPORT ?= $(LAYOUT_DIR)/report/units.txt
+
+.PHONY: unit-report
+unit-report:
+	@mkdir -p $(dir $(UNITS_REPORT))
+	@$(LAYOUT_ENV) UNITS_DB=$(UNITS_DB) UNITS_SPEF=$(UNITS_SPEF) UNITS_REPORT=$(UNITS_REPORT) $(PNR) -log $(UNITS_REPORT:.txt=.log) flow/report_units.tcl > /dev/null || { tail -25 $(UNITS_REPORT:.txt=.log); exit 1; }
+	@cat $(UNITS_REPORT)

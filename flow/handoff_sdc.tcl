@@ -102,6 +102,10 @@ foreach line [split $mode_text \n] {
     error "handoff-sdc: the $mode constraints source a file outside the hand-off: $line"
   }
 }
+# The grade's setting, the core_clk period, goes into the file ahead of the constraints that follow it
+set file [open $::env(GRADE_SDC)]
+set grade_text [string trimright [read $file]]
+close $file
 set title [lindex [split $mode_text \n] 0]
 set body [join [lrange [split $mode_text \n] 1 end] \n]
 set file [open $sdc_dir/hurley_ssbi.$mode.sdc w]
@@ -113,6 +117,8 @@ puts $file "# early or late arrival, as for any clock path: input -max and outpu
 puts $file "# -min and output -max the early one. OpenROAD 26Q2 reads the outputs the other way round. Arrivals"
 puts $file "# from an ideal edge at the clock port, with the derates of the shared constraints:"
 puts $file [join $notes \n]
+puts $file ""
+puts $file $grade_text
 puts -nonewline $file $body
 puts $file ""
 puts $file "# Clock trees as built"

@@ -14,3 +14,18 @@ hurley_ssbi,setup_slack_ns,0.081018
 hurley_ssbi,synth_cells,23567
 hurley_ssbi,timed_endpoints,18687
 hurley_ssbi,wire_length_um,143821
+hurley_ssbi_1g2,bench_symbol_interval_cycles,829
+hurley_ssbi_1g2,bench_symbol_latency_cycles,1064
+hurley_ssbi_1g2,cell_area_um2,4039.11
+hurley_ssbi_1g2,core_area_um2,8599.11
+hurley_ssbi_1g2,die_area_um2,8916.02
+hurley_ssbi_1g2,excepted_endpoints,298
+hurley_ssbi_1g2,exceptions,17
+hurley_ssbi_1g2,hold_slack_ns,0.012448
+hurley_ssbi_1g2,max_delays_ns,3.333
+hurley_ssbi_1g2,period_ns,0.833
+hurley_ssbi_1g2,power_mw,49.5814
+hurley_ssbi_1g2,setup_slack_ns,0.027542
+hurley_ssbi_1g2,synth_cells,23263
+hurley_ssbi_1g2,timed_endpoints,18687
+hurley_ssbi_1g2,wire_length_um,145007

@@ -14,3 +14,8 @@ sdc = ["constraints/hurley_ssbi_1g2.grade.sdc", "constraints/hurley_ssbi.func.sd
 [[mode]]
 name = "shift"
 sdc = ["constraints/hurley_ssbi_1g2.grade.sdc", "constraints/hurley_ssbi.shift.sdc"]
+
+# The workload runs core_clk at the grade's period, so that power and drop are those at 1.2 GHz; sign-off
+# holds the run's period to the functional constraints' within 1%
+[power]
+workload = "test=workload +period_ns=0.833"
