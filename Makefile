@@ -36,3 +36,13 @@ endef
 ifeq ($(GRADE),)
 $(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
 endif
+
+# Run every testbench entry with core_clk at the grade's period, which its constraint setting gives;
+# the bench takes the first period it is given, ahead of the one that the runner adds from design.json
+GRADE_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_clk_period" { print $$3 / 1000 }' $(GRADE_SDC))
+
+.PHONY: bench-at-grade
+bench-at-grade: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@test -n "$(GRADE_PERIOD_NS)" || { echo "bench-at-grade: no core_clk period in $(GRADE_SDC)"; exit 1; }
+	tb/run_bench.sh $(BENCH_DIR)/at-grade $(BENCH_DIR)/obj/$(BENCH_TOP) +period_ns=$(GRADE_PERIOD_NS)
+	@grep -h "^bench: run" $(BENCH_DIR)/at-grade/*.log | sort -u | head -3

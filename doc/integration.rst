@@ -553,3 +553,125 @@ first sample beat plus its first-beat latency. A wait-state bound holds
 at the functional clock periods, and it leaves out a synchronizer stage
 that settles late in silicon, which can add one fab_clk cycle. The
 interface document derives the bounds.
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``hurley_ssbi_1g2`` runs core_clk at 833 ps (1.2 GHz) and takes
+the same place in the row: the same cell name, outline, pins and pin order,
+supply straps and abstract, with the macros where they are in the 1.0 GHz
+block. Everything above holds for it but the figures below, which come
+from the run ``grade_1g2`` in ``runs/`` (the whole sign-off with
+``--record`` of the grade's final layout, and its hand-off views read by
+``make handoff-read-1g2``). ``make handoff-1g2`` builds its views in
+``build/1g2/handoff/``, with the same file names; its constraints carry
+the period at their head.
+
+Budgets. The sample, decision and AHB-Lite budgets are those of the
+1.0 GHz block, in ns, since the spine's and the fabric's delays don't
+scale with the engine: 450 ps on samples and decisions, 1.1 ns on
+AHB-Lite. The core scan ports and ``scan_en`` and ``test_mode`` on
+core_clk take half the period, 416.5 ps. fab_clk stays at 400 MHz and
+the shift mode at 100 MHz.
+
+Insertion delay, functional mode, from the clock pin, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest
+     - Mean
+     - Latest
+   * - core_clk
+     - SS
+     - 4,214 registers
+     - 166.2
+     - 184.0
+     - 225.4
+   * - core_clk
+     - SS
+     - 12 SRAM clock pins
+     - 175.7
+     - 201.6
+     - 226.1
+   * - core_clk
+     - TT
+     - 4,214 registers
+     - 123.6
+     - 137.6
+     - 165.9
+   * - core_clk
+     - FF
+     - 4,214 registers
+     - 98.0
+     - 111.0
+     - 132.0
+   * - fab_clk
+     - SS
+     - 88 registers
+     - 55.4
+     - 60.4
+     - 65.3
+   * - fab_clk
+     - FF
+     - 88 registers
+     - 33.2
+     - 36.5
+     - 39.7
+
+Port slack of the block timed from its views' netlist, SPEF and
+constraints at 833 ps, worst of each kind, in ps (``make
+handoff-read-1g2``). Timed as a cell with the cell constraints, the views
+read the inputs the same, output setup 14.9 to 19.2 ps lower and output
+hold 3.3 to 5.6 ps lower, on the safe side. At 1.0 GHz the output gap
+was 2.9 to 5.1 ps; the larger setup gap of the grade was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - 74.0
+     - 32.3
+     - 81.3
+     - 64.6
+   * - TT
+     - 153.2
+     - 19.9
+     - 161.9
+     - 41.8
+   * - FF
+     - 193.8
+     - 12.7
+     - 202.4
+     - 29.2
+
+The sample port's hold binds at FF here too. Its worst input,
+``sample_start``, must stay stable until 90.4 ps after the core_clk edge
+at the engine's pin (the view's hold check of 82.4 ps and the 8 ps
+uncertainty). The budget allows a change from 103.1 ps on, which leaves
+12.7 ps.
+
+Power and drop. On the workload at TT, with core_clk at 833 ps, the grade
+draws 49.6 mW, 39.0 mW of it in the macros at the specification's macro
+powers scaled with the clock (1.44 mW a bank, 0.72 mW a table). Its own
+static drop is 9.1 mV (1.30%) on VDD, at bank 1, and 8.2 mV (1.18%) on
+VSS, at bank 2, which leaves 1.7% on VDD and 1.8% on VSS of the 3% to
+your grid.
+
+Latencies. The cycle counts are those of the 1.0 GHz block: ``make
+bench-at-grade-1g2`` runs every testbench entry with core_clk at 833 ps,
+and all twelve pass. The symbol interval at two iterations is 829 cycles
+(690.6 ns, 1.448 million symbols a second), a lone symbol's latency 1,064
+cycles (886.3 ns), and the first decision beat after ``core_rst_n`` comes
+after 1,042 cycles. The register wait states are 5 to 8 fab_clk cycles
+again; a table read took 6 to 27 and a table write 6 to 46, within the
+bound of 60, as the core's faster clock moves where table accesses meet
+the engine's own bank accesses.

@@ -672,6 +672,14 @@ another stage with ``OWN_STAGE``, for example
 ``make own-checks OWN_STAGE=detail_place OWN_SIGNOFF_TIMING=`` for the
 placed design timed by the router.
 
+``make own-checks-1g2`` runs the same checks on the 1.2 GHz grade's layout
+in ``build/1g2``, with its own sign-off run's paths and design rule
+markers, and ``make signoff`` runs them for both grades. The window check
+takes the same 15 windows over the SRAMs, which stand in the same places.
+On the grade's layout all ten passed (run ``grade_1g2``): SLVT 3.12%, loop
+latency 10 cycles, utilization 62.56%, scan_out slack +248.0 ps, the worst
+of the 100 paths at 45.6 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 24 22 24 16

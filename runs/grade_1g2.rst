@@ -245,3 +245,21 @@ Before and after
    * - Die (um), macros, pins
      - 42.228 x 211.14
      - the same, byte for byte in the DEF
+
+Bench at the grade's period
+---------------------------
+
+``make bench-at-grade-1g2`` ran the locked testbench's twelve entries on
+the RTL with core_clk at 833 ps (the first period given wins over the one
+that the runner adds from ``design.json``). All twelve passed, so no
+bench fault shows at 833 ps. ``make latency-table-1g2
+LATENCY_LOGS=build/1g2/bench/at-grade`` gave the same cycle counts as at
+1 ns: interval 510, 829 and 1,148 cycles at one to three iterations, a
+lone symbol's latency 655, 1,064 and 1,473, first in to first out 1,037.
+The register wait states stayed at 5 to 8 fab_clk cycles; table reads
+took 6 to 27 (19 at 1 ns) and table writes 6 to 46 (52), within the
+bound of 60. The target fails as it should with no period to read
+(``make bench-at-grade GRADE_SDC=/dev/null`` stops with "no core_clk
+period"), and the mode constraints stop when no grade setting was read
+(synthesis printed "no grade setting read ahead of the functional
+constraints" before it was given one).

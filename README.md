@@ -7,9 +7,10 @@ symbol every 832 core_clk cycles or better, and hands the decided labels
 to the fabric. It is closed as a flat ASAP7 hard macro at 1.0 GHz, with
 four working-memory register files, two spectrum memories and the
 equalizer and channel tables (eight SRAM macros), an AHB-Lite register
-port on fab_clk and eight scan chains.
+port on fab_clk and eight scan chains. A second grade, `hurley_ssbi_1g2`,
+closes the same RTL, pins and outline at 1.2 GHz.
 
-<img src="doc/images/layout.png" alt="Routed layout" height="420">
+<img src="doc/images/layout.png" alt="Routed layout, 1.0 GHz" height="420"> <img src="doc/images/layout_1g2.png" alt="Routed layout, 1.2 GHz grade" height="420">
 
 ## Release
 
@@ -62,18 +63,60 @@ The latencies at one and three iterations, the AHB-Lite wait states and
 the first transfers after each reset are measured by the testbench and
 listed in `doc/integration.rst` (run `bench_latency`).
 
+### The 1.2 GHz grade
+
+Every figure below comes from the run `grade_1g2` (`runs/grade_1g2.rst`):
+the whole sign-off of `signoff/hurley_ssbi_1g2.toml` with `--record` and
+the own checks, on the grade's layout built from commit 06ca9b6. The RTL,
+pins, pin order, outline and macro places are those of the 1.0 GHz block.
+The verdict is SIGNOFF OPEN on the same two gate-level items.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, gatesim open on two `tool:` items |
+| Symbol interval, first-symbol latency (cycles) | at most 832 and 1,400 | 829 and 1,064 |
+| Setup slack, core_clk at 833 ps, func SS (ps) | at least 0 | +27.5 |
+| Hold slack, worst corner FF (ps) | at least 0, 10 kept for the chip | +12.4 |
+| Setup slack, shift SS (ps) | at least 0 | +647.7 |
+| Port clock skew, core_clk, func SS (ps) | at most 41.65 | 6.6 |
+| Static drop, VDD and VSS (%) | at most 3 | 1.30 and 1.18 |
+| Slew and capacitance misses; router and deck violations | 0 | 0; 0 and 0 |
+| Coverage (%), mutants caught all and control (%) | 90; 85 and 70 | 100 and 100; 93.3 and 85.0 |
+| SLVT share of cells (%) | at most 28 | 3.1 (839 of 26,849) |
+| Transform loop latency (cycles) | at most 11 | 10 |
+| Die outline (um) | the 1.0 GHz outline, at most 8,917 um2 | 42.228 x 211.14 (8,916 um2) |
+| Placed cells, synthesized cells |  | 26,849 and 23,263 |
+| Power, workload at TT with core_clk at 833 ps (mW) |  | 49.6, of which 39.0 in the macros |
+| Own sign-off checks | all pass | 10 of 10 pass |
+
+Both grades side by side (the 1.0 GHz figures from `release_1_0`):
+
+| Figure | 1.0 GHz | 1.2 GHz |
+|---|---|---|
+| Symbols per second per engine, at 829 cycles | 1.206 million | 1.448 million |
+| Power on the workload at TT (mW) | 41.2 | 49.6 |
+| Energy per symbol (nJ) | 34.2 | 34.3 |
+| SLVT share: transform datapath, squarer, canceller, elsewhere (%) | 0, 0, 0, 0 | 4.6, 4.9, 6.3, 0.1 at most |
+
 ## What is closed and what is open
 
 Closed: the full RTL at its full size passes the testbench against the
 reference model with both goals met, coverage and mutants run in CI, the
 layout is routed and streamed, and every sign-off check but the
-gate-level test-mode run passes in func and shift modes at SS, TT and FF.
+gate-level test-mode run passes in func and shift modes at SS, TT and FF, in both grades.
 The RTL is frozen at commit f9ea996, and the die outline is fixed at
 42.228 x 211.14 um (8,916 um2), with a core of 41.148 x 208.98 um
 (8,599 um2), as `runs/rtl_freeze.rst` records. Hold keeps 12.1 ps at FF
 and the grid drops 1.09% (`runs/closure_hold_drop.rst`). The hand-off
 views are built by `make handoff` and read back as an integrator would
 (`runs/handoff_read.rst`).
+
+The 1.2 GHz grade closed on its first layout with the same RTL, pins,
+outline and macro places: setup +27.5 ps at SS with 3.1% SLVT cells,
+hold +12.4 ps at FF, drop 1.30%, and all ten own checks pass
+(`runs/grade_1g2.rst`). The 1.0 GHz block rebuilds byte-identical beside
+it. Its hand-off views are built by `make handoff-1g2` and read back by
+`make handoff-read-1g2`.
 
 Open, or resting on estimates:
 
@@ -108,6 +151,18 @@ Open, or resting on estimates:
 - The cell count is 26,804 placed cells, under the estimate of about
   50,000 in the requirements. The specification's size table holds the
   figures of the first synthesis.
+- In the 1.2 GHz grade the same gate-level items are open, on the same
+  fault of the simulator, and listed under the grade's name. The
+  testbench is locked and runs core_clk at 1 ns in every run but the
+  workload for power, which runs it at 833 ps; no bench fault showed at
+  833 ps.
+- The grade's sign-off draw took 36 design rule windows, the own check
+  the 15 over the SRAMs; the other 59 windows were run once by hand
+  through the own check's script (`runs/grade_1g2.rst`), not in
+  `make signoff`.
+- In the grade's hand-off, the cell view reads output setup 14.9 to
+  19.2 ps below the block's own timing (2.9 to 5.1 ps at 1.0 GHz), on the
+  safe side; the cause was not traced.
 
 ## Using the repository
 
@@ -120,12 +175,15 @@ make ci
 It runs the model tests, the RTL unit tests, the testbench with coverage
 and mutants under the sign-off command, synthesis, the layout through
 detailed placement with its checks, the equivalence check of the placed
-netlist and the early sign-off run on the placed layout. It takes about
-5 minutes in a clean checkout of commit c9714bd, with four threads for each tool.
+netlist and the early sign-off run on the placed layout, and then the
+synthesis, placement, equivalence and early sign-off of the 1.2 GHz
+grade. It took 5 minutes 41 seconds in a clean checkout of commit
+06ca9b6, with four threads for each tool.
 
 The whole flow, the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
 SDC in `build/handoff/`, described in `doc/integration.rst`) and the
-sign-off run with the own checks:
+sign-off run with the own checks, for the 1.0 GHz block and then for the
+1.2 GHz grade (`build/1g2/`):
 
 ```
 make signoff
