@@ -263,3 +263,31 @@ bound of 60. The target fails as it should with no period to read
 period"), and the mode constraints stop when no grade setting was read
 (synthesis printed "no grade setting read ahead of the functional
 constraints" before it was given one).
+
+Design rule windows beyond the draw
+-----------------------------------
+
+The own check's script ran once by hand on the 59 windows of the grade's
+layout that neither sign-off's draw nor the own check's 15 windows
+reached (``signoff/checks/window_drc.py`` with those windows, the
+grade's GDS and the stock rules of the grade's sign-off run; 27 minutes
+on four jobs). It ended FAIL, with 36 markers in three rules outside the
+stock rules that this run's draw had met::
+
+   window-drc FAIL: 36 markers in 3 rules outside the stock ones: ACTIVE.LUP.1 (18), LIG.SDT.S.8 (6), V1.S.4 (12)
+
+- 47 windows had no marker beyond the stock rules.
+- LIG.SDT.S.8 and V1.S.4 lay in windows 3,20, 3,21 and 4,21 at the north
+  edge. Sign-off's own drc runs on the 1.0 GHz layout met both rules there
+  (6 and 12 markers in its default draw) and counted them as rules that
+  stock blocks break too, not judged. The grade's draw did not reach that
+  corner, so its list of stock rules lacked them.
+- ACTIVE.LUP.1 gave two markers, each over the whole window, in windows
+  1,0, 1,1, 1,3, 1,6 to 1,9, 2,13 and 2,16. The rows hold taps at
+  x = 0.54, 25.49 and 41.58 um, and none of these windows holds a tap
+  within its 1 um margin (counted from the DEF for five of them; windows
+  with a tap had no such marker). The check cuts each window out with
+  that margin, so it can't judge latch-up spacing where no tap is in
+  reach. This is a weakness of the own check, listed here: it does not
+  bite on its 15 windows over the SRAMs, which hold no cells of the rows,
+  and those windows were not judged for latch-up by this run either way.
