@@ -6,7 +6,9 @@ direct-detection single-sideband receiver, removes the signal-signal beat
 interference (SSBI) by decision feedback, and returns one 6-bit label for
 each of bins 0 to 63. It is closed as one flat ASAP7 hard macro (level
 ``hurley_ssbi``) at 1.0 GHz, and 320 copies of it are placed in rows on the
-chip, 80 for each lane. This document is the specification that the RTL,
+chip, 80 for each lane. A second grade of the same RTL, pins and outline
+(level ``hurley_ssbi_1g2``) runs core_clk at 1.2 GHz, with the same port
+budgets in ns, so that the chip can deal its symbols to fewer engines. This document is the specification that the RTL,
 the reference model and the testbench are written from. The port and
 register view is in the interface document, and the floorplan and flow are
 described in the implementation guide.

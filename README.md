@@ -157,9 +157,13 @@ Open, or resting on estimates:
   workload for power, which runs it at 833 ps; no bench fault showed at
   833 ps.
 - The grade's sign-off draw took 36 design rule windows, the own check
-  the 15 over the SRAMs; the other 59 windows were run once by hand
-  through the own check's script (`runs/grade_1g2.rst`), not in
-  `make signoff`.
+  the 15 over the SRAMs. The other 59 windows were run once by hand
+  through the own check's script, not in `make signoff`
+  (`runs/grade_1g2.rst`): 47 were clean, three at the north edge showed
+  only rules that sign-off counts as stock on the 1.0 GHz layout, and
+  nine showed a latch-up marker because the own check cuts a window with
+  a 1 um margin and no tap lies within it. Latch-up spacing in those nine
+  windows is therefore not judged by any run.
 - In the grade's hand-off, the cell view reads output setup 14.9 to
   19.2 ps below the block's own timing (2.9 to 5.1 ps at 1.0 GHz), on the
   safe side; the cause was not traced.
