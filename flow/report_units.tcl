@@ -1,6 +1,6 @@
-# Setup slack and SLVT share by unit, at SS in the functional mode, from a routed database and its parasitics.
-# The grade's setting decides the period, so that a layout of one grade can be timed at another's.
+# Slack and SLVT by unit
 
+# Open the routed database at SS with the grade's constraints, which may be another grade's than the layout's
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_db $::env(UNITS_DB)

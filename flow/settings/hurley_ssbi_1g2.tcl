@@ -1,7 +1,8 @@
-# Layout settings of the 1.2 GHz grade, hurley_ssbi_1g2, where they differ from the 1.0 GHz block's.
-# Sourced after each settings file, so that a value set here wins.
+# 1.2 GHz grade settings
 
-# Its netlist holds SLVT cells, whose rows need SLVT fillers beside the LVT ones
+# Fillers of both flavours
+# This file is sourced after each settings file, so a value here wins. The grade's netlist holds SLVT
+# cells, whose rows need SLVT fillers.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
