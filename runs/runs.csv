@@ -36,3 +36,5 @@ release_1_0 (make signoff and --release, clean checkout of c9714bd),final,81.0,0
 grade_1g2 (1.0 GHz layout timed at 833 ps by the router),eco,-99.3,-,-,-,-,-,-,-
 grade_1g2 (first layout of the 1.2 GHz grade; router),eco,23.3,0.0,1065.6,0.0,14.1,0,0,4037.8
 grade_1g2 (whole sign-off of the 1.2 GHz grade with --record),final,27.5,0.0,-,-,12.4,0,0,4039.1
+release_1_1 (make signoff and --release for both grades; 1.0 GHz block),final,81.0,0.0,-,-,12.1,0,0,3976.1
+release_1_1 (make signoff and --release for both grades; 1.2 GHz grade),final,27.5,0.0,-,-,12.4,0,0,4039.1

@@ -14,18 +14,23 @@ closes the same RTL, pins and outline at 1.2 GHz.
 
 ## Release
 
-Release 1.0 is commit c9714bd, tagged `v1.0`. `make signoff` and
-`signoff run --release` ran on a fresh clone of it into an empty build
-folder, as `runs/release_1_0.rst` records. The release is not signed off:
-the release bars fail on the one open item below, which is listed in
-`signoff/pending` as a fault of the tool.
+Release 1.1 is commit d755374, tagged `v1.1`, with both grades. `make
+signoff` and `signoff run --release` for each grade ran on a fresh clone
+of it into an empty build folder, as `runs/release_1_1.rst` records. Every
+figure of both grades came back equal to the runs below. Neither grade is
+signed off: the release bars fail on the one open item below, the same in
+both, which is listed in `signoff/pending` as a fault of the tool.
+Release 1.0 (commit c9714bd, tagged `v1.0`, `runs/release_1_0.rst`) held
+the 1.0 GHz block alone.
 
 ## Targets and results
+
+### The 1.0 GHz block
 
 Every figure below comes from the run `release_1_0`
 (`runs/release_1_0.rst`): `make signoff` from a clean checkout of commit
 c9714bd, whose figures equal those of the run `signoff_closure` on the
-same layout. The RTL is that of the freeze at commit f9ea996, with
+same layout, and of release 1.1 (commit d755374). The RTL is that of the freeze at commit f9ea996, with
 clock-rule assertions that synthesis ignores.
 
 The verdict is SIGNOFF OPEN, not PASS, and the release run with
@@ -67,13 +72,14 @@ listed in `doc/integration.rst` (run `bench_latency`).
 
 Every figure below comes from the run `grade_1g2` (`runs/grade_1g2.rst`):
 the whole sign-off of `signoff/hurley_ssbi_1g2.toml` with `--record` and
-the own checks, on the grade's layout built from commit 06ca9b6. The RTL,
+the own checks, on the grade's layout built from commit 06ca9b6, whose
+figures release 1.1 (commit d755374) gave again. The RTL,
 pins, pin order, outline and macro places are those of the 1.0 GHz block.
 The verdict is SIGNOFF OPEN on the same two gate-level items.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, gatesim open on two `tool:` items |
+| Sign-off verdict, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed in release 1.1, gatesim open on two `tool:` items; `--release` fails on them |
 | Symbol interval, first-symbol latency (cycles) | at most 832 and 1,400 | 829 and 1,064 |
 | Setup slack, core_clk at 833 ps, func SS (ps) | at least 0 | +27.5 |
 | Hold slack, worst corner FF (ps) | at least 0, 10 kept for the chip | +12.4 |
@@ -193,7 +199,9 @@ sign-off run with the own checks, for the 1.0 GHz block and then for the
 make signoff
 ```
 
-This took 19 minutes for the release, with four threads for each tool. Every stage saves its
+For both grades this took 36 minutes 47 seconds in the release 1.1 run,
+and the 1.0 GHz block alone took 19 minutes 19 seconds in the release 1.0
+run, with four threads for each tool. Every stage saves its
 database in `build/layout/` and runs again only when the content of its
 inputs changes. `make handoff` builds the hand-off views alone, and
 `make handoff-read` reads them back in fresh timing sessions as the chip
