@@ -188,7 +188,8 @@ detailed placement with its checks, the equivalence check of the placed
 netlist and the early sign-off run on the placed layout, and then the
 synthesis, placement, equivalence and early sign-off of the 1.2 GHz
 grade. It took 5 minutes 41 seconds in a clean checkout of commit
-06ca9b6, with four threads for each tool.
+06ca9b6 and 6 minutes 55 seconds in one of commit ace2fd3, with four
+threads for each tool.
 
 The whole flow, the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
 SDC in `build/handoff/`, described in `doc/integration.rst`) and the
