@@ -291,3 +291,20 @@ stock rules that this run's draw had met::
   reach. This is a weakness of the own check, listed here: it does not
   bite on its 15 windows over the SRAMs, which hold no cells of the rows,
   and those windows were not judged for latch-up by this run either way.
+
+The own check's script then took a ``--margin`` option (1 um by default,
+as before), and the twelve windows that had shown markers were run again
+with 10 um of layout around each, so that every row in reach holds a tap,
+and with the stock rules of both grades' sign-off runs (13 minutes on
+eight jobs)::
+
+   window-drc: windows cut with 10 um of layout around them
+   window-drc PASS: 12 windows outside sign-off's draw, no marker beyond the 15 stock rules
+
+Each window lost exactly its two ACTIVE.LUP.1 markers, and its other
+markers stayed as they were. With the 36 windows of sign-off's draw, the
+15 of the own check and the 47 clean ones above, every one of the 110
+windows of the grade's layout has now been through the kit's deck once
+with no marker outside the stock rules; the 59 by hand are not part of
+``make signoff``. ``make own-window-drc-1g2`` with the default margin
+still passed its 15 windows afterwards.

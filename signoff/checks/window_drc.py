@@ -39,15 +39,15 @@ def parse_window(text):
     return column, row
 
 
-def cut_window(gds, window, grid, path):
+def cut_window(gds, window, grid, path, margin):
     """Write the window and a margin around it, flat, with cells kept whole and wires cut at the margin"""
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
     column_width, row_height = grid
     column, row = window
-    box = db.DBox(column * column_width - MARGIN_UM, row * row_height - MARGIN_UM,
-                  (column + 1) * column_width + MARGIN_UM, (row + 1) * row_height + MARGIN_UM)
+    box = db.DBox(column * column_width - margin, row * row_height - margin,
+                  (column + 1) * column_width + margin, (row + 1) * row_height + margin)
     area = box.to_itype(layout.dbu)
     cut = layout.create_cell("window_cut")
     for index in layout.layer_indexes():
@@ -91,7 +91,7 @@ def run_deck(arguments, gds, window, grid, work):
     name = f"window_{window[0]}_{window[1]}"
     window_gds = work / f"{name}.gds"
     report_path = work / f"{name}.lyrdb"
-    cut_window(gds, window, grid, window_gds)
+    cut_window(gds, window, grid, window_gds, arguments.margin)
     status = run_tool(CHECK, arguments.klayout, ["-r", arguments.deck, "-rd", f"in_gds={window_gds}",
                                                  "-rd", f"report_file={report_path}"],
                       work / f"{name}.log", arguments.timeout)
@@ -120,6 +120,7 @@ def check(arguments):
                 raise CheckFailure(f"cannot read the marker line '{line}' in {path}")
             stock.add(fields[0])
     say(CHECK, f"stock rules listed by sign-off: {', '.join(sorted(stock)) or 'none'}")
+    say(CHECK, f"windows cut with {arguments.margin:g} um of layout around them")
 
     faults = collections.Counter()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -145,6 +146,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--margin", type=float, default=MARGIN_UM,
+                        help="um of layout kept around each window; a window needs a tap within it to be judged for latch-up")
     arguments = parser.parse_args()
     finish(CHECK, lambda: check(arguments))
 
