@@ -680,6 +680,13 @@ On the grade's layout all ten passed (run ``grade_1g2``): SLVT 3.12%, loop
 latency 10 cycles, utilization 62.56%, scan_out slack +248.0 ps, the worst
 of the 100 paths at 45.6 ps.
 
+The window check cuts each window with 1 um of layout around it. The rows
+hold taps about 25 um apart, so a window between tap columns has no tap
+in reach and shows a latch-up marker (ACTIVE.LUP.1) over its whole area.
+Its 15 windows over the SRAMs hold no row cells, so this does not bite
+there. Run the script with ``--margin 10`` for windows elsewhere, as
+``runs/grade_1g2.rst`` does.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 24 22 24 16
