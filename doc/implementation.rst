@@ -627,6 +627,191 @@ squarer, which the routed hold margin of 14 ps took to 12.4 ps. The port
 reset synchronizer's output path kept 96.4 ps, since synthesis made its
 gates SLVT.
 
+The clipped-symbol counter ECO
+------------------------------
+
+Release 1.2 adds one read-only register to the released layouts of both
+grades: CLIPPED_SYMBOLS, a 16-bit count of the symbols that held a sample
+at either end of the 8-bit range (``doc/interface.rst`` gives its
+function). The change comes after the RTL freeze, so it is made as an ECO
+on each grade's routed database. The frozen RTL, testbench, cases,
+constraints and flow stay as released, and the 1.0 GHz block and the
+grade rebuild byte-identical. The ECO layouts are ``hurley_ssbi_clip``
+and ``hurley_ssbi_1g2_clip``.
+
+Register offset
+~~~~~~~~~~~~~~~
+
+The count could be read at the new offset 0x014 or in bits [31:16] of
+INPUT_ERRORS. The read path from the core to ``ahb_hrdata`` is 28 bits
+wide, since no register or table word has bits 31 to 28, and those four
+outputs are tied low. A 16-bit count in bits [31:16] would need four more
+bits in each of the three read data registers (``access_read_data``,
+``acknowledge_read_data`` and ``ahb_hrdata``), twelve flops in three units
+on both sides of the clock crossing, and would turn four tied outputs into
+driven ones. At 0x014 the count uses bits [15:0] of the read path as the
+other counters do. The front end's decode takes index 5 as well as 0 to 4
+(one compare constant), and the register bank's read select gets one more
+input. 0x014 is therefore the smaller change, and no port, crossing or
+tied output changes.
+
+Where the count is kept
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress sits in the south band (its cells lie between 54 and 162 um
+from the south edge, most near 60 um), and the register bank in the north
+band (157 to 201 um). The count is kept in the register bank, beside the
+other three counters, and the ingress sends one pulse up the strip for
+each clipped symbol, about 110 um. Sixteen count bits from the ingress
+would need sixteen such wires through the transform and bank bands,
+where routing is busiest, and a 16-bit count in the ingress would sit on
+its gated clock. With the pulse, one net crosses the strip, registered
+at both ends as the ingress's other event pulses are (``symbol_accepted``
+and ``input_error``).
+
+Logic added and changed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ingress (``rtl/sample_ingress.sv``):
+
+- A detector on the head beat of the skid buffer, which flags a beat
+  with any of its four samples at 0x80 or 0x7F.
+- A flag ``open_clipped`` for the open symbol. The start beat sets it to
+  its own detector output, and each later prefix and data beat of the
+  symbol that leaves the buffer ORs its output in. A restart therefore
+  clears what the abandoned beats set, and dropped beats never reach it.
+- A pulse register ``symbol_clipped``, high for one cycle when the last
+  data beat is granted and the flag or that beat is clipped.
+- The clock gate enable ``busy`` also holds the ingress clock while the
+  pulse is high. Without it the gate could close with the pulse set, and
+  the register bank would count it in every cycle until the next beat.
+
+In the register bank (``rtl/register_bank.sv``): the pulse is registered
+again (``symbol_clipped_q``), a 16-bit counter ``clipped_symbols`` counts
+it with the core reset, and the read select returns it at index 5 while
+INPUT_ERRORS moves from the default arm to index 4. In the front end
+(``rtl/ahb_slave.sv``) the register decode takes offsets up to 0x014. The
+top joins the pulse from the ingress to the register bank.
+
+The patch adds 19 flops: ``open_clipped``, ``symbol_clipped``,
+``symbol_clipped_q`` and the 16 count bits. It changes the next state of
+18 existing flops and one clock gate: ``access_read_data[15:0]``, the
+front end's ``state[1]`` and ``ahb_hresp`` (an access to 0x014 now goes
+to the core, not to an ERROR response), and the enable of
+``u_ingress_gate``. Every other register keeps its function, and the
+equivalence run below proves that.
+
+Deriving the ECO netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO netlist is the routed
+database with the changed logic cones of a resynthesized netlist joined
+to it:
+
+1. The patched RTL is synthesized with the grade's frozen script and
+   settings. This netlist is sign-off's reference for the ``equiv``
+   check.
+2. The equivalence checker compares it with the grade's frozen
+   synthesized netlist, register by register. It names the new
+   registers, and the points whose logic differs.
+3. ``flow/eco_cones.py`` takes as endpoints the data pins of the new
+   registers, every register pin or clock gate enable that a new
+   register reaches through logic, and the points that differ. It copies
+   each endpoint's fan-in cone from the patched netlist, down to
+   registers, macros, ports and tie cells, and writes an edit list. The
+   leaves are joined to the routed database by instance and pin name,
+   which synthesis keeps for every register, and inputs by their port.
+   Gate and net names differ between the netlists, so every copied gate
+   is new and is named with the prefix ``clip_``.
+4. The ECO stage disconnects the old driver of each changed pin, connects
+   the copied cone, and removes the cells that are left driving nothing.
+   Repair buffers of the old cones go with them.
+5. The stage proves its netlist equal to the patched synthesized netlist
+   with the equivalence checker before it saves the database, so a missed
+   endpoint stops the run.
+
+The cones are larger than the hand-drawn change, because a copied cone
+does not reuse gates of the database that compute the same function. A
+trial synthesis of the patched RTL at 1.0 GHz gave 415 cone cells: 156 in
+the register bank (the whole read select of bits [15:0], the counter and
+its reset), 26 in the ingress, 28 in the front end, 3 in the clock gate
+and 202 that synthesis placed in no unit (the skid buffer's head select,
+the detector and the reset buffers). The old cones of the 18 changed
+flops and the gate enable go, which is about half as many cells.
+
+Estimate: 434 new cells (415 cone cells and 19 flops), about 200 removed,
+and up to 40 buffers that repair adds for hold and slew. The sign-off
+configurations set ``cells_added`` to at most twice 470, 940, and
+``cells_moved`` to 0. The grade's cones come from its own synthesis and
+are of the same size.
+
+Clock, reset and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new registers take the clocks and resets of the registers beside
+them, so no clock gate, tree buffer or reset path is added:
+
+- ``open_clipped`` and ``symbol_clipped`` are clocked by the ingress
+  clock behind ``u_ingress_gate``, the other 17 by core_clk. Each new
+  flop is joined to the clock tree leaf of the nearest register that
+  shares its clock in the patched netlist, so no leaf takes more than a
+  few sinks. The tree's leaves were sized for the released loads, and
+  sign-off's clock slew and skew checks judge the new ones.
+- Their resets are synchronous, from the re-registered core reset
+  (``u_reset_control``) as for the ingress and register bank flops, and
+  the copied cones hold the same reset gates. In test mode the core reset
+  and the clock gates act as for every other core flop, because no
+  test-mode logic is touched.
+
+Scan
+~~~~
+
+The new flops are scan flops of the same drive, as the layout's scan swap
+makes them, with ``SE`` on the scan enable net. The two ingress flops are
+stitched into the core_clk chain of the nearest ingress register and the
+17 register bank flops into the chain of the nearest register bank flop,
+each group in one run after that register, ordered by distance. No chain
+then ends on a synchronizer's first stage, and the fab_clk chain is
+unchanged. The stage writes the new chain lengths, which the hand-off's
+``scan_chains.txt`` gives.
+
+Placement, routing and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage, ``flow/functional_eco.tcl``, starts from the grade's final
+database:
+
+1. Remove the fill.
+2. Apply the edit list, and remove the dead cells.
+3. Place each new cell at the mean of the cells that it joins, repeated
+   until the new cells settle, then legalize with every start cell
+   locked, so that only new cells move, into free sites near that point.
+   The stage stops if any start cell moved.
+4. Stitch the scan chains and join the clocks as above.
+5. Route incrementally: the router's global route on the changed nets,
+   their old wires removed, then detailed routing.
+6. Repair slew, capacitance and hold on the routed database with the
+   grade's routed margins, as the routed repair stage does, and route the
+   nets it changes.
+7. Fill, join the supplies, write the database, DEF, netlists, chains and
+   parasitics, and stream the GDS.
+
+The stage's inputs are the grade's final database, the patched synthesized
+netlist and the edit list, so it reruns only when one of them changes.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/hurley_ssbi_clip.toml`` and ``signoff/hurley_ssbi_1g2_clip.toml``
+include each grade's locked limits and name the patched copy's design
+file. Their ``[frozen]`` table starts at the grade's final DEF and keeps
+the ports, pins, pin order, outline and placement: no start cell moves,
+and each cell that the ECO removes is listed under ``except`` with its
+reason. ``equiv`` compares the ECO netlist with the patched synthesized
+netlist and ``rtl`` with the patched RTL. ``make signoff`` signs off both
+grades and both ECO layouts, one at a time, and runs the own checks on all
+four.
+
 Running the flow
 ----------------
 
