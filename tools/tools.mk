@@ -5,7 +5,7 @@ ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x28.lib
 
 # RTL and constraints
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 COMMON_SDC := constraints/hurley_ssbi.common.sdc
 FUNC_SDC := constraints/hurley_ssbi.func.sdc
 SHIFT_SDC := constraints/hurley_ssbi.shift.sdc
@@ -27,13 +27,13 @@ SYNTH_VT_hurley_ssbi := LVT
 SYNTH_EFFORT_hurley_ssbi := medium
 SYNTH_VT_hurley_ssbi_1g2 := LVT SLVT
 SYNTH_EFFORT_hurley_ssbi_1g2 := high
-SYNTH_VT ?= $(SYNTH_VT_$(LEVEL))
-SYNTH_EFFORT ?= $(SYNTH_EFFORT_$(LEVEL))
+SYNTH_VT ?= $(SYNTH_VT_$(GRADE_LEVEL))
+SYNTH_EFFORT ?= $(SYNTH_EFFORT_$(GRADE_LEVEL))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(GRADE_SDC) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl design.json tools/tools.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(GRADE_SDC) $(FUNC_SDC) $(COMMON_SDC) tools/synthesize.tcl $(DESIGN_FILE) tools/tools.mk
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	@echo "synth: $(words $(RTL_FILES)) RTL files, $(SYNTH_VT) cells, $(SYNTH_EFFORT) effort, constraints $(GRADE_SDC) $(FUNC_SDC)"
 	rm -rf $(SYNTH_DIR)
@@ -75,3 +75,21 @@ OWN_RESET_NETLIST_SIM := $(SIM_NETLIST) --top reset_unknown_tb
 # Gate-level loading run in test mode: the bench on a netlist, from unknown flops, all ones and three random draws
 OWN_TEST_MODE_SIM := $(SIM_NETLIST) --top hurley_ssbi_tb -Itb --timescale 1ns/1ps
 OWN_TEST_MODE_STARTS := unknown= ones=-initreg,1 random1=-initreg,random:1 random2=-initreg,random:2 random3=-initreg,random:3
+
+# Functional ECO: compare the patched synthesized netlist with the grade's frozen one, register by register.
+# The run ends with no answer, since the new registers have no partner, and its report names the points that differ.
+ECO_DIFFERENCE_LIBS := $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(MACRO_LIBS)
+
+$(ECO_DIFFERENCES): $(SYNTH_NETLIST) $(ECO_FROZEN_NETLIST)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)in
+	cp $(SYNTH_NETLIST) $(dir $@)in/patched.v
+	cp $(ECO_FROZEN_NETLIST) $(dir $@)in/frozen.v
+	@echo "eco-differences: $(SYNTH_NETLIST) against $(ECO_FROZEN_NETLIST)"
+	cd $$(readlink -f $(dir $@)) && $(EQUIV) in/patched.v in/frozen.v --top hurley_ssbi $(addprefix --lib ,$(ECO_DIFFERENCE_LIBS)) \
+	  --paired --clock core_clk --clock fab_clk --threads 4 --report report.json --log eqcheck.log > eqcheck.out 2>&1; \
+	  status=$$?; grep -E "^(EQUIVALENT|NOT|INCONCLUSIVE)|diagnosis" eqcheck.out; \
+	  if [ $$status -eq 0 ]; then echo "eco-differences: the netlists are equal, so the patch changes nothing"; exit 1; fi; \
+	  python3 -c 'import json, sys; r = json.load(open("report.json")); sys.exit(0 if r["diagnosis"]["failing"] or r["diagnosis"]["unmatched"] else 1)' \
+	  || { echo "eco-differences: the report names no differing point and no new register"; exit 1; }
