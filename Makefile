@@ -8,14 +8,24 @@ SHELL := /bin/bash
 # build/1g2, and flow/settings/LEVEL.tcl, where it exists, sets the layout settings in which it differs.
 GRADES := 1g2
 GRADE ?=
-LEVEL := hurley_ssbi$(if $(GRADE),_$(GRADE))
-BUILD := build$(if $(GRADE),/$(GRADE))
-GRADE_SDC := constraints/$(LEVEL).grade.sdc
-GRADE_SETTINGS := $(wildcard flow/settings/$(LEVEL).tcl)
+GRADE_LEVEL := hurley_ssbi$(if $(GRADE),_$(GRADE))
+GRADE_BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_SDC := constraints/$(GRADE_LEVEL).grade.sdc
+GRADE_SETTINGS := $(wildcard flow/settings/$(GRADE_LEVEL).tcl)
+
+# Functional ECOs on each grade's routed database, each with a patched copy of the frozen sources.
+# ECO=clip builds the clipped-symbol counter in BUILD/clip_count as level LEVEL_clip: make signoff-clip.
+ECOS := clip
+ECO ?=
+ECO_NAME_clip := clip_count
+ECO_NAME := $(ECO_NAME_$(ECO))
+LEVEL := $(GRADE_LEVEL)$(if $(ECO),_$(ECO))
+BUILD := $(GRADE_BUILD)$(if $(ECO),/$(ECO_NAME))
 ifeq ($(wildcard signoff/$(LEVEL).toml),)
-$(error no grade $(GRADE): signoff/$(LEVEL).toml is missing)
+$(error no level $(LEVEL): signoff/$(LEVEL).toml is missing)
 endif
 
+include eco/eco.mk
 include tools/tools.mk
 include model/model.mk
 include tests/unit/unit.mk
@@ -35,6 +45,16 @@ define grade_targets
 endef
 ifeq ($(GRADE),)
 $(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
+endif
+
+# TARGET-clip makes TARGET of the ECO layout, after the patched copy of the sources: make signoff-clip
+define eco_targets
+%-$(1):
+	@$$(MAKE) --no-print-directory eco-source ECO=$(1)
+	@$$(MAKE) --no-print-directory $$* ECO=$(1)
+endef
+ifeq ($(ECO),)
+$(foreach eco,$(ECOS),$(eval $(call eco_targets,$(eco))))
 endif
 
 # Run every testbench entry with core_clk at the grade's period, which its constraint setting gives;

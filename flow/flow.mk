@@ -31,7 +31,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	@$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null || { grep -v "STA-0440" $(LAYOUT_DIR)/$(1).log | tail -25; exit 1; }
 	@grep "saved after" $(LAYOUT_DIR)/$(1).log
 endef
+ifeq ($(ECO),)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+endif
 
 .PHONY: layout-always floorplan grid scan-swap global-place scan-stitch place flow-checks floorplan-check layout-report layout-picture
 layout-always:
@@ -76,7 +78,34 @@ detail_route_INPUTS := $(LAYOUT_DIR)/global_route.odb flow/settings/clock.tcl fl
 eco_INPUTS := $(LAYOUT_DIR)/detail_route.odb flow/settings/clock.tcl flow/settings/repair.tcl flow/settings/route.tcl $(BACKEND_SCENES) $(FLOW_HOOKS)/eco.tcl
 final_INPUTS := $(LAYOUT_DIR)/eco.odb flow/settings/final.tcl
 LAYOUT_ENV += FLOW_HOOKS=$(FLOW_HOOKS)
+ifeq ($(ECO),)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
+else
+
+# An ECO layout comes from the grade's final database and the ECO's edit list in two stages: the edit, placed
+# and routed, then the routed repair, fill and final database
+ECO_START := $(GRADE_BUILD)/layout
+ECO_ENV = $(LAYOUT_ENV) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS)
+eco_edit_SCRIPT := flow/functional_eco.tcl
+eco_edit_INPUTS := $(ECO_START)/final.odb $(ECO_EDITS) $(BACKEND_SCENES) flow/settings/clock.tcl flow/settings/repair.tcl \
+  flow/settings/route.tcl flow/settings/scan.tcl flow/settings/final.tcl
+final_SCRIPT := flow/functional_eco_final.tcl
+final_INPUTS := $(LAYOUT_DIR)/eco_edit.odb $(ECO_START)/chains.txt $(ECO_EDITS) $(BACKEND_SCENES) flow/settings/clock.tcl \
+  flow/settings/repair.tcl flow/settings/route.tcl flow/settings/scan.tcl flow/settings/final.tcl $(FLOW_HOOKS)/eco.tcl
+
+define eco_stage
+$(LAYOUT_DIR)/$(1).sum: $$($(1)_SCRIPT) $$($(1)_INPUTS) $(LAYOUT_COMMON) layout-always
+	@mkdir -p $(LAYOUT_DIR)
+	@{ echo "$(PNR)"; sha256sum $$(filter-out layout-always,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
+	@echo "layout: $(ECO_NAME) $(1)"
+	@$$(ECO_ENV) $(PNR) -log $(LAYOUT_DIR)/$(1).log $$($(1)_SCRIPT) > /dev/null || { grep -v "STA-0440" $(LAYOUT_DIR)/$(1).log | tail -25; exit 1; }
+	@grep -E "^eco:|saved after" $(LAYOUT_DIR)/$(1).log
+endef
+$(foreach stage,eco_edit final,$(eval $(call eco_stage,$(stage))))
+endif
 
 .PHONY: clock-tree repair-timing global-route route eco
 clock-tree: $(LAYOUT_DIR)/clock_tree.odb

@@ -1,7 +1,6 @@
-# hurley_ssbi sign-off configuration shared by the grades: the design, its macros, inserted scan ports,
-# idle ports, crossings and coverage exclusions, which the grades' RTL, pins and floorplan have in common.
-# Each grade's configuration includes this file beside its own locked limits.
-design = "design.json"
+# hurley_ssbi sign-off configuration shared by the grades and their ECO layouts: the macros, inserted scan ports,
+# idle ports, crossings and coverage exclusions, which their RTL, pins and floorplan have in common.
+# Each configuration includes this file beside its own locked limits, and names its own design file.
 
 # The kit's models of both macros lack their LEF pins, so the project's own stand in.
 [[macro]]

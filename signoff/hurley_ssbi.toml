@@ -1,5 +1,6 @@
 # hurley_ssbi sign-off configuration: the 1.0 GHz block
 include = ["signoff/hurley_ssbi.limits.toml", "signoff/hurley_ssbi.shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/hurley_ssbi.v"

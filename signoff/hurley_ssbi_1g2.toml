@@ -1,5 +1,6 @@
 # hurley_ssbi_1g2 sign-off configuration: the 1.2 GHz grade, with the same RTL, pins and outline
 include = ["signoff/hurley_ssbi_1g2.limits.toml", "signoff/hurley_ssbi.shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/1g2/synth/hurley_ssbi.v"

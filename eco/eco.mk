@@ -1,0 +1,34 @@
+# Functional ECOs
+
+# The design file of the sources: the frozen one, or that of the ECO's patched copy
+ECO_SOURCE := build/$(ECO_NAME)/src
+DESIGN_FILE := $(if $(ECO),$(ECO_SOURCE)/design.json,design.json)
+
+# Copy the frozen sources and apply the ECO's patches in name order
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_FOLDERS := rtl tb tests/cases model
+ECO_FROZEN_FILES := design.json $(foreach folder,$(ECO_FOLDERS),$(shell find $(folder) -type f -not -name '*.pyc'))
+
+.PHONY: eco-source
+eco-source: $(if $(ECO),$(ECO_SOURCE)/design.json)
+
+$(ECO_SOURCE)/design.json: eco/copy_source.py $(ECO_PATCHES) $(ECO_FROZEN_FILES)
+	python3 eco/copy_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE) $(ECO_FOLDERS)
+
+# Edit list: the cones of the patched netlist that differ from the grade's frozen synthesized netlist
+ECO_FROZEN_NETLIST := $(GRADE_BUILD)/synth/hurley_ssbi.v
+ECO_DIFFERENCES := $(BUILD)/differences/report.json
+ECO_EDITS := $(BUILD)/edits.tcl
+ECO_TAG_clip := clip_
+ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram7_64x28.lef)
+
+$(ECO_EDITS): flow/eco_cones.py $(ECO_DIFFERENCES) $(ECO_FROZEN_NETLIST)
+	python3 flow/eco_cones.py --frozen $(ECO_FROZEN_NETLIST) --patched $(SYNTH_NETLIST) --differences $(ECO_DIFFERENCES) \
+	  --lef $(ECO_LEFS) --tag $(ECO_TAG_$(ECO)) --tcl $@ --report $(BUILD)/cones.txt | grep -v "^endpoint"
+
+.PHONY: eco-edits eco-equivalence
+eco-edits: $(ECO_EDITS)
+
+# Prove the ECO layout's netlist equal to the patched RTL, scan held off
+eco-equivalence:
+	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/layout/final.v
