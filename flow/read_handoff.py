@@ -24,6 +24,7 @@ parser.add_argument("--handoff", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--platform", required=True)
 parser.add_argument("--timeout", type=int, default=300)
+parser.add_argument("--tolerance", type=float, default=2.0, help="ps that the cell view's port slack may lie from the block's")
 args = parser.parse_args()
 
 os.makedirs(args.work, exist_ok=True)
@@ -88,6 +89,10 @@ for mode, corner in SESSIONS:
             difference = f"{float(cell) - float(block):+.1f}"
         except ValueError:
             difference = "-"
+            failures.append(f"{mode} {corner}: no {figure} to compare")
+        else:
+            if abs(float(cell) - float(block)) > args.tolerance:
+                failures.append(f"{mode} {corner}: the cell view's {figure} lies {difference} ps from the block's")
         lines.append(f"{mode:5s} {corner:6s} {figure:14s} {block:>8s} {cell:>9s} {difference:>14s}")
 summary = "\n".join(lines)
 print(summary)

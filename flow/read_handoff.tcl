@@ -99,6 +99,10 @@ if {$view eq "block"} {
   foreach clock [all_clocks] {
     puts "read: figure setup_[get_name $clock] [worst_path_slack -path_group [get_name $clock] -path_delay max]"
   }
+
+  # Time the ports without the credit of the clock path that a launching or capturing register shares with the
+  # port budgets' reference register. No register of the chip shares that path, and a timing view can't carry it.
+  set sta_crpr_enabled 0
   report_port_slack
 } else {
   # Read the abstract over the kit's technology
