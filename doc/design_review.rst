@@ -139,3 +139,98 @@ repository that covers each finding.
 
 Not closed by the review: the static IR drop, because the plan gave no
 strap pitches. The first full layout pass measures it.
+
+The clipped-symbol counter ECO
+------------------------------
+
+The ECO plan in the implementation guide was reviewed twice before its
+scripts ran, each time by reading alone, with the requirements, the
+specification, the interface guide and the plan. The findings and their
+fixes follow. No fault was found in the counting cases (restarts, dropped
+beats, beats that wait in the skid buffer, back-to-back symbols, a core
+reset in a symbol, each reset alone, the first access after each reset, a
+read while the count moves, the clock gate's hold of the pulse), in the
+choice of 0x014 and its decode, or in the register names that join the
+netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The frozen bench takes 0x014 as an unmapped address and expects
+       ERROR, so the patched copy fails run ``test=registers``
+       ("unsupported access 8 ended OKAY"), and no run reads the count.
+     - high
+     - The bench patch moves the unmapped probe to 0x018 and checks
+       CLIPPED_SYMBOLS in the existing runs. The unit test of the register
+       interface stays on the frozen RTL.
+     - every bench run of ``hurley_ssbi_clip``, and the planted faults
+   * - E2
+     - The routed repair of the frozen flow legalizes with no cell locked,
+       and in both grades it had resized and moved hold buffers. The same
+       repair in the ECO would move start cells and fail
+       ``cells_moved`` = 0.
+     - high
+     - Both ECO stages hold the start cells untouched during repair, lock
+       them around every legalization and stop if any start cell moved.
+     - the stages' own stop, sign-off's frozen placement item
+   * - E3
+     - Copied gates joined to an input port by its name would load 19
+       port pins a second time, in front of their port buffers, and
+       could leave port buffers driving nothing.
+     - medium
+     - Inputs are joined at the output of their port buffer, and port
+       buffers are never removed.
+     - edit list of the ECO run (no port in ``eco_removed.txt``), the
+       hand-off abstract compared with release 1.1
+   * - E4
+     - The new flops' clock neighbours included the clock gates, whose
+       clock pins sit about 115 ps ahead of the flops, and nothing bounded
+       the sinks added to one leaf (a leaf could grow from 20 to 37
+       sinks).
+     - medium
+     - Neighbours are flops alone, and a leaf takes at most four new
+       flops.
+     - the ECO stage's leaf report, sign-off's clocks check
+   * - E5
+     - A clipped symbol that a restart abandons is never counted, although
+       SYMBOLS_IN counts it.
+     - medium
+     - No change. The count is defined on whole symbols, the ones that
+       reach the working memory, and the interface guide says so. An
+       abandoned symbol is counted in INPUT_ERRORS.
+     - bench run ``test=malformed``
+   * - E6
+     - Every new cell takes the place of fill cells of the start database,
+       which the frozen placement check might count as removed.
+     - low
+     - Checked: sign-off does not count fill, so no entry is needed.
+     - frozen check of the ECO runs
+   * - E7
+     - The plan's estimate of about 200 removed cells is far off (about
+       90), and the copied cones bring two reset inverters, against the
+       plan's word that no reset path is added.
+     - low
+     - The plan gives the figures of the ECO run and the reset branch.
+     - ``runs/eco_clip_count.rst``
+   * - E8
+     - The plan repaired only slew, capacitance and hold after routing, so
+       a setup miss on a copied path would stand.
+     - low
+     - The repair covers setup too. The 1.2 GHz ECO needed it: the first
+       placement left the copied gates of ``sample_valid`` to the ingress
+       clock gate 113 ps short, and placement beside the loads and repair
+       brought that path to +5.6 ps in the router.
+     - ``runs/eco_clip_count.rst``
+   * - E9
+     - The interface guide had no CLIPPED_SYMBOLS row for the plan to
+       cite.
+     - low
+     - The guide gives the register and its outcomes.
+     - the bench, which is written from it

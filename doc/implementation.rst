@@ -720,15 +720,18 @@ to it:
    each endpoint's fan-in cone from the patched netlist, down to
    registers, macros, ports and tie cells, and writes an edit list. The
    leaves are joined to the routed database by instance and pin name,
-   which synthesis keeps for every register, and inputs by their port.
+   which synthesis keeps for every register, and inputs at the output of
+   their port buffer, so that no port pin takes a second load.
    Gate and net names differ between the netlists, so every copied gate
    is new and is named with the prefix ``clip_``.
 4. The ECO stage disconnects the old driver of each changed pin, connects
    the copied cone, and removes the cells that are left driving nothing.
-   Repair buffers of the old cones go with them.
-5. The stage proves its netlist equal to the patched synthesized netlist
-   with the equivalence checker before it saves the database, so a missed
-   endpoint stops the run.
+   Repair buffers of the old cones go with them. A port buffer or a
+   register is never removed.
+5. The equivalence checker proves the ECO layout's netlist equal to the
+   patched RTL (``make eco-equivalence-clip``), and sign-off proves it
+   against the patched synthesized netlist and the patched RTL, so a
+   missed endpoint fails both.
 
 The cones are larger than the hand-drawn change, because a copied cone
 does not reuse gates of the database that compute the same function. A
@@ -736,11 +739,13 @@ trial synthesis of the patched RTL at 1.0 GHz gave 415 cone cells: 156 in
 the register bank (the whole read select of bits [15:0], the counter and
 its reset), 26 in the ingress, 28 in the front end, 3 in the clock gate
 and 202 that synthesis placed in no unit (the skid buffer's head select,
-the detector and the reset buffers). The old cones of the 18 changed
-flops and the gate enable go, which is about half as many cells.
+the detector and the reset inverters). The old cones of the 18 changed
+flops and the gate enable go.
 
 Estimate: 434 new cells (415 cone cells and 19 flops), about 200 removed,
-and up to 40 buffers that repair adds for hold and slew. The sign-off
+and up to 40 buffers that repair adds for hold and slew. The ECO
+removed 89 cells in the event (``runs/eco_clip_count.rst``), because
+most of the old read select also serves bits [27:16] and stays. The sign-off
 configurations set ``cells_added`` to at most twice 470, 940, and
 ``cells_moved`` to 0. The grade's cones come from its own synthesis and
 are of the same size.
@@ -753,15 +758,19 @@ them, so no clock gate, tree buffer or reset path is added:
 
 - ``open_clipped`` and ``symbol_clipped`` are clocked by the ingress
   clock behind ``u_ingress_gate``, the other 17 by core_clk. Each new
-  flop is joined to the clock tree leaf of the nearest register that
-  shares its clock in the patched netlist, so no leaf takes more than a
-  few sinks. The tree's leaves were sized for the released loads, and
-  sign-off's clock slew and skew checks judge the new ones.
+  flop is joined to the clock tree leaf of the nearest flop that shares
+  its clock in the patched netlist, and no leaf takes more than four new
+  sinks, so that no leaf grows much past the loads that the tree was
+  built for. Clock gates are never taken as neighbours, because their
+  clock pins sit about 115 ps ahead of the flops in the tree. The scan
+  enable comes from the same neighbour. Sign-off's clock slew and skew
+  checks judge the new loads.
 - Their resets are synchronous, from the re-registered core reset
   (``u_reset_control``) as for the ingress and register bank flops, and
-  the copied cones hold the same reset gates. In test mode the core reset
-  and the clock gates act as for every other core flop, because no
-  test-mode logic is touched.
+  the copied cones bring their own two inverters off that register's
+  output, so the reset gains a small branch, timed as a data path like
+  the rest. In test mode the core reset and the clock gates act as for
+  every other core flop, because no test-mode logic is touched.
 
 Scan
 ~~~~
@@ -783,16 +792,20 @@ database:
 
 1. Remove the fill.
 2. Apply the edit list, and remove the dead cells.
-3. Place each new cell at the mean of the cells that it joins, repeated
-   until the new cells settle, then legalize with every start cell
-   locked, so that only new cells move, into free sites near that point.
-   The stage stops if any start cell moved.
+3. Place each new gate at the mean of the cells that it drives, and each
+   new flop at the mean of all that it joins, repeated until the new
+   cells settle, then legalize with every start cell locked, so that only
+   new cells move, into free sites near that point. A copied gate is
+   weaker than the database's drivers, so it stands beside its loads and
+   the database's driver takes the long wire. The stage stops if any
+   start cell moved.
 4. Stitch the scan chains and join the clocks as above.
 5. Route incrementally: the router's global route on the changed nets,
    their old wires removed, then detailed routing.
-6. Repair slew, capacitance and hold on the routed database with the
-   grade's routed margins, as the routed repair stage does, and route the
-   nets it changes.
+6. Repair slew, capacitance, setup and hold on the extracted wires with
+   the grade's routed margins, the start cells held untouched and locked,
+   and route the nets that it changes. The stage stops again if any
+   start cell moved.
 7. Fill, join the supplies, write the database, DEF, netlists, chains and
    parasitics, and stream the GDS.
 

@@ -3,6 +3,7 @@
 # The design file of the sources: the frozen one, or that of the ECO's patched copy
 ECO_SOURCE := build/$(ECO_NAME)/src
 DESIGN_FILE := $(if $(ECO),$(ECO_SOURCE)/design.json,design.json)
+BENCH_SOURCE_DIR := $(if $(ECO),$(ECO_SOURCE)/tb,tb)
 
 # Copy the frozen sources and apply the ECO's patches in name order
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))

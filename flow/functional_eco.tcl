@@ -369,6 +369,7 @@ if {$moved > 0} {
 # Route the changed nets again from their pins
 proc reroute_touched {} {
   set count 0
+  set listing [open $::layout_dir/rerouted_nets.txt w]
   foreach name [dict keys $::touched] {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
@@ -377,8 +378,10 @@ proc reroute_touched {} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts $listing $name
     incr count
   }
+  close $listing
   global_route -end_incremental
   set_thread_count $::route_threads
   lassign [split $::signal_layers -] bottom_layer top_layer

@@ -92,6 +92,13 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     }
   }
   set rerouted [dict size $touched]
+  set listing [open $layout_dir/rerouted_nets.txt a]
+  foreach name [dict keys $touched] {
+    if {[[block] findNet $name] ne "NULL"} {
+      puts $listing $name
+    }
+  }
+  close $listing
   global_route -end_incremental
   set_thread_count $route_threads
   lassign [split $signal_layers -] bottom_layer top_layer

@@ -120,7 +120,7 @@ own-reset-unknown:
 # Run the loading run on the synthesized and the layout's netlist, with test_mode high from the start
 own-test-mode-netlist:
 	@$(OWN_PYTHON) signoff/checks/test_mode_netlist.py --netlists synth=$(SYNTH_NETLIST) $(OWN_STAGE)=$(OWN_NETLIST) \
-	  --testbench tb/hurley_ssbi_tb.sv --macros $(OWN_MACRO_MODELS) --design design.json \
+	  --testbench $(BENCH_SOURCE_DIR)/hurley_ssbi_tb.sv --macros $(OWN_MACRO_MODELS) --design $(DESIGN_FILE) \
 	  --simulator "$(OWN_TEST_MODE_SIM)" --starts $(OWN_TEST_MODE_STARTS) \
 	  --work $(OWN_DIR)/test_mode_netlist --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
 
@@ -128,9 +128,16 @@ own-test-mode-netlist:
 OWN_WINDOWS := 0,11 0,12 0,13 0,14 0,15 0,16 0,19 3,19 4,9 4,12 4,13 4,14 4,15 4,16 4,19
 OWN_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt
-own-window-drc:
+# An ECO layout adds every window that holds one of its cells or a wire of a net that it routed again
+OWN_ECO_WINDOWS := $(if $(ECO),$(LAYOUT_DIR)/eco_windows.txt)
+own-window-drc: $(OWN_ECO_WINDOWS)
 	@$(OWN_PYTHON) signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
-	  --windows $(OWN_WINDOWS) --stock $(OWN_DRC_STOCK) --work $(OWN_DIR)/window_drc --jobs 4 --timeout $(OWN_TIMEOUT); $(OWN_TIMED_OUT)
+	  --windows $(sort $(OWN_WINDOWS) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null))) --stock $(OWN_DRC_STOCK) \
+	  --work $(OWN_DIR)/window_drc --jobs 4 --timeout $(OWN_TIMEOUT); $(OWN_TIMED_OUT)
+
+$(LAYOUT_DIR)/eco_windows.txt: $(FINAL_DEF) flow/eco_windows.py
+	python3 flow/eco_windows.py --start $(ECO_START)/final.def --final $(FINAL_DEF) --nets $(LAYOUT_DIR)/rerouted_nets.txt \
+	  --lef $(ECO_LEFS) --out $@
 
 # Count the SLVT cells of the netlist
 own-slvt-share:
@@ -138,7 +145,7 @@ own-slvt-share:
 
 # Take the loop latency from the RTL and from the integration run that measures it
 own-loop-latency: integration-test
-	@$(OWN_PYTHON) signoff/checks/loop_latency.py --rtl rtl/hurley_ssbi.sv \
+	@$(OWN_PYTHON) signoff/checks/loop_latency.py --rtl $(filter %/hurley_ssbi.sv,$(RTL_FILES)) \
 	  --logs $(CONTROL_UNIT_DIR)/integration_workload.log --limit $(OWN_LOOP_LIMIT_CYCLES); $(OWN_TIMED_OUT)
 
 # Report the core utilization of the layout
