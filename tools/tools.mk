@@ -73,7 +73,7 @@ OWN_RESET_SIM := $(SIM) --top reset_unknown_tb
 OWN_RESET_NETLIST_SIM := $(SIM_NETLIST) --top reset_unknown_tb
 
 # Gate-level loading run in test mode: the bench on a netlist, from unknown flops, all ones and three random draws
-OWN_TEST_MODE_SIM := $(SIM_NETLIST) --top hurley_ssbi_tb -Itb --timescale 1ns/1ps
+OWN_TEST_MODE_SIM := $(SIM_NETLIST) --top hurley_ssbi_tb -I$(BENCH_SOURCE_DIR) --timescale 1ns/1ps
 OWN_TEST_MODE_STARTS := unknown= ones=-initreg,1 random1=-initreg,random:1 random2=-initreg,random:2 random3=-initreg,random:3
 
 # Functional ECO: compare the patched synthesized netlist with the grade's frozen one, register by register.
