@@ -182,6 +182,12 @@ or table takes wait states while it crosses to the core_clk domain.
      - read
      - 0
      - [15:0] abandoned symbols and dropped beats, modulo 2^16
+   * - 0x014
+     - CLIPPED_SYMBOLS
+     - read
+     - 0
+     - [15:0] whole symbols with a sample at -128 or +127, modulo 2^16
+       (ECO layouts of release 1.2 only)
    * - 0x400 to 0x4FC
      - EQUALIZER[k]
      - read/write
@@ -199,6 +205,50 @@ Bits not named read as zero and are ignored on writes. A write to a
 read-only register ends OKAY and changes nothing. A table word is
 always written whole, so to change one bit-loading copy you must write the
 other copy and the coefficient back with their current values.
+
+Clipped symbols
+---------------
+
+The ECO layouts of release 1.2 (``hurley_ssbi_clip`` and
+``hurley_ssbi_1g2_clip``) add CLIPPED_SYMBOLS at 0x014, for the chip's
+gain control. In the layouts of release 1.1 that offset is unmapped and
+ends with ERROR, and in both releases 0x018 to 0x3FC end with ERROR.
+
+A symbol is clipped when at least one of its 136 samples, the eight of the
+cyclic prefix included, is -128 (0x80) or +127 (0x7F). The count goes up
+by one for each clipped symbol, never per beat or per sample, when the
+symbol's last beat leaves the ingress for the working memory, and the new
+value can be read 3 core_clk cycles later. Only whole symbols count, the
+ones that reach the working memory, so you can take the clipped share of
+the symbols that the engine processed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a symbol that a new first beat abandons
+     - Not counted, whatever its beats held. INPUT_ERRORS counts it. The
+       new symbol is judged on its own beats from its first beat on.
+   * - beats dropped while no symbol is open
+     - Not counted.
+   * - a symbol whose beats wait in the skid buffer for load room
+     - Counted once its last beat is written.
+   * - back-to-back symbols
+     - Each is judged and counted alone. A clipped sample never carries
+       over to the next symbol.
+   * - ``core_rst_n`` falls during a symbol
+     - The symbol is lost and not counted, and the count is 0 after the
+       reset.
+   * - ``fab_rst_n`` alone
+     - The count is kept, and a symbol in progress is counted as usual.
+   * - count at 65,535 and one more clipped symbol
+     - The count wraps to 0.
+   * - write to 0x014
+     - Ends OKAY and changes nothing.
+
+A read while the count moves, and an access in the first cycle after each
+reset, behave as for the other counters below.
 
 Register access outcomes
 ------------------------
