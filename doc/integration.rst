@@ -319,9 +319,13 @@ each output delay, so they count from the clock edge at the engine's
 clock pin. They also derate the view's delay arcs by the block's 5%,
 because the views hold their clock-to-output and combinational delays
 without the block's derates, and their setup and hold checks with them.
-Timed that way, the cell view gives the block's own input slack exactly
-and its output slack 2.9 to 5.1 ps lower, which is the clock reconvergence
-credit that a cell cannot carry.
+Timed that way, the cell view gives the block's own port slack within
+0.3 ps (``make handoff-read``). The block is timed there without clock
+reconvergence credit. Timed with it, a path from a launching register to
+an output took the credit of the clock path that this register shares
+with the reference register, 2.9 to 5.1 ps at 1.0 GHz and up to 25.6 ps
+at 1.2 GHz. No register of the chip shares the block's tree, so that
+credit is not yours, and a timing view can't carry it.
 
 The sample port's hold binds at FF. Its worst input, ``sample_data[26]``,
 must stay stable until 88.7 ps after the core_clk edge at the engine's pin
@@ -623,11 +627,13 @@ Insertion delay, functional mode, from the clock pin, in ps:
      - 39.7
 
 Port slack of the block timed from its views' netlist, SPEF and
-constraints at 833 ps, worst of each kind, in ps (``make
-handoff-read-1g2``). Timed as a cell with the cell constraints, the views
-read the inputs the same, output setup 14.9 to 19.2 ps lower and output
-hold 3.3 to 5.6 ps lower, on the safe side. At 1.0 GHz the output gap
-was 2.9 to 5.1 ps; the larger setup gap of the grade was not traced.
+constraints at 833 ps without clock reconvergence credit, worst of each
+kind, in ps (``make handoff-read-1g2``). Timed as a cell with the cell
+constraints, the views read the same within 0.4 ps. The 14.9 to 19.2 ps
+by which the cell views once read the outputs lower was that credit:
+``decision_valid`` is launched by the port reset synchronizer, whose
+clock path runs with the reference register's for most of the tree, and
+took 25.6 ps of credit at SS.
 
 .. list-table::
    :header-rows: 1
@@ -640,18 +646,18 @@ was 2.9 to 5.1 ps; the larger setup gap of the grade was not traced.
    * - SS
      - 74.0
      - 32.3
-     - 81.3
-     - 64.6
+     - 65.5
+     - 59.1
    * - TT
      - 153.2
      - 19.9
-     - 161.9
-     - 41.8
+     - 143.1
+     - 37.7
    * - FF
      - 193.8
      - 12.7
-     - 202.4
-     - 29.2
+     - 187.8
+     - 25.9
 
 The sample port's hold binds at FF here too. Its worst input,
 ``sample_start``, must stay stable until 90.4 ps after the core_clk edge

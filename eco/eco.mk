@@ -33,3 +33,17 @@ eco-edits: $(ECO_EDITS)
 # Prove the ECO layout's netlist equal to the patched RTL, scan held off
 eco-equivalence:
 	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/layout/final.v
+
+# The grade's final database, chains and views, which an ECO layout starts from, made by the grade's own rules
+.PHONY: eco-grade-final
+eco-grade-final:
+	@$(MAKE) --no-print-directory final ECO=
+
+ifneq ($(ECO),)
+$(GRADE_BUILD)/layout/final.odb $(GRADE_BUILD)/layout/final.def $(GRADE_BUILD)/layout/chains.txt $(GRADE_BUILD)/handoff/hurley_ssbi.lef: eco-grade-final
+endif
+
+# Prove the patched synthesized netlist equal to the patched RTL, as CI does for the frozen design's placed netlist
+.PHONY: eco-synth-equivalence
+eco-synth-equivalence: $(SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(SYNTH_NETLIST) EQUIV_DIR=$(BUILD)/equivalence-synth

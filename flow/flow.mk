@@ -200,6 +200,11 @@ handoff-read: views
 	@python3 flow/read_handoff.py --reader "$(HANDOFF_READER)" --script flow/read_handoff.tcl --handoff $(HANDOFF_DIR) \
 	  --work $(HANDOFF_READ_DIR) --platform $(PLATFORM_DIR)
 
+# An ECO layout's abstract against its grade's released one: outline, pins and blockages
+.PHONY: handoff-compare
+handoff-compare: views $(GRADE_BUILD)/handoff/hurley_ssbi.lef
+	python3 flow/compare_lef.py --released $(GRADE_BUILD)/handoff/hurley_ssbi.lef --new $(HANDOFF_DIR)/hurley_ssbi.lef
+
 # Setup slack and SLVT share by unit of the routed database; UNITS_DB and UNITS_SPEF may name another grade's layout
 UNITS_DB ?= $(LAYOUT_DIR)/eco.odb
 UNITS_SPEF ?= $(LAYOUT_DIR)/eco.spef

@@ -24,7 +24,7 @@ signoff-early: $(PLACED_DEF)
 # Run every CI step in order, stopping at the first that fails; the 1.2 GHz grade adds its synthesis, placement,
 # equivalence and early sign-off
 CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
-  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2
+  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 signoff-bench-clip eco-synth-equivalence-clip
 
 ci:
 	@passed=0; \
@@ -133,7 +133,7 @@ OWN_ECO_WINDOWS := $(if $(ECO),$(LAYOUT_DIR)/eco_windows.txt)
 own-window-drc: $(OWN_ECO_WINDOWS)
 	@$(OWN_PYTHON) signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
 	  --windows $(sort $(OWN_WINDOWS) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null))) --stock $(OWN_DRC_STOCK) \
-	  --work $(OWN_DIR)/window_drc --jobs 4 --timeout $(OWN_TIMEOUT); $(OWN_TIMED_OUT)
+	  --work $(OWN_DIR)/window_drc --jobs 8 --timeout $(OWN_TIMEOUT); $(OWN_TIMED_OUT)
 
 $(LAYOUT_DIR)/eco_windows.txt: $(FINAL_DEF) flow/eco_windows.py
 	python3 flow/eco_windows.py --start $(ECO_START)/final.def --final $(FINAL_DEF) --nets $(LAYOUT_DIR)/rerouted_nets.txt \
@@ -180,7 +180,13 @@ own-fanout-paths: own-setup-paths
 own-scan-out-slack: own-setup-paths
 	@$(OWN_PYTHON) signoff/checks/scan_out_slack.py --paths $(OWN_PATHS); $(OWN_TIMED_OUT)
 
-# The grades follow the 1.0 GHz block, one sign-off at a time
-ifeq ($(GRADE),)
-signoff: $(addprefix signoff-,$(GRADES))
+# The grades follow the 1.0 GHz block, and the ECO layouts of each grade follow, one sign-off at a time
+ifeq ($(GRADE)$(ECO),)
+signoff: $(addprefix signoff-,$(GRADES) $(ECOS) $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(ECOS))))
+endif
+
+# An ECO layout's sign-off also proves its netlist against the patched RTL, reads its hand-off views back and
+# holds its abstract to the grade's released one
+ifneq ($(ECO),)
+signoff: eco-equivalence handoff-read handoff-compare
 endif
