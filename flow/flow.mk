@@ -215,3 +215,9 @@ unit-report:
 	@mkdir -p $(dir $(UNITS_REPORT))
 	@$(LAYOUT_ENV) UNITS_DB=$(UNITS_DB) UNITS_SPEF=$(UNITS_SPEF) UNITS_REPORT=$(UNITS_REPORT) $(PNR) -log $(UNITS_REPORT:.txt=.log) flow/report_units.tcl > /dev/null || { tail -25 $(UNITS_REPORT:.txt=.log); exit 1; }
 	@cat $(UNITS_REPORT)
+
+# Checksums of the final database's DEF, netlists and GDS, the GDS without its write times, to hold a rebuild to a release
+.PHONY: layout-checksums
+layout-checksums: $(FINAL_GDS)
+	@sha256sum $(FINAL_DEF) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v $(FINAL_GDS)
+	@python3 flow/gds_checksum.py $(FINAL_GDS)
