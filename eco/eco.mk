@@ -4,6 +4,7 @@
 ECO_SOURCE := build/$(ECO_NAME)/src
 DESIGN_FILE := $(if $(ECO),$(ECO_SOURCE)/design.json,design.json)
 BENCH_SOURCE_DIR := $(if $(ECO),$(ECO_SOURCE)/tb,tb)
+MODEL_SOURCE_DIR := $(if $(ECO),$(ECO_SOURCE)/model,model)
 
 # Copy the frozen sources and apply the ECO's patches in name order
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))

@@ -9,4 +9,4 @@ cases:
 	$(PYTHON) model/gen_cases.py --output tests/cases
 
 model-test:
-	$(PYTHON) -m pytest -v -o cache_dir=$(MODEL_BUILD)/pytest-cache model/test_hurley_model.py
+	$(PYTHON) -m pytest -v -o cache_dir=$(MODEL_BUILD)/pytest-cache $(MODEL_SOURCE_DIR)/test_hurley_model.py

@@ -58,3 +58,28 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 940
+
+# Planted faults of the counter, each on the patched copy, which the bench must catch
+[[fault]]
+patch = "eco/clip_count/faults/clip_abandoned_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/clip_count/faults/clip_cleared_by_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/clip_count/faults/clip_count_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/clip_count/faults/clip_data_beats_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/clip_count/faults/clip_high_end_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/clip_count/faults/clip_restart_keeps_mark.patch"
+fails = "bench"

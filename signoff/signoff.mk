@@ -24,7 +24,7 @@ signoff-early: $(PLACED_DEF)
 # Run every CI step in order, stopping at the first that fails; the 1.2 GHz grade adds its synthesis, placement,
 # equivalence and early sign-off
 CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
-  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 signoff-bench-clip eco-synth-equivalence-clip
+  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 model-test-clip signoff-bench-clip eco-synth-equivalence-clip
 
 ci:
 	@passed=0; \
