@@ -130,10 +130,13 @@ OWN_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt
 # An ECO layout adds every window that holds one of its cells or a wire of a net that it routed again
 OWN_ECO_WINDOWS := $(if $(ECO),$(LAYOUT_DIR)/eco_windows.txt)
+# The windows take about a minute each on one core, and an ECO layout adds up to 70 of them
+OWN_WINDOW_TIMEOUT := 3000
 own-window-drc: $(OWN_ECO_WINDOWS)
-	@$(OWN_PYTHON) signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
+	@timeout $(OWN_WINDOW_TIMEOUT) python3 signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
 	  --windows $(sort $(OWN_WINDOWS) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null))) --stock $(OWN_DRC_STOCK) \
-	  --work $(OWN_DIR)/window_drc --jobs 8 --timeout $(OWN_TIMEOUT); $(OWN_TIMED_OUT)
+	  --work $(OWN_DIR)/window_drc --jobs 8 --timeout $(OWN_TIMEOUT); \
+	  status=$$?; if [ $$status -eq 124 ]; then echo "window-drc FAIL: timed out after $(OWN_WINDOW_TIMEOUT) s"; fi; exit $$status
 
 $(LAYOUT_DIR)/eco_windows.txt: $(FINAL_DEF) flow/eco_windows.py
 	python3 flow/eco_windows.py --start $(ECO_START)/final.def --final $(FINAL_DEF) --nets $(LAYOUT_DIR)/rerouted_nets.txt \
