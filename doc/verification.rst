@@ -652,6 +652,84 @@ final slice and repeats it at eight delays. The engine's behavior when a
 source drops ``sample_valid`` before its beat is taken is not exercised,
 because the source always holds its beats.
 
+The clipped-symbol counter ECO
+------------------------------
+
+The ECO layouts of release 1.2 are verified on a patched copy of the
+frozen sources, since ``rtl/``, ``tb/`` and ``tests/cases/`` stay as
+released. ``make eco-source-clip`` copies them with the model to
+``build/clip_count/src`` and applies the patches of ``eco/clip_count/`` in
+name order: the cases, the model, the RTL and the bench. The copy's own
+``design.json`` names the patched files, and the bench reads the cases
+beside its own folder. ``make signoff-bench-clip`` runs the twelve runs on
+it, as CI does, and ``make model-test-clip`` its model tests.
+
+The bench checks CLIPPED_SYMBOLS inside the existing runs, against the
+model. Each case's symbols file carries the model's clip flag in bit 5,
+and the bench refuses a case whose flags disagree with its samples. The
+new case ``clipping`` (16 symbols on the workload's tables) clips only at
+-128, only at +127, only in a prefix beat, in each lane, several times in
+one symbol, and not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds for the count
+   * - every run
+     - the count at each idle counter check
+   * - ``test=loading``
+     - streams the clipping case, and writes 0 and all ones to 0x014 at a
+       count of 16, which must not change it
+   * - ``test=malformed``
+     - stray beats and abandoned symbols carry clipped samples, and only
+       whole clipped symbols may count
+   * - ``test=core_reset``, ``test=fabric_reset``
+     - stream the clipping case; a core reset clears the count, a fabric
+       reset keeps it, also at the first reads after each reset
+   * - ``test=registers``
+     - 0x014 is read-only, and 0x018 and 0x01C end with ERROR
+   * - ``test=random``, seeds 1 and 2
+     - reads while the count moves, each between the clipped symbols
+       decided when the read was queued and those taken by its end
+
+Coverage of the patched copy is 914 of 914 lines and 359 of 359 branches.
+Sign-off's mutant draw catches 28 of 30 overall and 18 of 20 in control
+logic, and puts none in the new logic, so 29 mutants of the new logic
+were run by hand as well: 26 were caught, and the other 3 change nothing
+that the ports show. Six planted faults, in ``eco/clip_count/faults/``,
+stand in the configuration ``hurley_ssbi_clip`` as ``[[fault]]`` entries,
+and sign-off's faults check shows the bench catching each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First run that fails
+   * - every clipped beat counted
+     - ``test=loading``: 0x014 read 0x0a, expected 0x04
+   * - -128 missed
+     - ``test=loading``: read 0x0c, expected 0x10
+   * - prefix beats left out
+     - ``test=loading``: read 0x0d, expected 0x10
+   * - an abandoned clipped symbol counted
+     - ``test=malformed``: read 0x0b, expected 0x0a
+   * - a restart keeps the abandoned beats' mark
+     - ``test=malformed``: read 0x12, expected 0x0f
+   * - the count cleared by ``fab_rst_n``
+     - ``test=fabric_reset``: read 0x09, expected 0x12
+
+The bench has limits here. The highest count in any run is 20, so only
+the model tests reach the wrap at 2^16, and a counter of 5 to 15 bits
+would pass the bench. The lower bound of a read while the count moves is
+loose by up to a symbol's processing time. The bench's own rule for stray
+beats and abandoned symbols is not compared with the model's stream
+function on the bench's input, and only the fabric reset run would catch
+a count cleared by ``fab_rst_n``. The clipping case's spikes are not
+realistic signals; about 640 of its 1,008 labels differ from what was
+sent, though they equal what the model computes. The four-state bench was
+not run on the patched copy; the gate-level runs are sign-off's.
+
 Own sign-off checks
 -------------------
 
