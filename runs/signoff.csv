@@ -29,3 +29,33 @@ hurley_ssbi_1g2,setup_slack_ns,0.027542
 hurley_ssbi_1g2,synth_cells,23263
 hurley_ssbi_1g2,timed_endpoints,18687
 hurley_ssbi_1g2,wire_length_um,145007
+hurley_ssbi_1g2_clip,bench_symbol_interval_cycles,829
+hurley_ssbi_1g2_clip,bench_symbol_latency_cycles,1064
+hurley_ssbi_1g2_clip,cell_area_um2,4067.44
+hurley_ssbi_1g2_clip,core_area_um2,8599.11
+hurley_ssbi_1g2_clip,die_area_um2,8916.02
+hurley_ssbi_1g2_clip,excepted_endpoints,298
+hurley_ssbi_1g2_clip,exceptions,17
+hurley_ssbi_1g2_clip,hold_slack_ns,0.01235
+hurley_ssbi_1g2_clip,max_delays_ns,3.333
+hurley_ssbi_1g2_clip,period_ns,0.833
+hurley_ssbi_1g2_clip,power_mw,49.6329
+hurley_ssbi_1g2_clip,setup_slack_ns,0.007459
+hurley_ssbi_1g2_clip,synth_cells,23213
+hurley_ssbi_1g2_clip,timed_endpoints,18763
+hurley_ssbi_1g2_clip,wire_length_um,155982
+hurley_ssbi_clip,bench_symbol_interval_cycles,829
+hurley_ssbi_clip,bench_symbol_latency_cycles,1064
+hurley_ssbi_clip,cell_area_um2,4007.23
+hurley_ssbi_clip,core_area_um2,8599.11
+hurley_ssbi_clip,die_area_um2,8916.02
+hurley_ssbi_clip,excepted_endpoints,298
+hurley_ssbi_clip,exceptions,17
+hurley_ssbi_clip,hold_slack_ns,0.012105
+hurley_ssbi_clip,max_delays_ns,3.5
+hurley_ssbi_clip,period_ns,1
+hurley_ssbi_clip,power_mw,41.2761
+hurley_ssbi_clip,setup_slack_ns,0.074216
+hurley_ssbi_clip,synth_cells,23692
+hurley_ssbi_clip,timed_endpoints,18763
+hurley_ssbi_clip,wire_length_um,155746
