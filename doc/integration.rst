@@ -681,3 +681,37 @@ after 1,042 cycles. The register wait states are 5 to 8 fab_clk cycles
 again; a table read took 6 to 27 and a table write 6 to 46, within the
 bound of 60, as the core's faster clock moves where table accesses meet
 the engine's own bank accesses.
+
+The ECO layouts of release 1.2
+------------------------------
+
+Release 1.2 adds the CLIPPED_SYMBOLS register (``doc/interface.rst``) to
+both grades as an ECO on their released layouts: ``hurley_ssbi_clip`` at
+1.0 GHz and ``hurley_ssbi_1g2_clip`` at 1.2 GHz. ``make handoff-clip`` and
+``make handoff-clip-1g2`` build their views into
+``build/clip_count/handoff/`` and ``build/1g2/clip_count/handoff/``, with
+the file names above, and ``make handoff-read-clip`` and ``-1g2`` read
+them back.
+
+Each ECO abstract equals its grade's released one in outline, pins and
+blockages (``make handoff-compare-clip`` and ``-1g2``), so the chip's
+floorplan, pin access and routing need no change, and the supply straps
+and their drop share are those of the grade. You must take anew:
+
+- the GDS, both netlists and the SPEF, which hold the new cells and wires
+- the Liberty views of both modes and the hand-off constraints, because
+  the port timing moved by a few ps, and the clock arrivals
+  (``clocks.txt``: the core_clk registers are 4,233, and their mean
+  arrival at SS is 182.7 ps at 1.0 GHz)
+- ``scan_chains.txt``: the 19 new flops lengthen two core_clk chains, by
+  2 and by 17 flops, so their lengths and the parity of their output
+  change, and your scan patterns must be generated again
+- the register map in your software: CLIPPED_SYMBOLS at 0x014
+
+Figures of the ECO layouts come from the run ``eco_clip_count`` in
+``runs/``. At 1.0 GHz the ECO keeps setup +74.2 ps at SS and hold
++12.1 ps at FF, and draws 41.3 mW. At 1.2 GHz it keeps setup +7.5 ps, on
+the copied enable logic from ``sample_valid`` to the ingress clock gate,
+and hold +12.35 ps, and draws 49.6 mW. The static drop of each grade is
+unchanged to two decimals (1.09% and 0.98% at 1.0 GHz, 1.30% and 1.18% at
+1.2 GHz).

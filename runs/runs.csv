@@ -38,3 +38,8 @@ grade_1g2 (first layout of the 1.2 GHz grade; router),eco,23.3,0.0,1065.6,0.0,14
 grade_1g2 (whole sign-off of the 1.2 GHz grade with --record),final,27.5,0.0,-,-,12.4,0,0,4039.1
 release_1_1 (make signoff and --release for both grades; 1.0 GHz block),final,81.0,0.0,-,-,12.1,0,0,3976.1
 release_1_1 (make signoff and --release for both grades; 1.2 GHz grade),final,27.5,0.0,-,-,12.4,0,0,4039.1
+eco_clip_count (1.0 GHz ECO, gates beside their loads; router),final,56.3,0.0,1066.8,0.0,12.5,-,0,4006.0
+eco_clip_count (1.2 GHz ECO; copied gates at the mean of all they join; router),eco_edit,-113.2,-208.7,1041.2,0.0,10.3,-,0,4066.0
+eco_clip_count (1.2 GHz ECO; copied gates beside their loads; router),final,5.6,0.0,1049.3,0.0,14.1,-,0,4066.4
+eco_clip_count (whole sign-off of hurley_ssbi_clip with --record),final,74.2,0.0,-,-,12.1,-,0,4007.2
+eco_clip_count (whole sign-off of hurley_ssbi_1g2_clip with --record),final,7.5,0.0,-,-,12.4,-,0,4067.4

@@ -125,9 +125,25 @@ def check(arguments):
     faults = collections.Counter()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(lambda window: run_deck(arguments, gds, window, grid, work), windows))
+
+    # Cut again, with a wider margin, each window whose only new markers are of the rules that a narrow cut makes,
+    # such as a latch-up rule that wants a tap which lies outside the cut, and judge that cut alone
+    retried = [window for window, counts in zip(windows, results)
+               if {rule for rule in counts if rule not in stock} and
+               {rule for rule in counts if rule not in stock} <= set(arguments.retry_rules)]
+    if retried:
+        say(CHECK, f"{len(retried)} windows show only {', '.join(arguments.retry_rules)} beyond the stock rules, "
+                   f"cut again with {arguments.retry_margin:g} um")
+        wide = argparse.Namespace(**{**vars(arguments), "margin": arguments.retry_margin})
+        retry_work = work / "wide"
+        retry_work.mkdir(exist_ok=True)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            wide_results = dict(zip(retried, pool.map(lambda window: run_deck(wide, gds, window, grid, retry_work), retried)))
+        results = [wide_results.get(window, counts) for window, counts in zip(windows, results)]
     for window, counts in zip(windows, results):
         new = {rule: count for rule, count in counts.items() if rule not in stock}
-        say(CHECK, f"window {window[0]},{window[1]}: {sum(counts.values())} markers, "
+        cut = f" ({arguments.retry_margin:g} um cut)" if window in retried else ""
+        say(CHECK, f"window {window[0]},{window[1]}{cut}: {sum(counts.values())} markers, "
                    f"{sum(new.values())} outside the stock rules {sorted(new) if new else ''}".rstrip())
         faults.update(new)
     if faults:
@@ -146,6 +162,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--retry-margin", type=float, default=10.0, help="um of layout around a window cut again")
+    parser.add_argument("--retry-rules", nargs="*", default=["ACTIVE.LUP.1"],
+                        help="rules whose markers alone send a window to the wider cut")
     parser.add_argument("--margin", type=float, default=MARGIN_UM,
                         help="um of layout kept around each window; a window needs a tap within it to be judged for latch-up")
     arguments = parser.parse_args()
