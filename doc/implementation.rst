@@ -812,6 +812,17 @@ database:
 The stage's inputs are the grade's final database, the patched synthesized
 netlist and the edit list, so it reruns only when one of them changes.
 
+Result
+~~~~~~
+
+Both ECO layouts routed with no violation (``runs/eco_clip_count.rst``).
+The 1.0 GHz ECO added 435 cells and removed 89, and keeps +74.2 ps of
+setup at SS and +12.1 ps of hold at FF in sign-off. The 1.2 GHz ECO added
+381 and removed 88, and keeps +7.5 ps and +12.35 ps. No start cell moved
+in either. The 1.2 GHz grade's first ECO layout missed by 113 ps on the
+copied enable logic of the ingress clock gate, until the copied gates
+were placed beside their loads.
+
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
