@@ -127,7 +127,9 @@ own-test-mode-netlist:
 # Run the kit's deck on the design rule windows that sign-off's draw did not reach in eleven draws
 OWN_WINDOWS := 0,11 0,12 0,13 0,14 0,15 0,16 0,19 3,19 4,9 4,12 4,13 4,14 4,15 4,16 4,19
 OWN_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt
+# Stock rules are those that sign-off's draw lists on the level and, for the other levels, on the 1.0 GHz block,
+# which make signs off first: a level's own draw may miss a stock rule that its windows show
+OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt $(if $(GRADE)$(ECO),build/signoff-full/drc/violations.txt)
 # An ECO layout adds every window that holds one of its cells or a wire of a net that it routed again
 OWN_ECO_WINDOWS := $(if $(ECO),$(LAYOUT_DIR)/eco_windows.txt)
 # The windows take about a minute each on one core, and an ECO layout adds up to 70 of them
