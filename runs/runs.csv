@@ -43,3 +43,7 @@ eco_clip_count (1.2 GHz ECO; copied gates at the mean of all they join; router),
 eco_clip_count (1.2 GHz ECO; copied gates beside their loads; router),final,5.6,0.0,1049.3,0.0,14.1,-,0,4066.4
 eco_clip_count (whole sign-off of hurley_ssbi_clip with --record),final,74.2,0.0,-,-,12.1,-,0,4007.2
 eco_clip_count (whole sign-off of hurley_ssbi_1g2_clip with --record),final,7.5,0.0,-,-,12.4,-,0,4067.4
+release_1_2 (make signoff and --release for four levels; 1.0 GHz block),final,81.0,0.0,-,-,12.1,0,0,3976.1
+release_1_2 (1.2 GHz grade),final,27.5,0.0,-,-,12.4,0,0,4039.1
+release_1_2 (1.0 GHz ECO),final,74.2,0.0,-,-,12.1,-,0,4007.2
+release_1_2 (1.2 GHz ECO),final,7.5,0.0,-,-,12.4,-,0,4067.4

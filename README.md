@@ -25,8 +25,9 @@ abstracts equal their grades' in outline, pins and blockages.
 
 ## Targets and results
 
-The figures come from the release 1.2 run on commit 5f19ed3
-(`runs/release_1_2.rst`); the ECO figures first came from the run
+The figures come from the release 1.2 run, a fresh clone of commit
+5f19ed3 (tag `v1.2` at 32b666f, which fixes one own check), as
+`runs/release_1_2.rst` records; the ECO figures equal those of the run
 `eco_clip_count` (`runs/eco_clip_count.rst`).
 
 | Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` |
@@ -92,7 +93,8 @@ make ci
 It runs the model and unit tests, the testbench with coverage and mutants
 under the sign-off command, synthesis, placement, equivalence and the early
 sign-off of both grades, and the patched copy's model tests, bench and
-synthesized equivalence.
+synthesized equivalence. It took 7 minutes 13 seconds on a clean checkout
+of commit 32b666f.
 
 ```
 make signoff
@@ -100,7 +102,8 @@ make signoff
 
 rebuilds every level from a clean checkout, ECOs included, and signs them
 off one at a time with the own checks, the ECO levels with their
-equivalence proof, hand-off read and abstract comparison. Any target takes
+equivalence proof, hand-off read and abstract comparison. It took about
+two hours and ten minutes for the four levels in the release 1.2 run. Any target takes
 a level suffix: `make signoff-clip-1g2`, `make handoff-1g2`. Every stage
 runs again only when the content of its inputs changes.
 
