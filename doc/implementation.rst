@@ -18,35 +18,44 @@ hold it to its targets with ``make floorplan-check``.
 Outline
 -------
 
-The outline follows from the synthesized area at a utilization of 54%,
-counted as cell and macro area over the core area. The die keeps a height
-of exactly five times its width, and the core sits 0.54 um inside the long
-edges and 1.08 um inside the short ones, which leaves four rows for the pin
-escapes.
+The outline follows from the area of the synthesized netlist at the
+floorplan, cells and macros over the core area. The die keeps a height of
+exactly five times its width, and the core sits 0.54 um inside the long
+edges and 1.08 um inside the short ones, which leaves four rows for the
+pin escapes. The 1.0 GHz block's outline was frozen at RTL freeze, from
+the netlist of that commit at 54%. The compact derivative's outline is
+derived in its own section below.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - standard cells, synthesized
-     - 3,288.4 um2
+     - 1.0 GHz block
+     - Compact derivative
+   * - standard cells at the floorplan
+     - 3,357.2 um2
+     - 3,372.7 um2
    * - macros, four ``fakeregfile_64x64`` and four ``fakeram7_64x28``
      - 1,287.4 um2
-   * - core area at 54%
-     - 8,473.7 um2
-   * - core, 756 sites by 768 rows
-     - 40.824 x 207.360 um
+     - 1,287.4 um2
+   * - core, sites by rows
+     - 762 by 774, 41.148 x 208.98 um
+     - 697 by 709, 37.638 x 191.43 um
+   * - core area
+     - 8,599.1 um2
+     - 7,205.0 um2
    * - die
-     - 41.904 x 209.520 um
+     - 42.228 x 211.14 um, 8,916.0 um2
+     - 38.718 x 193.59 um, 7,495.4 um2
    * - utilization at the floorplan
-     - 54.05%
+     - 54.0%
+     - 64.7%
 
-With the core width w, the core area is w (5 (w + 1.08) - 2.16). The
-floorplan script solves this for the area that 54% asks, rounds w to whole
-sites and the core height down to whole rows. The outline must be frozen in
-``flow/settings/floorplan.tcl`` at RTL freeze. Until then it follows the
-netlist.
+With the core width w, the core area is w (5 (w + 1.08) - 2.16). Without
+a frozen width, the floorplan script solves this for the area that the
+utilization setting asks, rounds w to whole sites and the core height down
+to whole rows. ``frozen_die_width`` in the settings fixes the width
+instead, as both levels do.
 
 Bands
 -----
@@ -835,6 +844,290 @@ reason. ``equiv`` compares the ECO netlist with the patched synthesized
 netlist and ``rtl`` with the patched RTL. ``make signoff`` signs off both
 grades and both ECO layouts, one at a time, and runs the own checks on all
 four.
+
+The compact derivative
+----------------------
+
+The chip places 320 engines, so every square micrometre of the strip
+counts 320 times. The compact derivative ``hurley_ssbi_compact`` carries
+the function of ``hurley_ssbi_clip`` at 1.0 GHz in a strip of at most
+7,500 um2, 16% below the block's 8,916 um2, and adds spare cells so that a
+later fix can be made in metal alone. It is a new base layout, not an
+ECO: the patched sources of ``eco/clip_count`` are synthesized whole, and
+placed and routed from the floorplan. The four released levels stay as
+they are and rebuild byte-identical. ``GRADE=compact``, or a target's
+``-compact`` form such as ``make place-compact``, builds it in
+``build/compact``, after copying the patched sources.
+
+Synthesis
+~~~~~~~~~
+
+The derivative takes the patched copy's synthesized netlist at the
+1.0 GHz setting as it is (LVT, medium effort, ``build/clip_count/synth``):
+23,700 cells, 4,313 of them registers, 3,372.7 um2 of cells. The 1.0 GHz
+block met setup with 81 ps on the same constraints and a near-equal
+netlist, and the shorter strip shortens the lengthwise wires, so a
+synthesis of its own would only cost area. ``signoff/hurley_ssbi_compact.toml``
+names that netlist and the patched copy's design file.
+
+Outline
+~~~~~~~
+
+The area at the floorplan is 4,660.1 um2 (the cells above and the
+macros' 1,287.4 um2). At the customary 65% for a strip whose routing at
+placement used a sixth of the tracks, the core needs 7,169 um2. The
+widest strip within 7,500 um2 that keeps whole sites is 697 sites, since
+698 give a die of 38.772 x 193.86 um (7,516.3 um2). So the die is
+38.718 x 193.59 um (7,495.4 um2, 717 rows tall), the core 37.638 x
+191.43 um (709 rows, 7,205.0 um2), and the floorplan starts at 64.7%.
+``flow/settings/hurley_ssbi_compact.tcl`` fixes the width, which the
+floorplan check holds to the setting of 65% within half a point.
+
+Bands
+~~~~~
+
+The bands keep the block's order, which the pins and the data flow set:
+samples in and decisions out at the south, the transform above them,
+the working banks above the transform, the canceller with its tables, and
+the register interface at the north.
+
+The banks band is set by its macro columns, two 28 um banks on each edge
+with their keep-outs and up to eight rows each to bring their pins onto
+the M4 tracks, so it keeps the block's 61.29 um. The rest of the core,
+130.14 um, is 17.8 um less than in the block. It is shared by the cells of
+the other bands alone (``band_share cells``): the canceller's tables keep
+their footprint, and every other band ends at the same cell density. A
+share of the whole need, as in the block, would shrink the tables' rows
+too and leave the canceller at 74%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Cells (um2)
+     - Macros (um2)
+     - From (um)
+     - To (um)
+     - Height, block (um)
+     - Density
+   * - south
+     - 362.7
+     - 0
+     - 1.08
+     - 15.39
+     - 14.31, 16.20
+     - 67.3%
+   * - datapath
+     - 1,976.9
+     - 0
+     - 15.39
+     - 93.69
+     - 78.30, 91.26
+     - 67.1%
+   * - banks
+     - 403.3
+     - 1,408.1
+     - 93.69
+     - 154.98
+     - 61.29, 61.29
+     - 44.9%
+   * - canceller
+     - 481.1
+     - 465.2
+     - 154.98
+     - 186.30
+     - 31.32, 33.75
+     - 67.4%
+   * - north
+     - 147.8
+     - 0
+     - 186.30
+     - 192.51
+     - 6.21, 6.48
+     - 63.3%
+
+The density counts the band's cells over its rows less the macro
+footprints, keep-outs and hold-buffer strips. The banks band keeps room to
+spare, which the placer gives to the datapath and canceller cells at its
+edges, since the bands are not fenced. The floorplan check holds every
+band to 75% of its free area after placement, where the block's limit is
+70%, because the derivative starts at 67%, and scan flops, taps, spares
+and placement's repair add about five points.
+
+Macros
+~~~~~~
+
+The macros keep their bands, edges and orientations, flush with the core
+edge and with their pins to the centre. Each column is centred in its band
+and moved up by rows until the pins lie on the M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Channel to the facing column (um)
+   * - ``u_bank0``, ``u_bank1``
+     - 0.540, 97.20 and 125.28
+     - 20.92 between the banks, 12.49 free of keep-outs and strips (block 16.0)
+   * - ``u_bank2``, ``u_bank3``
+     - 29.818, 97.20 and 125.28
+     -
+   * - ``u_spectrum0``, ``u_spectrum1``
+     - 0.540, 164.16 and 170.64
+     - 8.38 between the tables, 6.22 free of keep-outs
+   * - ``u_equalizer``, ``u_channel``
+     - 23.548, 164.16 and 170.64
+     -
+
+Between the tables the two columns' hold-buffer strips, 3.67 um each,
+overlap by 1.13 um, so the whole channel is kept for hold buffers. The
+four tables' 144 inputs need about 720 buffers at five an input, 52.5 um2,
+which fill 68% of the channel's 77.6 um2, and any more go above and below
+the tables. Staggering the two columns to give each pin edge a full-width
+channel was weighed and left out: it would take 17 um of height from the
+datapath band for a channel that holds hold buffers alone.
+
+Pins
+~~~~
+
+The pin order, the edges and the layer stay those of the block
+(``flow/pin_order.txt``), spread evenly across the narrower core on M5
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Pitch (um)
+     - M5 tracks a pin
+     - Block pitch (um)
+   * - south
+     - 62
+     - 0.607
+     - 12.6
+     - 0.664
+   * - north
+     - 108
+     - 0.348
+     - 7.3
+     - 0.381
+
+Each pin is 0.024 um wide on a 0.048 um track, so at least six free tracks
+stand between neighbours on the north edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the block's layers, widths and pitches, which the cell rows
+and the banks' supply bars set rather than the strip's width: M5 and M6 at
+5.4 um and M7 at 10.8 um from the core edge, M8 at 5.4 um, and M5 and M6
+straps at 2.16 um over every macro. On the narrower core the M7 straps
+stand at 2.54, 13.34, 24.14 and 34.94 um, so each bank and each table has
+an M7 pair over it, as in the block. The two M9 pin pairs stand half the
+die width apart, 19.359 um, so abutting derivatives continue one M9 grid
+at that pitch, which the chip must present.
+
+The drop is set by the banks, which draw 6.8 mW each through their M4
+bars and keep the block's places relative to the edges. The router's
+estimate at placement, with sign-off's macro powers, gave 1.11% on VDD
+and 1.31% on VSS on the block, whose sign-off read 1.09% and 0.98%. The
+derivative's shorter M9 straps and nearer pin pairs should read the same
+or less, about 1.1% per rail within the 3% that the block shares with the
+chip.
+
+Utilization at each stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block grew from 54.0% at the floorplan to 59.3% after placement and
+61.8% after routing (10% and 14% of its floorplan area). At the same
+growth the derivative reaches about 71% after placement, 73% after the
+clock tree and its repair, and 74% after routing. The own check
+``utilization`` gives the final figure, and ``runs/compact.rst`` each
+stage's.
+
+Congestion
+~~~~~~~~~~
+
+Congestion can rise in three places, and the plan holds each:
+
+- The transform's lengthwise buses, the four banks' 64-bit words, run
+  along the strip between the datapath and the banks on the vertical
+  layers. The core is 8.5% narrower, so it has 8.5% fewer vertical tracks,
+  but the buses are 13% shorter. Global routing keeps a quarter of every
+  layer's tracks, and placement is driven by routability.
+- The bank pins, 206 signals each on a 28 um edge in M4. The hold-buffer
+  strips keep the pin fronts free of logic, and the free channel between
+  the bank columns is 12.5 um against 16.0 in the block.
+- The tables' shared channel, which the strips keep for hold buffers.
+
+Global routing at placement is judged before any detailed routing: no
+overflow, and setup at SS with scan flops, clock gates, OCV and
+uncertainty within 5% of the period (-50 ps).
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 21 groups of spare cells, 315 cells (about 1.2% of
+the placed cells), for fixes in metal alone. Each group holds a tie cell
+and the gates that a fix of this design would most likely need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - For
+   * - two ``SDFHx1`` scan flops
+     - a register bit, which a chain can take
+   * - ``AND2x2``, ``OR2x2``, two ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``OAI21x1``
+     - a control term
+   * - ``AO22x1`` and two ``INVx2``
+     - a select, inverted or not
+   * - ``XOR2x1``
+     - a counter bit or its enable
+   * - ``BUFx2``
+     - a repeater or a hold delay
+   * - ``TIELOx1``
+     - the tie of every input of the group
+
+The groups stand at places given as fractions of the core: two columns at
+a quarter and three quarters of the width, in rows 19.1 um apart through
+the south and datapath bands; in the banks band the macros push them into
+the centre channel; one pair stands in the gap between the banks and the
+tables, one group in the channel between the tables, and one pair in the
+north band. The floorplan puts each group on the nearest free rows, clear
+of macros, keep-outs, strips and taps. So no standard cell lies more than
+20 um, across plus along the strip, from a group's centre.
+
+Every input of a spare is tied low by its group's tie cell, and its
+outputs are open. The floorplan places the groups, fixes them (FIRM) and
+marks them untouchable before global placement, so that placement flows
+round them and no repair sizes, moves or removes them. Scan stitching and
+the flow's constraint check leave them out, since their flops have no
+clock. The spare flops are scan flops with the clock, data, scan input and
+scan enable tied low. Sign-off's equivalence, structure and placement
+checks took them in a first trial; the clock, scan and timing checks are
+judged in the first whole run, and the flops become plain if one refuses
+them. The floorplan check (``spares``) holds every group complete, fixed,
+untouchable, tied and unloaded at its floorplan place, and the reach of
+every cell to 20 um. The hand-off lists every spare with its master and
+place (``spare_cells.txt``). Placed cells are given with and without the
+spares, which do not count toward the specification's size estimate.
+
+Make and CI
+~~~~~~~~~~~
+
+``make signoff`` signs off the four released levels and then the
+derivative, one at a time. The derivative's own window check runs the
+kit's deck on every window that sign-off's draw leaves out, so that every
+window of the new layout goes through the deck: the die has 4 by 20
+windows of 9.68 um, and sign-off draws 36. ``make handoff-compact`` and
+``make handoff-read-compact`` build and read its views.
+
+CI adds the derivative's placement, ``signoff run --early`` on it and
+the floorplan check. Its synthesis is the patched copy's, which CI
+already builds for that copy's equivalence proof.
 
 Running the flow
 ----------------
