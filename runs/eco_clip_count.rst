@@ -13,20 +13,21 @@ Derivation
 
 Synthesis of the patched copy with each grade's frozen settings, and the
 register-by-register run of that netlist against the grade's frozen
-synthesized netlist, named the same change in both grades::
-
-   INCONCLUSIVE (mode strict)
-   diagnosis (unchecked): points that differ, with registers paired by name or behaviour (2):
-     u_ahb_slave/state[1]$_SDFFE_PP0P_:data, u_ahb_slave/ahb_hresp$_SDFFE_PP0P_:data
-   diagnosis (unchecked): registers without partner (none found): golden u_sample_ingress/symbol_clipped$_DFF_P_,
-     golden u_sample_ingress/open_clipped$_DFFE_PP_, golden u_register_bank/clipped_symbols[0]$_DFFE_PP_ ... and 15 more
-   diagnosis (unchecked): 17 points rest on registers without partner and were not compared in full
+synthesized netlist, named the same change in both grades. The
+difference run ended without a proof, as intended, because the new
+registers have no partner in the frozen netlist. Its report named two
+points that differ, the data inputs of ``u_ahb_slave/state[1]`` and
+``u_ahb_slave/ahb_hresp``, 18 registers of the patched netlist without a
+partner (``u_sample_ingress/symbol_clipped``,
+``u_sample_ingress/open_clipped``, ``u_register_bank/clipped_symbols[0]``
+and 15 more), and 17 points that rest on those registers and were not
+compared in full. The checker's lines are kept in
+``tools/logs/run_records.rst``.
 
 ``flow/eco_cones.py`` then took 38 endpoints: the 19 new registers' data
 pins, ``access_read_data[15:0]`` and the enable of ``u_ingress_gate``,
 which the new registers reach, and the two points that differ. The
-difference run is only a guide, since it ends without an answer; the
-proofs come after the layout.
+difference run is only a guide, and the proofs come after the layout.
 
 Plan against the ECO
 --------------------

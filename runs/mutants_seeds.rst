@@ -44,15 +44,15 @@ Netlist unchanged
 -----------------
 
 ``make synth`` on the frozen RTL and on commit cbc896a gave byte-identical
-netlists and the same cells by unit, 23,567 cells and 8 macros::
-
-   [FLOW-040] 23575 cells, 4294 of them registers, area 4575.5; the clock of 1000 ps is met with 3 ps to spare
+netlists and the same cells by unit, 23,567 cells and 8 macros.
+Synthesis counted 23,575 cells with the macros, 4,294 of them registers,
+and an area of 4,575.5 um2, and met the clock of 1,000 ps with 3 ps to
+spare by its estimate of the layout.
 
 ``make place`` then reached detailed placement (26,402 cells, 3,816.1 um2),
 and ``make equivalence`` proved that placed netlist equal to the RTL with
-the assertions::
-
-   Verdict: EQUIVALENT (exit 0)
+the assertions (exit status 0). The log lines of synthesis and of the
+equivalence checker are kept in ``tools/logs/run_records.rst``.
 
 Sign-off on the RTL
 -------------------
@@ -73,7 +73,7 @@ default draw is the same as before the assertions, with the same verdicts.
    * - Draw
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
-     - Verdict
+     - Result
      - Survivors over all modules
      - Survivors in control logic
    * - default

@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c9714bd. It was cloned afresh into a new folder
-whose ``build`` is a link to an empty folder under ``/var/cache``, and two
-runs followed, one after the other, on the 15-core machine with four
+Release 1.0 is commit c9714bd. It was cloned afresh into a new folder,
+with ``build`` a link to an empty build folder outside the checkout, and
+two runs followed, one after the other, on the 15-core machine with four
 threads for each tool.
 
 ``make signoff`` synthesized the RTL, built the layout stage by stage to

@@ -3,10 +3,10 @@ Release 1.1
 
 Release 1.1 is commit d755374, with both grades: the 1.0 GHz block
 ``hurley_ssbi`` as released in 1.0, and the 1.2 GHz grade
-``hurley_ssbi_1g2``. It was cloned afresh beside the working checkout,
-with ``build`` a link to an empty folder under ``/var/cache``, and three
-runs followed, one after the other, on the 15-core machine with four
-threads for each tool.
+``hurley_ssbi_1g2``. It was cloned afresh into a new checkout beside the
+working one, with ``build`` a link to an empty build folder outside the
+checkout, and three runs followed, one after the other, on the 15-core
+machine with four threads for each tool.
 
 ``make signoff`` synthesized both grades, built each layout to the GDS and
 the hand-off views, and ran the whole sign-off command and the ten own

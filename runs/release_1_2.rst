@@ -6,9 +6,9 @@ below at commit 32b666f, with four levels: the 1.0 GHz block
 ``hurley_ssbi`` and the 1.2 GHz grade ``hurley_ssbi_1g2`` as released in
 1.1, and their ECO layouts with the clipped-symbol counter,
 ``hurley_ssbi_clip`` and ``hurley_ssbi_1g2_clip``. It was cloned afresh
-beside the working checkout, with ``build`` a link to an empty folder
-under ``/var/cache``, on the 15-core machine with four threads for each
-tool.
+into a new checkout beside the working one, with ``build`` a link to an
+empty build folder outside the checkout, on the 15-core machine with four
+threads for each tool.
 
 ``make signoff`` synthesized both grades and both patched copies, built
 each layout to the GDS and the hand-off views, and ran the whole sign-off
@@ -16,7 +16,11 @@ and the ten own checks of each level, one level after the other, and for
 each ECO level its equivalence proof, its hand-off read and the
 comparison of its abstract. It took 127 minutes 17 seconds and exited
 with 2 at the last step but three, the own window check of
-``hurley_ssbi_1g2_clip``::
+``hurley_ssbi_1g2_clip``. Between the own checks and the hand-off read of
+``hurley_ssbi_clip``, the equivalence checker proved its ECO netlist equal
+to the patched RTL (exit status 0). The checker's lines for both ECO
+levels are kept in ``tools/logs/run_records.rst``. The other result lines
+of the run::
 
    SIGNOFF OPEN hurley_ssbi (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
    own-checks: 10 passed, 0 failed
@@ -24,7 +28,6 @@ with 2 at the last step but three, the own window check of
    own-checks: 10 passed, 0 failed
    SIGNOFF OPEN hurley_ssbi_clip (not signed off): 30 passed; open: gatesim; not applicable: antenna, rebuilt, levels
    own-checks: 10 passed, 0 failed
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    read-handoff PASS: 10 sessions, 10 warnings, no error
    compare-lef PASS: build/clip_count/handoff/hurley_ssbi.lef has the same outline, pins and blockages
    SIGNOFF OPEN hurley_ssbi_1g2_clip (not signed off): 29 passed; open: gatesim; not applicable: antenna, rebuilt, levels, faults
@@ -41,12 +44,13 @@ had left were run in the same build folder::
 
    window-drc: window 4,21: 951 markers, 0 outside the stock rules
    window-drc PASS: 73 windows outside sign-off's draw, no marker beyond the 15 stock rules
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    read-handoff PASS: 10 sessions, 10 warnings, no error
    compare-lef PASS: build/1g2/clip_count/handoff/hurley_ssbi.lef has the same outline, pins and blockages
 
-The other nine own checks of ``hurley_ssbi_1g2_clip`` had passed in the
-make run, so its own checks pass 10 of 10. A whole ``make signoff`` of
+Between the window check and the hand-off read, the equivalence checker
+proved the ECO netlist of ``hurley_ssbi_1g2_clip`` equal to the patched
+RTL (exit status 0). The other nine own checks of that level had passed in
+the make run, so its own checks pass 10 of 10. A whole ``make signoff`` of
 commit 32b666f from a fresh clone was not run.
 
 The own window check took the 15 windows over the SRAMs for the grades,
