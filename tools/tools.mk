@@ -19,7 +19,7 @@ PNR := laypnr -threads 4 -no_init -no_splash -exit
 
 # Synthesis
 SYNTH := gatesyn
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(or $(GRADE_SYNTH_BUILD),$(BUILD))/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/hurley_ssbi.v
 # Threshold flavours and effort of each grade: the 1.0 GHz block maps to LVT alone; the 1.2 GHz grade mixes in
 # SLVT, which synthesis then takes where LVT falls short, and searches harder
@@ -27,6 +27,8 @@ SYNTH_VT_hurley_ssbi := LVT
 SYNTH_EFFORT_hurley_ssbi := medium
 SYNTH_VT_hurley_ssbi_1g2 := LVT SLVT
 SYNTH_EFFORT_hurley_ssbi_1g2 := high
+SYNTH_VT_hurley_ssbi_compact := LVT
+SYNTH_EFFORT_hurley_ssbi_compact := medium
 SYNTH_VT ?= $(SYNTH_VT_$(GRADE_LEVEL))
 SYNTH_EFFORT ?= $(SYNTH_EFFORT_$(GRADE_LEVEL))
 
