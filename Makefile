@@ -6,16 +6,29 @@ SHELL := /bin/bash
 # Grades of the block, each with its level name, build folder, constraint setting (the core_clk period)
 # and sign-off configuration. The 1.0 GHz block builds in build/; GRADE=1g2 builds the 1.2 GHz grade in
 # build/1g2, and flow/settings/LEVEL.tcl, where it exists, sets the layout settings in which it differs.
-GRADES := 1g2
+# GRADE=compact builds the compact derivative in build/compact: the patched sources of the clipped-symbol
+# counter (GRADE_SOURCE), synthesized whole at the 1.0 GHz setting, in a smaller strip of its own.
+GRADES := 1g2 compact
 GRADE ?=
 GRADE_LEVEL := hurley_ssbi$(if $(GRADE),_$(GRADE))
 GRADE_BUILD := build$(if $(GRADE),/$(GRADE))
-GRADE_SDC := constraints/$(GRADE_LEVEL).grade.sdc
+GRADE_CONSTRAINTS_compact := hurley_ssbi
+GRADE_SOURCE_compact := clip_count
+GRADE_SOURCE := $(GRADE_SOURCE_$(GRADE))
+# The derivative takes the patched sources' synthesis at the 1.0 GHz setting as it is, so it shares that netlist
+GRADE_SYNTH_BUILD_compact := build/clip_count
+GRADE_SYNTH_BUILD := $(GRADE_SYNTH_BUILD_$(GRADE))
+# The derivative is a new base layout, so it carries spare cells, and its own window check takes every window
+# that sign-off's draw leaves out
+GRADE_NEW_BASE_compact := yes
+GRADE_NEW_BASE := $(GRADE_NEW_BASE_$(GRADE))
+GRADE_SDC := constraints/$(or $(GRADE_CONSTRAINTS_$(GRADE)),$(GRADE_LEVEL)).grade.sdc
 GRADE_SETTINGS := $(wildcard flow/settings/$(GRADE_LEVEL).tcl)
 
-# Functional ECOs on each grade's routed database, each with a patched copy of the frozen sources.
+# Functional ECOs on each frozen grade's routed database, each with a patched copy of the frozen sources.
 # ECO=clip builds the clipped-symbol counter in BUILD/clip_count as level LEVEL_clip: make signoff-clip.
 ECOS := clip
+ECO_GRADES := 1g2
 ECO ?=
 ECO_NAME_clip := clip_count
 ECO_NAME := $(ECO_NAME_$(ECO))
@@ -38,9 +51,11 @@ all: place
 
 test: model-test unit-test bench
 
-# TARGET-GRADE makes TARGET of that grade, beside the 1.0 GHz targets: make place-1g2, make signoff-1g2
+# TARGET-GRADE makes TARGET of that grade, beside the 1.0 GHz targets: make place-1g2, make signoff-compact.
+# A grade built from patched sources copies them first.
 define grade_targets
 %-$(1):
+	@$$(MAKE) --no-print-directory eco-source GRADE=$(1)
 	@$$(MAKE) --no-print-directory $$* GRADE=$(1)
 endef
 ifeq ($(GRADE),)

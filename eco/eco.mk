@@ -1,18 +1,20 @@
 # Functional ECOs
 
-# The design file of the sources: the frozen one, or that of the ECO's patched copy
-ECO_SOURCE := build/$(ECO_NAME)/src
-DESIGN_FILE := $(if $(ECO),$(ECO_SOURCE)/design.json,design.json)
-BENCH_SOURCE_DIR := $(if $(ECO),$(ECO_SOURCE)/tb,tb)
-MODEL_SOURCE_DIR := $(if $(ECO),$(ECO_SOURCE)/model,model)
+# The design file of the sources: the frozen one, or that of a patched copy, which an ECO layout or a grade
+# built from patched sources (GRADE_SOURCE) names
+SOURCE_NAME := $(or $(ECO_NAME),$(GRADE_SOURCE))
+ECO_SOURCE := build/$(SOURCE_NAME)/src
+DESIGN_FILE := $(if $(SOURCE_NAME),$(ECO_SOURCE)/design.json,design.json)
+BENCH_SOURCE_DIR := $(if $(SOURCE_NAME),$(ECO_SOURCE)/tb,tb)
+MODEL_SOURCE_DIR := $(if $(SOURCE_NAME),$(ECO_SOURCE)/model,model)
 
-# Copy the frozen sources and apply the ECO's patches in name order
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+# Copy the frozen sources and apply the patches in name order
+ECO_PATCHES := $(sort $(wildcard eco/$(SOURCE_NAME)/*.patch))
 ECO_FOLDERS := rtl tb tests/cases model
 ECO_FROZEN_FILES := design.json $(foreach folder,$(ECO_FOLDERS),$(shell find $(folder) -type f -not -name '*.pyc'))
 
 .PHONY: eco-source
-eco-source: $(if $(ECO),$(ECO_SOURCE)/design.json)
+eco-source: $(if $(SOURCE_NAME),$(ECO_SOURCE)/design.json)
 
 $(ECO_SOURCE)/design.json: eco/copy_source.py $(ECO_PATCHES) $(ECO_FROZEN_FILES)
 	python3 eco/copy_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE) $(ECO_FOLDERS)
