@@ -6,10 +6,10 @@ source_settings scan
 set checked_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "detail_place"}]
 open_stage $checked_stage
 
-# Targets
-set target_utilization 0.54
+# Targets; a level's settings may give its own utilization at the floorplan and band density at placement
+set target_utilization [expr {[info exists check_utilization] ? $check_utilization : 0.54}]
 set target_aspect_ratio 5
-set target_band_density 0.70
+set target_band_density [expr {[info exists check_band_density] ? $check_band_density : 0.70}]
 set target_chains {core_clk 7 fab_clk 1}
 set target_chain_reach 50.0
 set target_signal_layers {M2 M7}
@@ -17,7 +17,11 @@ set target_supply_pin_layer M9
 
 set passed 0
 set failed 0
+set only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : ""}]
 proc verdict {name ok detail} {
+  if {$::only ne "" && $name ni $::only} {
+    return
+  }
   if {$ok} {
     incr ::passed
     puts "check $name: pass, $detail"
@@ -298,8 +302,12 @@ foreach {clock indices} $chains {
     lappend chain_sizes "$index:[llength $flops]"
   }
 }
+set spare_pattern [expr {[info exists spare_prefix] ? "${spare_prefix}_*" : ""}]
 set scan_flops 0
 foreach inst $cells {
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    continue
+  }
   incr scan_flops [string match SDF* [[$inst getMaster] getName]]
 }
 set count_ok 1
@@ -331,6 +339,86 @@ foreach bterm [[block] getBTerms] {
 }
 verdict layers [expr {"$lowest $highest" eq $target_signal_layers && $signal_layers eq [join $target_signal_layers -] && $stray_pins == 0 && $supply_pins > 0}] \
   "signals on $lowest to $highest (setting $signal_layers), $supply_pins supply pins on $target_supply_pin_layer, $stray_pins pins on other layers"
+
+# Spare cells: every group complete, fixed and untouchable, inputs on its tie cell, outputs open, at the place
+# that the floorplan gave it, and every other standard cell within reach of a group
+if {$spare_pattern ne ""} {
+  set faults {}
+  set groups {}
+  set group_size [expr {[llength $spare_cells] + 1}]
+  set floorplan_places {}
+  set places_file [open $layout_dir/spares.txt]
+  foreach line [lrange [split [read $places_file] \n] 1 end] {
+    if {[llength $line] == 5} {
+      dict set floorplan_places [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $places_file
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name]} {
+      continue
+    }
+    regexp {^[^_]+_(\d+)_} $name -> group
+    lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+    dict lappend groups $group [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $floorplan_places $name] || [dict get $floorplan_places $name] ne [list $master_name [format %.3f $x1] [format %.3f $y1] [$inst getOrient]]} {
+      lappend faults "$name moved or changed"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+      lappend faults "$name not fixed and untouchable"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] || ![string match $spare_pattern [[$driver getInst] getName]]} {
+          lappend faults "$name/[[$iterm getMTerm] getName] not tied"
+        }
+      } elseif {$net ne "NULL" && ![string match TIE* $master_name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "$name/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+  }
+  set incomplete 0
+  set centres {}
+  foreach {group members} $groups {
+    incr incomplete [expr {[llength $members] != $group_size}]
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set reach 0.0
+  set farthest none
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {[string match $spare_pattern [$inst getName]] || [$master getType] ne "CORE"} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set nearest 1e9
+    foreach centre $centres {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [format "%s at %.1f,%.1f" [$inst getName] $x $y]
+    }
+  }
+  verdict spares [expr {[llength $faults] == 0 && $incomplete == 0 && [dict size $groups] == [dict size $floorplan_places] / $group_size && [dict size $groups] > 0 && $reach <= $spare_reach}] \
+    [format "%d groups of %d cells, %d incomplete, farthest cell %.1f um from a group (limit %.1f), %s%s" [dict size $groups] $group_size $incomplete $reach $spare_reach $farthest \
+      [expr {[llength $faults] ? ", faults: [lrange $faults 0 3]" : ""}]]
+}
 
 puts "floorplan checks on $checked_stage: $passed passed, $failed failed"
 if {$failed > 0} {

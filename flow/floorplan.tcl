@@ -210,14 +210,28 @@ foreach {band units} $bands {
   }
 }
 
-# Share the rest of the core among the bands that their cells size
+# Share the rest of the core among the bands that their cells size. By default the whole need of a band is
+# scaled; with band_share cells, a band's macro footprint keeps its height and only its cells' share is
+# scaled, so that every such band ends at the same cell density.
 set scale [expr {($core_height - $fixed_height) / $free_need}]
+if {[info exists band_share] && $band_share eq "cells"} {
+  set free_macro_height 0.0
+  foreach {band units} $bands {
+    if {[lindex [dict get $heights $band] 0] eq "free" && [dict exists $macro_need $band]} {
+      set free_macro_height [expr {$free_macro_height + [dict get $macro_need $band] / $core_width}]
+    }
+  }
+  set cell_scale [expr {($core_height - $fixed_height - $free_macro_height) / ($free_need - $free_macro_height)}]
+}
 set band_edges {}
 set bottom $core_bottom
 set band_names [dict keys $band_cells]
 foreach band $band_names {
   lassign [dict get $heights $band] kind height
-  if {$kind eq "free"} {
+  if {$kind eq "free" && [info exists cell_scale]} {
+    set macro_height [expr {[dict exists $macro_need $band] ? [dict get $macro_need $band] / $core_width : 0.0}]
+    set height [expr {($height - $macro_height) * $cell_scale + $macro_height}]
+  } elseif {$kind eq "free"} {
     set height [expr {$height * $scale}]
   }
   set top [expr {$core_bottom + round(($bottom - $core_bottom + $height) / $row_height) * $row_height}]
@@ -353,6 +367,152 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Cut the rows around the macros and place the taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Spare cells, where the settings give them: groups of gates and flops in a grid over the core, each cell's
+# inputs on the group's tie cell and its outputs open, placed and fixed before global placement and kept
+# untouched by later stages, so that a later fix can be made in metal alone
+if {[info exists spare_cells] && [llength $spare_cells] > 0} {
+  set site_dbu [dbu $site_width]
+  set row_dbu [dbu $row_height]
+  set row_orientation {}
+  foreach row_object [[block] getRows] {
+    dict set row_orientation [lindex [$row_object getOrigin] 1] [$row_object getOrient]
+  }
+
+  # Boxes that a spare may not overlap: macros with their keep-outs, the hold-buffer strips and placed cells
+  set taken {}
+  foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend taken [list [expr {[$box xMin] - [dbu $macro_halo_x]}] [expr {[$box yMin] - [dbu $macro_halo_y]}] \
+        [expr {[$box xMax] + [dbu $macro_halo_x]}] [expr {[$box yMax] + [dbu $macro_halo_y]}]]
+    } elseif {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  proc spare_free {box taken} {
+    lassign $box x1 y1 x2 y2
+    foreach other $taken {
+      lassign $other ox1 oy1 ox2 oy2
+      if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # Each group: the tie cell, then the cells, in rows of at most the group width; a group that meets a macro,
+  # its keep-out or its strip, or a tap, moves by sites, then by rows, to the nearest free place
+  set tie_master [[ord::get_db] findMaster $spare_tie]
+  set masters [list $tie_master]
+  foreach name $spare_cells {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "spares: no master $name"
+    }
+    lappend masters $master
+  }
+  set offsets {}
+  set row 0
+  set x 0
+  set width_dbu [dbu $spare_group_width]
+  foreach master $masters {
+    if {$x > 0 && $x + [$master getWidth] > $width_dbu} {
+      incr row
+      set x 0
+    }
+    lappend offsets [list $x [expr {$row * $row_dbu}]]
+    incr x [$master getWidth]
+  }
+  set group_rows [expr {$row + 1}]
+  set spare_report [open $layout_dir/spares.txt w]
+  puts $spare_report [format "%-24s %-22s %8s %8s %s" instance master x_um y_um orientation]
+  set group 0
+  set rows_in_core [expr {round([dbu $core_height] / double($row_dbu))}]
+  foreach {x_fraction y_fraction} $spare_places {
+    if {1} {
+      set x0 [expr {[dbu $core_left] + round(([dbu $core_width] * $x_fraction - $width_dbu / 2.0) / $site_dbu) * $site_dbu}]
+      set row0 [expr {round(($rows_in_core * $y_fraction) - $group_rows / 2.0)}]
+      set found 0
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 24 -24 30 -30} {
+        set base_row [expr {$row0 + $step}]
+        if {$base_row < 0 || $base_row + $group_rows > $rows_in_core} {
+          continue
+        }
+        set y_base [expr {[dbu $core_bottom] + $base_row * $row_dbu}]
+        set limit [expr {[dbu $core_right] - $width_dbu}]
+        for {set shift 0} {$shift <= [dbu $core_width]} {incr shift $site_dbu} {
+          foreach x [list [expr {$x0 + $shift}] [expr {$x0 - $shift}]] {
+            if {$x < [dbu $core_left] || $x > $limit} {
+              continue
+            }
+            set ok 1
+            foreach master $masters offset $offsets {
+              lassign $offset dx dy
+              set box [list [expr {$x + $dx}] [expr {$y_base + $dy}] [expr {$x + $dx + [$master getWidth]}] [expr {$y_base + $dy + $row_dbu}]]
+              if {![spare_free $box $taken]} {
+                set ok 0
+                break
+              }
+            }
+            if {$ok} {
+              set found 1
+              break
+            }
+          }
+          if {$found} {
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+      if {!$found} {
+        error "spares: no free place for group $group near ($x_fraction, $y_fraction) of the core"
+      }
+
+      # Create the group, tie every input low and fix it in place
+      set tie [odb::dbInst_create [block] $tie_master [format "%s_%02d_tie" $spare_prefix $group]]
+      set tie_net [odb::dbNet_create [block] [format "%s_%02d_low" $spare_prefix $group]]
+      [$tie findITerm L] connect $tie_net
+      set index 0
+      foreach master $masters offset $offsets {
+        lassign $offset dx dy
+        if {$master eq $tie_master} {
+          set inst $tie
+        } else {
+          set inst [odb::dbInst_create [block] $master [format "%s_%02d_%02d" $spare_prefix $group $index]]
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm connect $tie_net
+            }
+          }
+          incr index
+        }
+        set y [expr {$y_base + $dy}]
+        set orientation [dict get $row_orientation $y]
+        $inst setOrient $orientation
+        $inst setLocation [expr {$x + $dx}] $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        set box [$inst getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        puts $spare_report [format "%-24s %-22s %8.3f %8.3f %s" [$inst getName] [$master getName] \
+          [microns [$box xMin]] [microns [$box yMin]] $orientation]
+      }
+      $tie_net setDoNotTouch 1
+      incr group
+    }
+  }
+  close $spare_report
+  global_connect
+  puts "spares: $group groups of [llength $masters] cells, [expr {$group * [llength $masters]}] cells"
+}
 
 # Check the macros
 check_macros

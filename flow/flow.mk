@@ -180,6 +180,7 @@ views: $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF_CLOCKS) $(FINAL_GDS)
 	@cp $(LAYOUT_DIR)/final_physical.v $(HANDOFF_DIR)/hurley_ssbi_physical.v
 	@cp flow/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
 	@cp $(LAYOUT_DIR)/chains.txt $(HANDOFF_DIR)/scan_chains.txt
+	$(if $(GRADE_NEW_BASE),@cp $(LAYOUT_DIR)/spares.txt $(HANDOFF_DIR)/spare_cells.txt)
 	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/sdc/cell
 
 handoff: views

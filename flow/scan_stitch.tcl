@@ -7,6 +7,9 @@ open_stage global_place
 # Sort the scan flops by the clock that reaches their clock pin
 set domain_flops {}
 foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+  if {[info exists spare_prefix] && [string match ${spare_prefix}_* [get_full_name $cell]]} {
+    continue
+  }
   set clocks [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks]
   if {[llength $clocks] != 1} {
     error "stitch: [get_full_name $cell] is clocked by [llength $clocks] clocks"

@@ -140,8 +140,13 @@ proc read_constraints {} {
       dict set open_inputs [$bterm getName] 1
     }
   }
+  # Leave out the spare cells, whose inputs are tied and whose flops have no clock
+  set spare_pattern [expr {[info exists ::spare_prefix] ? "${::spare_prefix}_*" : ""}]
   set unconstrained {}
   foreach line [split $setup_log \n] {
+    if {$spare_pattern ne "" && [regexp {^  (\S+)$} $line -> pin_name] && [string match $spare_pattern $pin_name]} {
+      continue
+    }
     if {[regexp {^  (\S+)$} $line -> pin_name] && ![dict exists $open_inputs $pin_name]} {
       lappend unconstrained $pin_name
     }

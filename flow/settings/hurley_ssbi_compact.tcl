@@ -1,0 +1,45 @@
+# Compact derivative settings
+# This file is sourced after each settings file, so a value here wins. Each value is the derivative's own,
+# and the implementation guide, section The compact derivative, derives it.
+
+# Outline: 697 sites of 0.054 um and two margins of 0.54 um give a die of 38.718 x 193.59 um (7,495.4 um2)
+# and a core of 37.638 x 191.43 um, 709 rows. The patched netlist's 4,660 um2 of cells and macros fills
+# 64.7% of that core at the floorplan.
+set frozen_die_width 38.718
+
+# Spare cells: 21 groups, each at a place given as fractions of the core's width and height, so that no standard
+# cell lies more than 20 um, across plus along the strip, from a group's centre. Two columns, at a quarter and
+# three quarters of the width, run through the south and datapath bands at rows 19.1 um apart; in the banks
+# band the macros push those groups into the centre channel; one pair stands in the gap between the banks
+# and the tables, one group in the channel between the tables, and one pair in the north band. Each group: a
+# tie cell, two scan flops (register bits), terms (AND, OR, NAND, NOR, AO21, OAI21), an AO22 for a select and
+# its inverse, an XOR for a counter bit, two inverters and a buffer.
+set spare_prefix spare
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells {
+  SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AO21x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+}
+set spare_group_width 3.8
+set spare_places {
+  0.25 0.05  0.75 0.05  0.25 0.15  0.75 0.15  0.25 0.25  0.75 0.25  0.25 0.35  0.75 0.35  0.25 0.45  0.75 0.45
+  0.25 0.55  0.75 0.55  0.25 0.65  0.75 0.65  0.25 0.75  0.75 0.75
+  0.25 0.83  0.75 0.83
+  0.50 0.90
+  0.25 0.96  0.75 0.96
+}
+
+# Bands: the banks band keeps the height of its macro columns, and the rest of the core is shared by the cells
+# of the other bands alone, so that the canceller's tables keep their footprint and every other band ends
+# at the same cell density
+set band_share cells
+
+# Targets of the floorplan check: the floorplan's utilization, and the cell density of each band after
+# placement, which the floorplan starts at about 67% and which scan flops, taps, spares and placement's repair
+# raise by about five points
+set utilization 0.65
+set check_utilization 0.65
+set check_band_density 0.75
+# Farthest distance, across plus along the strip, of any standard cell from the centre of a spare group
+set spare_reach 20.0
