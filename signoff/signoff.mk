@@ -22,9 +22,10 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Run every CI step in order, stopping at the first that fails; the 1.2 GHz grade adds its synthesis, placement,
-# equivalence and early sign-off
+# equivalence and early sign-off, and the compact derivative its placement, early sign-off and floorplan check
 CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
-  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 model-test-clip signoff-bench-clip eco-synth-equivalence-clip
+  synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 model-test-clip signoff-bench-clip eco-synth-equivalence-clip \
+  place-compact signoff-early-compact floorplan-check-compact
 
 ci:
 	@passed=0; \
@@ -77,8 +78,10 @@ OWN_PYTHON := timeout $(OWN_TIMEOUT) python3
 # Name a check that its time-out stopped, since it could not print its own verdict
 OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAIL: timed out after $(OWN_TIMEOUT) s"; fi; exit $$status
 
-# Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss
-OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack window-drc
+# Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss. A level with spare
+# cells also holds them to their floorplan places on the final database.
+OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack window-drc \
+  $(if $(GRADE_NEW_BASE),spare-cells)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
 signoff: own-checks
@@ -134,15 +137,24 @@ OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt $(if $(GRADE)$(ECO),bu
 OWN_ECO_WINDOWS := $(if $(ECO),$(LAYOUT_DIR)/eco_windows.txt)
 # The windows take about a minute each on one core, and an ECO layout adds up to 70 of them
 OWN_WINDOW_TIMEOUT := 3000
+# A new base layout, such as the compact derivative, takes every window that sign-off's draw left out instead
+OWN_UNDRAWN_WINDOWS := $(if $(GRADE_NEW_BASE),--undrawn $(BUILD)/signoff-full/drc)
 own-window-drc: $(OWN_ECO_WINDOWS)
 	@timeout $(OWN_WINDOW_TIMEOUT) python3 signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
-	  --windows $(sort $(OWN_WINDOWS) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null))) --stock $(OWN_DRC_STOCK) \
+	  $(if $(OWN_UNDRAWN_WINDOWS),$(OWN_UNDRAWN_WINDOWS),--windows $(sort $(OWN_WINDOWS) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null)))) \
+	  --stock $(OWN_DRC_STOCK) \
 	  --work $(OWN_DIR)/window_drc --jobs 8 --timeout $(OWN_TIMEOUT); \
 	  status=$$?; if [ $$status -eq 124 ]; then echo "window-drc FAIL: timed out after $(OWN_WINDOW_TIMEOUT) s"; fi; exit $$status
 
 $(LAYOUT_DIR)/eco_windows.txt: $(FINAL_DEF) flow/eco_windows.py
 	python3 flow/eco_windows.py --start $(ECO_START)/final.def --final $(FINAL_DEF) --nets $(LAYOUT_DIR)/rerouted_nets.txt \
 	  --lef $(ECO_LEFS) --out $@
+
+# Hold the spare cells of the final database to their groups, ties, open outputs, places and reach
+own-spare-cells:
+	@mkdir -p $(OWN_DIR)
+	@set -o pipefail; $(LAYOUT_ENV) CHECK_STAGE=$(OWN_STAGE) CHECK_ONLY=spares timeout $(OWN_TIMEOUT) $(PNR) -log $(OWN_DIR)/spare_cells.log \
+	  flow/check_floorplan.tcl | grep --line-buffered -E "^check |floorplan checks"; $(OWN_TIMED_OUT)
 
 # Count the SLVT cells of the netlist
 own-slvt-share:
@@ -185,13 +197,19 @@ own-fanout-paths: own-setup-paths
 own-scan-out-slack: own-setup-paths
 	@$(OWN_PYTHON) signoff/checks/scan_out_slack.py --paths $(OWN_PATHS); $(OWN_TIMED_OUT)
 
-# The grades follow the 1.0 GHz block, and the ECO layouts of each grade follow, one sign-off at a time
+# The 1.2 GHz grade follows the 1.0 GHz block, then the ECO layouts of each, then the compact derivative, one
+# sign-off at a time
 ifeq ($(GRADE)$(ECO),)
-signoff: $(addprefix signoff-,$(GRADES) $(ECOS) $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(ECOS))))
+signoff: $(addprefix signoff-,$(ECO_GRADES) $(ECOS) $(foreach grade,$(ECO_GRADES),$(addsuffix -$(grade),$(ECOS))) compact)
 endif
 
 # An ECO layout's sign-off also proves its netlist against the patched RTL, reads its hand-off views back and
 # holds its abstract to the grade's released one
 ifneq ($(ECO),)
 signoff: eco-equivalence handoff-read handoff-compare
+endif
+
+# A new base layout's sign-off reads its hand-off views back too
+ifneq ($(GRADE_NEW_BASE),)
+signoff: handoff-read
 endif

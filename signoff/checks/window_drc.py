@@ -100,6 +100,40 @@ def run_deck(arguments, gds, window, grid, work):
     return markers_inside(report_path, window, grid)
 
 
+def drawn_window(path, grid):
+    """Place a window layout that sign-off's drc check left on the grid, by the layers that lie within one window"""
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    column_width, row_height = grid
+    votes = collections.Counter()
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty() or box.width() > 2 * column_width or box.height() > 2 * row_height:
+            continue
+        centre = box.center()
+        votes[(int(centre.x // column_width), int(centre.y // row_height))] += top.shapes(index).size()
+    if not votes:
+        raise CheckFailure(f"{path}: no layer lies within one window")
+    return votes.most_common(1)[0][0]
+
+
+def undrawn_windows(folder, die, grid):
+    """List every window of the die that sign-off's drc check did not draw"""
+    if not folder.is_dir():
+        raise CheckFailure(f"sign-off drc folder {folder} is missing")
+    paths = sorted(folder.glob("window*.gds"))
+    if not paths:
+        raise CheckFailure(f"no window layouts in {folder}")
+    drawn = {drawn_window(path, grid) for path in paths}
+    if len(drawn) != len(paths):
+        raise CheckFailure(f"{len(paths)} window layouts in {folder} fall on {len(drawn)} windows")
+    columns = round(die.width() / grid[0])
+    rows = round(die.height() / grid[1])
+    say(CHECK, f"sign-off drew {len(drawn)} of the {columns * rows} windows ({columns} columns by {rows} rows)")
+    return [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in drawn]
+
+
 def check(arguments):
     gds = require(arguments.gds, "layout").resolve()
     require(arguments.deck, "deck")
@@ -110,6 +144,10 @@ def check(arguments):
     die = layout.top_cell().dbbox()
     grid = (die.width() / math.ceil(die.width() / WINDOW_UM), die.height() / math.ceil(die.height() / WINDOW_UM))
     windows = [parse_window(text) for text in arguments.windows]
+    if arguments.undrawn:
+        windows = sorted(set(windows) | set(undrawn_windows(pathlib.Path(arguments.undrawn), die, grid)))
+    if not windows:
+        raise CheckFailure("no window to check")
 
     # Take the rules that sign-off lists in its own windows without judging them as the stock ones
     stock = set()
@@ -157,7 +195,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--deck", required=True)
     parser.add_argument("--klayout", required=True, help="command that runs a KLayout deck in batch")
-    parser.add_argument("--windows", nargs="+", required=True, help="COLUMN,ROW of each window to check")
+    parser.add_argument("--windows", nargs="*", default=[], help="COLUMN,ROW of each window to check")
+    parser.add_argument("--undrawn", help="sign-off's drc folder: check every window that it did not draw as well")
     parser.add_argument("--stock", nargs="+", required=True, help="sign-off's marker lists of the windows that it drew")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
