@@ -87,7 +87,7 @@ The following rules out the other explanations:
   (``detail_place.v``) and the final netlist equal to the RTL with
   ``test_mode`` held at 1, as well as at 0, with ``scan_en`` at 0
   (``make equivalence EQUIV_NETLIST=build/layout/final.v EQUIV_TEST_MODE=1
-  EQUIV_DIR=build/equivalence-test-mode``, which gave EQUIVALENT again on
+  EQUIV_DIR=build/equivalence-test-mode``, which proved them equal again on
   the layout of commit c02c137). The
   four-state simulator runs the loading run on both netlists with the
   kit's cell models and passes from unknown flops, from all ones and from

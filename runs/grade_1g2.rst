@@ -62,7 +62,7 @@ Synthesis trials
 
 Synthesis was run four times at 833 ps with ``tools/synthesize.tcl``,
 its effort and threshold flavours changed by hand, and judged by its own
-estimate of the layout (FLOW-040) and the worst paths of its estimate
+estimate of the layout and the worst paths of its estimate
 report:
 
 .. list-table::

@@ -6,9 +6,9 @@ copy of the stage and twiddle position"). Later RTL changes need a reason
 from a report, a review or a failing test, and a new outline check.
 
 Synthesis of the frozen RTL, in the clean-checkout run of ``make signoff``
-recorded in ``signoff_clean_freeze.rst``::
-
-   [FLOW-040] 23575 cells, 4294 of them registers, area 4575.5; the clock of 1000 ps is met with 3 ps to spare
+recorded in ``signoff_clean_freeze.rst``, gave 23,575 cells, 4,294 of them
+registers, and 4,575.5 um2, and its estimate of the layout met the clock of
+1,000 ps with 3 ps to spare.
 
 The floorplan stage sizes the core for 54% utilization of the standard
 cells and the eight macros, in a die of aspect ratio 1:5, with margins of
