@@ -234,3 +234,107 @@ netlists.
      - low
      - The guide gives the register and its outcomes.
      - the bench, which is written from it
+
+The compact derivative
+----------------------
+
+The plan of the compact derivative in the implementation guide was
+reviewed once before the derivative's sign-off, by reading alone, with the
+requirements, the specification and the first trial layout's reports. The
+outline arithmetic, both pin pitches and the M7 strap places held. The
+findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The band table puts the ingress and egress in the south band, but
+       placement puts 2,027 of their 2,227 cells above 93.7 um, most of the
+       decision FIFO in the banks' centre channel, which is 70% full after
+       placement and 74% after routing. The block's guide claimed half to
+       three quarters of the south units inside their band, where it has
+       none either.
+     - medium
+     - The guide gives where the units land and the channel's fill. The
+       bands remain a guide for the band heights, not fences.
+     - ``layout-report`` (share of each band's units inside it) and
+       ``runs/compact.rst``
+   * - C2
+     - After routing the bands stand at 74 to 80% in cells and taps, and
+       no check holds them there. The north band of 23 rows with the
+       buffers of 108 pins reached 80%.
+     - medium
+     - The north band gets 31 rows, taken from the banks band, whose
+       columns now keep four rows a macro for track alignment instead of
+       eight. Placement spreads the cells evenly, so the north band still
+       ends at 78.6%. The routed figures of every band are recorded, and
+       the floorplan check can run on the final database
+       (``CHECK_STAGE=final``), fill left out. No limit holds the routed
+       bands.
+     - ``runs/compact.rst``
+   * - C3
+     - The congestion argument misses the tightest place. The first
+       routes overflowed 2,001 tracks on 906 edges against the block's
+       1,296 on 556, and the tightest area, at 93%, lies where the banks'
+       channel meets the datapath. The plan's -50 ps gate contradicts the
+       flow's -15 ps for detailed routing. The tables' channel fill
+       ignored the padding of one site on each side.
+     - medium
+     - The guide names the place and judges each run on first-route
+       overflow and the tightest area against the block's, with one gate
+       of -15 ps. The channel figure counts the padding.
+     - ``global_route.log`` of every run, ``runs/compact.rst``
+   * - C4
+     - The integration guide gives only the block's M9 pins, their
+       21.114 um pitch and the chip's share of the drop, which differ for
+       the derivative.
+     - high
+     - The guide gives the derivative's M9 pins, its pitch of 19.359 um,
+       its drop from sign-off and the chip's share, and that the block
+       and the derivative cannot share a row.
+     - sign-off ``ir`` of ``hurley_ssbi_compact``, ``make
+       handoff-read-compact``
+   * - C5
+     - CI proves only the shared synthesized netlist, not the derivative's
+       placed netlist with its 315 spares and its own chains.
+     - high
+     - CI proves the placed netlist equal to the RTL
+       (``equivalence-compact``).
+     - CI
+   * - C6
+     - The derivative uses the patched netlist unchanged, so the gate-level
+       loading run in test mode meets the simulator's fault, and
+       ``signoff/pending`` had no row for it.
+     - medium
+     - Rows for ``hurley_ssbi_compact`` with the same reason, once the
+       same fault is seen in its logs.
+     - sign-off ``gatesim`` of ``hurley_ssbi_compact``
+   * - C7
+     - The flow's constraint check left out every pin of a cell named
+       ``spare_*``, so a metal fix that wires a spare flop without its
+       clock would pass unseen.
+     - medium
+     - Only pins still on their group's tie net are left out. A spare
+       flop whose D was put on ``sample_valid`` stopped the flow's check
+       with one unconstrained endpoint.
+     - ``make flow-checks-compact``, ``runs/compact.rst``
+   * - C8
+     - Figures in the plan disagreed with the trial build: the banks'
+       corners, the height taken from the free bands, the places of the
+       spare groups at the tables and in the north, and the end of the
+       block's north band.
+     - low
+     - The guide takes the figures from the floorplan's own reports.
+     - ``bands.txt``, ``spares.txt`` and ``floorplan.log`` of the build
+   * - C9
+     - The plan read as a proposal in places ("should read", "judged in
+       the first whole run").
+     - low
+     - The guide states the measured results and the decisions.
+     - none
