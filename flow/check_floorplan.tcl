@@ -85,6 +85,9 @@ if {$property eq "NULL"} {
     dict set band_area $band 0.0
   }
   foreach inst $cells {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
     set centre [expr {($y1 + $y2) / 2}]
     foreach {band edges} $band_edges {

@@ -11,6 +11,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 # Repair slew, capacitance and fanout, which also buffers the scan enable
 estimate_parasitics -placement
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize

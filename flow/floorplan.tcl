@@ -181,14 +181,15 @@ foreach {band units} $bands {
     dict set macro_need $band [expr {([dict exists $macro_need $band] ? [dict get $macro_need $band] : 0) + $width * $height}]
   }
 
-  # Leave each macro up to eight rows to find a row that puts its pins on tracks
+  # Leave each macro up to eight rows, or the level's own count, to find a row that puts its pins on tracks
+  set align_rows [expr {[info exists macro_align_rows] ? $macro_align_rows : 8}]
   set stack 0.0
   foreach {edge height} $columns {
     set count 0
     foreach entry [dict get $band_macros $band] {
       incr count [expr {[lindex $entry 1] eq $edge}]
     }
-    set stack [expr {max($stack, $height + 2 * $macro_halo_y + 8 * $count * $row_height)}]
+    set stack [expr {max($stack, $height + 2 * $macro_halo_y + $align_rows * $count * $row_height)}]
   }
   dict set macro_stack $band $stack
 }
@@ -201,7 +202,10 @@ foreach {band units} $bands {
     set need [expr {$need + [dict get $macro_need $band]}]
   }
   set height [expr {$need / $core_width}]
-  if {$height < [dict get $macro_stack $band]} {
+  if {[info exists band_fixed_heights] && [dict exists $band_fixed_heights $band]} {
+    dict set heights $band [list fixed [dict get $band_fixed_heights $band]]
+    set fixed_height [expr {$fixed_height + [dict get $band_fixed_heights $band]}]
+  } elseif {$height < [dict get $macro_stack $band]} {
     dict set heights $band [list fixed [dict get $macro_stack $band]]
     set fixed_height [expr {$fixed_height + [dict get $macro_stack $band]}]
   } else {
@@ -269,7 +273,7 @@ foreach band $band_names {
         set height [expr {$height + [microns [[[lindex $entry 2] getMaster] getHeight]]}]
       }
     }
-    set y [expr {$core_bottom + floor(((($bottom + $top - $height) / 2) - 4 * [llength $column] * $row_height - $core_bottom) / $row_height) * $row_height}]
+    set y [expr {$core_bottom + floor(((($bottom + $top - $height) / 2) - $align_rows / 2 * [llength $column] * $row_height - $core_bottom) / $row_height) * $row_height}]
     foreach inst $column {
       set master [$inst getMaster]
       set orientation [facing_orientation $master $edge]

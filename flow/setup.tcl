@@ -140,12 +140,15 @@ proc read_constraints {} {
       dict set open_inputs [$bterm getName] 1
     }
   }
-  # Leave out the spare cells, whose inputs are tied and whose flops have no clock
+  # Leave out the pins of spare cells that are still on their group's tie net, since a spare flop has no clock
   set spare_pattern [expr {[info exists ::spare_prefix] ? "${::spare_prefix}_*" : ""}]
   set unconstrained {}
   foreach line [split $setup_log \n] {
     if {$spare_pattern ne "" && [regexp {^  (\S+)$} $line -> pin_name] && [string match $spare_pattern $pin_name]} {
-      continue
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {[llength $net] == 1 && [string match "${::spare_prefix}_*_low" [get_full_name $net]]} {
+        continue
+      }
     }
     if {[regexp {^  (\S+)$} $line -> pin_name] && ![dict exists $open_inputs $pin_name]} {
       lappend unconstrained $pin_name

@@ -43,3 +43,15 @@ set check_utilization 0.65
 set check_band_density 0.75
 # Farthest distance, across plus along the strip, of any standard cell from the centre of a spare group
 set spare_reach 20.0
+
+# Rows left to each macro to bring its pins onto the M4 tracks: the tracks repeat every eight rows, but a
+# column needs half of that on average, and the block's eight left the banks band 4 um of empty rows
+set macro_align_rows 4
+
+# The north band holds the register interface and the buffers of 108 pins, which filled 23 rows to 80% after
+# routing in the first layout, so it gets 31 rows
+set band_fixed_heights {north 8.37}
+
+# Fanout bound of placement's repair: neither Liberty nor the constraints limit fanout, and the scan enable's
+# tree must keep every net to 64 loads, which the denser placement broke by one
+set place_max_fanout 64
