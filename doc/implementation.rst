@@ -80,43 +80,42 @@ and repair.
      - Density
    * - south
      - ``u_sample_ingress``, ``u_decision_egress`` and their clock gates
-     - 354.0
+     - 354.3
      - 0
      - 1.08
-     - 17.55
-     - 52.7%
+     - 17.28
+     - 53.1%
    * - datapath
      - ``u_transform_datapath``, ``u_squarer`` and their clock gates
-     - 1,920.5
+     - 1,980.3
      - 0
-     - 17.55
-     - 106.65
-     - 52.8%
+     - 17.28
+     - 108.54
+     - 52.7%
    * - banks
      - ``u_working_memory``, ``u_bank_addressing``, ``u_pass_scheduler``
-     - 400.9
+     - 407.4
      - 1,408.1
-     - 106.65
-     - 167.94
+     - 108.54
+     - 169.83
      - 36.6%
    * - canceller
      - ``u_canceller`` and its clock gate
-     - 476.5
+     - 478.3
      - 465.2
-     - 167.94
-     - 201.96
-     - 51.6%
+     - 169.83
+     - 203.58
+     - 51.8%
    * - north
      - ``u_ahb_slave``, ``u_cdc_handshake``, ``u_register_bank``,
        ``u_reset_control``, ``u_port_reset_sync``
-     - 135.7
+     - 136.0
      - 0
-     - 201.96
-     - 208.44
-     - 51.3%
+     - 203.58
+     - 210.06
+     - 51.0%
 
-The figures are those of the first placement in ``runs/``, and they move
-a little with every synthesis.
+The figures are those of the frozen netlist's floorplan (``bands.txt``).
 
 Synthesis names flops after their unit but leaves most gates anonymous. The
 floorplan script therefore gives each unnamed gate the unit of the nearest
@@ -125,11 +124,14 @@ band table in ``flow/settings/floorplan.tcl`` lists the units by the first
 part of their instance name. A unit that no band names is reported and
 spread with the glue logic.
 
-The bands guide the floorplan and are not fenced. The placer keeps most
-of the units of the datapath, banks and canceller bands inside them (83% to
-93%), and half to three quarters of the south units. The register interface spreads into the canceller band, because the
-control registers fan out along the whole strip and the north band is only
-24 rows tall. Fencing the south and north units was tried on two
+The bands guide the floorplan and are not fenced. The placer keeps 80% to
+84% of the cell area of the datapath, banks and canceller units inside
+their bands (``make layout-report``). The ingress and egress leave the
+south band altogether, the decision FIFO for the banks' centre channel
+beside the canceller that writes it. The register interface keeps 30% in
+its band and spreads into the canceller band, because the control
+registers fan out along the whole strip and the north band is only 24
+rows tall. Fencing the south and north units was tried on two
 netlists, and it made no port path faster, as the run records in ``runs/``
 show.
 
@@ -892,13 +894,17 @@ the working banks above the transform, the canceller with its tables, and
 the register interface at the north.
 
 The banks band is set by its macro columns, two 28 um banks on each edge
-with their keep-outs and up to eight rows each to bring their pins onto
-the M4 tracks, so it keeps the block's 61.29 um. The rest of the core,
-130.14 um, is 17.8 um less than in the block. It is shared by the cells of
-the other bands alone (``band_share cells``): the canceller's tables keep
-their footprint, and every other band ends at the same cell density. A
-share of the whole need, as in the block, would shrink the tables' rows
-too and leave the canceller at 74%.
+with their keep-outs and rows to bring their pins onto the M4 tracks. The
+tracks repeat every eight rows, and the block left each macro eight, which
+left 4 um of empty rows in its banks band. The derivative leaves four
+(``macro_align_rows``), so its banks band is 59.13 um tall. The north band
+holds the register interface and the buffers of 108 pins, which filled 23
+rows to 80% after routing in the first layout, so it gets 31 rows. The
+rest of the core, 123.42 um, is shared by the cells of the other bands
+alone (``band_share cells``): the canceller's tables keep their
+footprint, and every other band ends at the same cell density. A share of
+the whole need, as in the block, would shrink the tables' rows too and
+leave the canceller at 74%.
 
 .. list-table::
    :header-rows: 1
@@ -921,38 +927,44 @@ too and leave the canceller at 74%.
      - 1,976.9
      - 0
      - 15.39
-     - 93.69
-     - 78.30, 91.26
-     - 67.1%
+     - 93.42
+     - 78.03, 91.26
+     - 67.3%
    * - banks
      - 403.3
      - 1,408.1
-     - 93.69
-     - 154.98
-     - 61.29, 61.29
-     - 44.9%
+     - 93.42
+     - 152.55
+     - 59.13, 61.29
+     - 49.3%
    * - canceller
      - 481.1
      - 465.2
-     - 154.98
-     - 186.30
+     - 152.55
+     - 183.87
      - 31.32, 33.75
      - 67.4%
    * - north
      - 147.8
      - 0
-     - 186.30
+     - 183.87
      - 192.51
-     - 6.21, 6.48
-     - 63.3%
+     - 8.64, 6.48
+     - 45.5%
 
-The density counts the band's cells over its rows less the macro
-footprints, keep-outs and hold-buffer strips. The banks band keeps room to
-spare, which the placer gives to the datapath and canceller cells at its
-edges, since the bands are not fenced. The floorplan check holds every
-band to 75% of its free area after placement, where the block's limit is
-70%, because the derivative starts at 67%, and scan flops, taps, spares
-and placement's repair add about five points.
+The density counts the units' cells over the band's rows less the macro
+footprints, keep-outs and hold-buffer strips. The bands size the strip but
+are not fences, and the placer spreads the cells to an even density over
+the core, so after placement every band but the banks stands at 71 to
+73%. The units do not all stay in their bands. As in the block, the
+ingress and egress leave the south band: 2,027 of their 2,227 cells lie
+above the datapath, most of the decision FIFO in the banks' centre channel
+beside the canceller that writes it. That channel is 70% full after
+placement and 74% after routing. The floorplan check holds every band to
+75% of its free area after placement, where the block's limit is 70%,
+because the derivative starts at 67%, and scan flops, taps, spares and
+placement's repair add about five points. No limit holds the bands after
+routing, where they stand at 74 to 79% (``runs/compact.rst``).
 
 Macros
 ~~~~~~
@@ -968,25 +980,27 @@ and moved up by rows until the pins lie on the M4 tracks.
      - Lower-left corner (um)
      - Channel to the facing column (um)
    * - ``u_bank0``, ``u_bank1``
-     - 0.540, 97.20 and 125.28
+     - 0.540, 95.04 and 123.12
      - 20.92 between the banks, 12.49 free of keep-outs and strips (block 16.0)
    * - ``u_bank2``, ``u_bank3``
-     - 29.818, 97.20 and 125.28
+     - 29.818, 95.04 and 123.12
      -
    * - ``u_spectrum0``, ``u_spectrum1``
-     - 0.540, 164.16 and 170.64
+     - 0.540, 162.00 and 168.48
      - 8.38 between the tables, 6.22 free of keep-outs
    * - ``u_equalizer``, ``u_channel``
-     - 23.548, 164.16 and 170.64
+     - 23.548, 162.00 and 168.48
      -
 
 Between the tables the two columns' hold-buffer strips, 3.67 um each,
 overlap by 1.13 um, so the whole channel is kept for hold buffers. The
-four tables' 144 inputs need about 720 buffers at five an input, 52.5 um2,
-which fill 68% of the channel's 77.6 um2, and any more go above and below
-the tables. Staggering the two columns to give each pin edge a full-width
-channel was weighed and left out: it would take 17 um of height from the
-datapath band for a channel that holds hold buffers alone.
+four tables' 144 inputs need up to 720 buffers at five an input, 52.5 um2,
+or 74 um2 with the placer's padding of one site on each side, which would
+fill the channel's 77.6 um2. The first layout needed 134 there, and any
+more go above and below the tables. Staggering the two columns to give
+each pin edge a full-width channel would take 17 um of height from the
+datapath band for a channel that holds hold buffers alone, so the columns
+face each other as in the block.
 
 Pins
 ~~~~
@@ -1032,10 +1046,11 @@ at that pitch, which the chip must present.
 The drop is set by the banks, which draw 6.8 mW each through their M4
 bars and keep the block's places relative to the edges. The router's
 estimate at placement, with sign-off's macro powers, gave 1.11% on VDD
-and 1.31% on VSS on the block, whose sign-off read 1.09% and 0.98%. The
-derivative's shorter M9 straps and nearer pin pairs should read the same
-or less, about 1.1% per rail within the 3% that the block shares with the
-chip.
+and 1.31% on VSS on the block, whose sign-off read 1.09% and 0.98%, and
+1.05% and 1.20% on the derivative. Sign-off's figure for the derivative,
+and the chip's share of the 3% that follows from it, stand in the
+integration guide. The block and the derivative have different M9
+pitches, so they cannot share a row.
 
 Utilization at each stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1045,26 +1060,27 @@ The block grew from 54.0% at the floorplan to 59.3% after placement and
 growth the derivative reaches about 71% after placement, 73% after the
 clock tree and its repair, and 74% after routing. The own check
 ``utilization`` gives the final figure, and ``runs/compact.rst`` each
-stage's.
+stage's, with taps and spares.
 
 Congestion
 ~~~~~~~~~~
 
-Congestion can rise in three places, and the plan holds each:
+Congestion rises where the banks' centre channel meets the datapath. The
+transform's lengthwise buses, the four banks' 64-bit words, cross the
+boundary between the datapath and the banks on the vertical layers, and
+the core is 8.5% narrower, so that cut has 8.5% fewer tracks for the same
+wires. The decision FIFO, which placement puts in the same channel, adds
+its own wires. The bank pins, 206 signals each on a 28 um edge in M4, and
+the tables' shared channel are the other two places to watch. The
+hold-buffer strips keep the pin fronts free of logic, global routing keeps
+a quarter of every layer's tracks, and placement is driven by
+routability.
 
-- The transform's lengthwise buses, the four banks' 64-bit words, run
-  along the strip between the datapath and the banks on the vertical
-  layers. The core is 8.5% narrower, so it has 8.5% fewer vertical tracks,
-  but the buses are 13% shorter. Global routing keeps a quarter of every
-  layer's tracks, and placement is driven by routability.
-- The bank pins, 206 signals each on a 28 um edge in M4. The hold-buffer
-  strips keep the pin fronts free of logic, and the free channel between
-  the bank columns is 12.5 um against 16.0 in the block.
-- The tables' shared channel, which the strips keep for hold buffers.
-
-Global routing at placement is judged before any detailed routing: no
-overflow, and setup at SS with scan flops, clock gates, OCV and
-uncertainty within 5% of the period (-50 ps).
+Each run is judged at global route before any detailed routing: no
+overflow, first-route overflow and the tightest area against the block's
+(1,296 tracks on 556 edges, 86% at the tightest), and setup at SS with
+scan flops, clock gates, OCV and uncertainty of -15 ps or better, the
+flow's own gate for detailed routing.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1091,25 +1107,26 @@ and the gates that a fix of this design would most likely need:
    * - ``TIELOx1``
      - the tie of every input of the group
 
-The groups stand at places given as fractions of the core: two columns at
-a quarter and three quarters of the width, in rows 19.1 um apart through
-the south and datapath bands; in the banks band the macros push them into
-the centre channel; one pair stands in the gap between the banks and the
-tables, one group in the channel between the tables, and one pair in the
-north band. The floorplan puts each group on the nearest free rows, clear
-of macros, keep-outs, strips and taps. So no standard cell lies more than
-20 um, across plus along the strip, from a group's centre.
+The groups stand at places given as fractions of the core. Two columns,
+at a quarter and three quarters of the width, run through the south and
+datapath bands in rows 19.1 um apart. In the banks band the macros push
+those groups into the centre channel. One pair stands in the gap between
+the banks and the tables, one group at the top of the channel between the
+tables, and one pair in the north band. The floorplan puts each group on
+the nearest free rows, clear of macros, keep-outs, strips and taps, so no
+standard cell lies more than 20 um, across plus along the strip, from a
+group's centre (18.9 um at the farthest).
 
 Every input of a spare is tied low by its group's tie cell, and its
 outputs are open. The floorplan places the groups, fixes them (FIRM) and
 marks them untouchable before global placement, so that placement flows
-round them and no repair sizes, moves or removes them. Scan stitching and
-the flow's constraint check leave them out, since their flops have no
+round them and no repair sizes, moves or removes them. Scan stitching
+leaves them out, and the flow's constraint check leaves out their pins as
+long as they stay on their group's tie net, since the spare flops have no
 clock. The spare flops are scan flops with the clock, data, scan input and
-scan enable tied low. Sign-off's equivalence, structure and placement
-checks took them in a first trial; the clock, scan and timing checks are
-judged in the first whole run, and the flops become plain if one refuses
-them. The floorplan check (``spares``) holds every group complete, fixed,
+scan enable tied low. Sign-off's equivalence, structure, placement,
+constrained, clock and timing checks pass with them, so they stay scan
+flops. The floorplan check (``spares``) holds every group complete, fixed,
 untouchable, tied and unloaded at its floorplan place, and the reach of
 every cell to 20 um. The hand-off lists every spare with its master and
 place (``spare_cells.txt``). Placed cells are given with and without the
@@ -1125,9 +1142,10 @@ window of the new layout goes through the deck: the die has 4 by 20
 windows of 9.68 um, and sign-off draws 36. ``make handoff-compact`` and
 ``make handoff-read-compact`` build and read its views.
 
-CI adds the derivative's placement, ``signoff run --early`` on it and
-the floorplan check. Its synthesis is the patched copy's, which CI
-already builds for that copy's equivalence proof.
+CI adds the derivative's placement, the proof of its placed netlist
+against the patched RTL, ``signoff run --early`` on it and the floorplan
+check. Its synthesis is the patched copy's, which CI already builds for
+that copy's equivalence proof.
 
 Running the flow
 ----------------
