@@ -22,10 +22,10 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Run every CI step in order, stopping at the first that fails; the 1.2 GHz grade adds its synthesis, placement,
-# equivalence and early sign-off, and the compact derivative its placement, early sign-off and floorplan check
+# equivalence and early sign-off, and the compact derivative its placement, equivalence, early sign-off and floorplan check
 CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
   synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 model-test-clip signoff-bench-clip eco-synth-equivalence-clip \
-  place-compact signoff-early-compact floorplan-check-compact
+  place-compact equivalence-compact signoff-early-compact floorplan-check-compact
 
 ci:
 	@passed=0; \
@@ -43,11 +43,12 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-# Whole sign-off of the routed and streamed layout, rebuilt first; run it alone, since it takes about twenty minutes.
-# make signoff signs off the 1.0 GHz block and then each grade, one after the other.
+# Whole sign-off of the routed and streamed layout, rebuilt first; it takes about fifteen minutes. A run waits for
+# any other sign-off run to end, so that only one runs at a time. make signoff signs off each level in turn.
 .PHONY: signoff signoff-full
 signoff-full: final
-	@if pgrep -f "signoff [r]un" > /dev/null; then echo "signoff-full: another sign-off run is going on"; exit 1; fi
+	@if pgrep -f "signoff [r]un" > /dev/null; then echo "signoff-full: waiting for another sign-off run to end"; fi
+	@while pgrep -f "signoff [r]un" > /dev/null; do sleep 20; done
 	$(SIGNOFF_RUN) -v --out $(BUILD)/signoff-full
 
 signoff: signoff-full
