@@ -222,3 +222,11 @@ unit-report:
 layout-checksums: $(FINAL_GDS)
 	@sha256sum $(FINAL_DEF) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v $(FINAL_GDS)
 	@python3 flow/gds_checksum.py $(FINAL_GDS)
+
+# Floorplans of the 1.0 GHz block and the compact derivative side by side at one scale, from their final DEFs
+.PHONY: floorplan-picture
+floorplan-picture:
+	python3 flow/floorplan_picture.py --platform $(PLATFORM_DIR) --out doc/images/floorplan.png \
+	  --level hurley_ssbi build/layout/final.def build/layout/bands.txt \
+	  --level hurley_ssbi_compact build/compact/layout/final.def build/compact/layout/bands.txt \
+	  build/compact/layout/spares.txt
