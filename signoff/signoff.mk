@@ -79,10 +79,10 @@ OWN_PYTHON := timeout $(OWN_TIMEOUT) python3
 # Name a check that its time-out stopped, since it could not print its own verdict
 OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAIL: timed out after $(OWN_TIMEOUT) s"; fi; exit $$status
 
-# Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss. A level with spare
-# cells also holds them to their floorplan places on the final database.
+# Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss. A new base layout
+# also holds its spare cells to their floorplan places on the final database, and reads its hand-off views back.
 OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack window-drc \
-  $(if $(GRADE_NEW_BASE),spare-cells)
+  $(if $(GRADE_NEW_BASE),spare-cells handoff-read)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
 signoff: own-checks
@@ -151,6 +151,11 @@ $(LAYOUT_DIR)/eco_windows.txt: $(FINAL_DEF) flow/eco_windows.py
 	python3 flow/eco_windows.py --start $(ECO_START)/final.def --final $(FINAL_DEF) --nets $(LAYOUT_DIR)/rerouted_nets.txt \
 	  --lef $(ECO_LEFS) --out $@
 
+# Read a new base layout's hand-off views back as an integrator would, in the own checks, so that a listed miss
+# does not stop the run
+own-handoff-read:
+	@$(MAKE) --no-print-directory handoff-read
+
 # Hold the spare cells of the final database to their groups, ties, open outputs, places and reach
 own-spare-cells:
 	@mkdir -p $(OWN_DIR)
@@ -210,7 +215,3 @@ ifneq ($(ECO),)
 signoff: eco-equivalence handoff-read handoff-compare
 endif
 
-# A new base layout's sign-off reads its hand-off views back too
-ifneq ($(GRADE_NEW_BASE),)
-signoff: handoff-read
-endif

@@ -55,3 +55,8 @@ set band_fixed_heights {north 8.37}
 # Fanout bound of placement's repair: neither Liberty nor the constraints limit fanout, and the scan enable's
 # tree must keep every net to 64 loads, which the denser placement broke by one
 set place_max_fanout 64
+
+# The routed repair aims 2 ps further for hold than the block's, since the first routed layout read 10.8 ps
+# at FF in sign-off against the router's 12.2, on sample_data into the ingress registers behind their clock
+# gate, and the chip keeps 10 ps
+set eco_hold_margin 14
