@@ -257,7 +257,7 @@ so abutting strips continue the same M9 grid.
      - vertical
      - 1.600
      - 1.000
-     - 20.979
+     - 21.114 (half the die width)
    * - M5 over the macros
      - vertical
      - 0.120
@@ -1131,6 +1131,21 @@ untouchable, tied and unloaded at its floorplan place, and the reach of
 every cell to 20 um. The hand-off lists every spare with its master and
 place (``spare_cells.txt``). Placed cells are given with and without the
 spares, which do not count toward the specification's size estimate.
+
+Result
+~~~~~~
+
+The second layout is the derivative's (``runs/compact.rst``). Its
+sign-off reads setup +84.2 ps at SS and hold +11.0 ps at FF, on the
+sample inputs into the ingress registers behind their clock gate, a drop
+of 1.03% on VDD and 1.02% on VSS, 41.2 mW on the workload, 0% SLVT, and
+27,257 placed cells, 26,942 without the spares. It ends SIGNOFF OPEN on
+the gate-level test-mode items alone. Utilization was 65.9% at the
+floorplan with taps and spares, 71.3% after placement, 72.1% after the
+clock tree and 74.4% after routing, as planned. The first layout read
+10.8 ps of hold at FF in sign-off against the router's 12.2, so the
+derivative's routed hold repair aims at 14 ps, 2 ps more than the
+block's.
 
 Make and CI
 ~~~~~~~~~~~

@@ -715,3 +715,162 @@ the copied enable logic from ``sample_valid`` to the ingress clock gate,
 and hold +12.35 ps, and draws 49.6 mW. The static drop of each grade is
 unchanged to two decimals (1.09% and 0.98% at 1.0 GHz, 1.30% and 1.18% at
 1.2 GHz).
+
+The compact derivative
+----------------------
+
+``hurley_ssbi_compact`` carries the function of ``hurley_ssbi_clip``
+(CLIPPED_SYMBOLS included) at 1.0 GHz in a strip of 38.718 x 193.59 um,
+16% smaller than the block. ``make handoff-compact`` builds its views in
+``build/compact/handoff/`` with the file names above and
+``spare_cells.txt``, and ``make handoff-read-compact`` reads them back.
+Figures come from the run ``compact_second`` in ``runs/compact.rst``.
+
+Placement in the row. You place every copy in R0 at a pitch of exactly
+38.718 um (717 sites of 0.054 um), 193.59 um tall (717 rows of 0.27 um),
+with its south edge on the spine side. The pins keep the block's order,
+edges, layer and depth, spread over the narrower core: 0.607 um apart on
+the south edge and 0.348 um on the north edge. The abstract obstructs M1
+to M9 over the whole outline, as the block's does.
+
+Supply. The M9 supply pins run from y = 1.071 to y = 192.519 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x from the west edge (um)
+   * - VSS
+     - 6.780 to 8.380
+   * - VDD
+     - 9.380 to 10.980
+   * - VSS
+     - 26.139 to 27.739
+   * - VDD
+     - 28.739 to 30.339
+
+The pairs repeat every 19.359 um, half the width, so a row of derivatives
+presents one M9 grid of that pitch, which your straps must match. The
+block's grid has a pitch of 21.114 um, so block and derivative cannot
+share a row. The derivative's own grid drops 7.2 mV (1.03%) on VDD, at
+bank 0, and 7.1 mV (1.02%) on VSS, at bank 3, with ideal sources on its
+M9 pins and the workload power at TT (41.2 mW). Your grid must hold the
+drop at its M9 pins within the rest, 1.97% on VDD and 1.98% on VSS.
+
+Clocks. Insertion delay, functional mode, from the clock pin, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest
+     - Mean
+     - Latest
+   * - core_clk
+     - SS
+     - 4,233 registers
+     - 161.3
+     - 179.5
+     - 216.8
+   * - core_clk
+     - SS
+     - 12 SRAM clock pins
+     - 174.3
+     - 197.5
+     - 217.5
+   * - core_clk
+     - TT
+     - 4,233 registers
+     - 119.3
+     - 133.7
+     - 161.0
+   * - core_clk
+     - FF
+     - 4,233 registers
+     - 94.5
+     - 107.6
+     - 128.9
+   * - fab_clk
+     - SS
+     - 88 registers
+     - 52.9
+     - 58.2
+     - 63.2
+   * - fab_clk
+     - FF
+     - 88 registers
+     - 31.8
+     - 34.7
+     - 38.0
+
+Port timing. The budgets are the block's: 450 ps on samples and
+decisions, 1.1 ns on AHB-Lite. Port slack of the block timed from its
+views' netlist, SPEF and constraints, worst of each kind, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - 142.4
+     - 35.7
+     - 177.7
+     - 54.6
+   * - TT
+     - 255.1
+     - 19.7
+     - 279.8
+     - 33.9
+   * - FF
+     - 312.3
+     - 11.7
+     - 337.6
+     - 21.8
+
+The functional views read the same within 0.9 ps. The shift view at SS
+reads the input setup of ``sample_valid`` 7.5 ps lower than the block
+(4,584.9 against 4,592.4 ps), so it is pessimistic there. The sample
+port's hold binds at FF, as in the block.
+
+Scan. The eight chains keep their ports and clocks. Their lengths are in
+``scan_chains.txt`` (seven core_clk chains of 603 flops and the fab_clk
+chain of 86), and your patterns must be generated for them.
+
+Spare cells. The derivative holds 315 spare cells in 21 groups, for fixes
+in metal alone. ``spare_cells.txt`` lists each with its master, the lower
+left corner of its place in um and its orientation. Every group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``TIELOx1`` (``spare_NN_tie``)
+     - ties every input of the group (net ``spare_NN_low``)
+   * - two ``SDFHx1`` scan flops
+     - a register bit; clock, data, scan input and scan enable are tied low
+   * - ``AND2x2``, ``OR2x2``, two ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``OAI21x1``
+     - control terms
+   * - ``AO22x1``, two ``INVx2``
+     - a select, inverted or not
+   * - ``XOR2x1``
+     - a counter bit or its enable
+   * - ``BUFx2``
+     - a repeater or a hold delay
+
+The groups stand in two columns through the south and datapath bands, in
+the banks' centre channel, between the banks and the tables, above the
+tables' channel and in the north band, so every standard cell lies within
+20 um, across plus along the strip, of a group's centre. The spares are
+fixed and marked untouchable in the database, and their outputs are open.
+To use one, take its input off the tie net, wire it, and keep its
+neighbours tied. A spare flop that takes a clock must be placed on a
+chain, or be listed as unscanned, before the scan patterns are made
+again. The spares do not count toward the requirements' size estimate:
+the derivative has 27,257 placed cells, 26,942 without the spares.

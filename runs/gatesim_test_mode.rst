@@ -159,3 +159,17 @@ neither the design nor the layout changed. The equivalence check with
 the synthesized one. The trace copy of the bench reaches into the netlist
 by the names that sign-off's flattening gives, so it is not kept in the
 project.
+
+Run again with sign-off 1.6d
+----------------------------
+
+``signoff run signoff/hurley_ssbi.toml --only gatesim`` was run again on
+2026-12-23 with sign-off 1.6d, on the 1.0 GHz block's final layout as
+rebuilt byte-identical to release 1.2. It passed 22 of 24 items and failed
+the same two, with the same symptom from every start::
+
+   fail synth/test=loading: fails from seed1, seed2, seed3, ones: BENCH FAIL at 125.000 ns: sample_ready still low 110 cycles after core_rst_n rose in test mode
+   fail final/test=loading: fails from seed1, seed2, seed3, ones: BENCH FAIL at 125.000 ns: sample_ready still low 110 cycles after core_rst_n rose in test mode
+
+The rows of ``signoff/pending`` stay. The compact derivative's builds
+show the same settle-only term (``runs/compact.rst``).

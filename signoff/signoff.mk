@@ -112,7 +112,7 @@ own-checks:
 own-scan-shift:
 	@$(OWN_PYTHON) signoff/checks/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
 	  --testbench signoff/checks/scan_shift_tb.v --models $(OWN_MACRO_MODELS) --simulator "$(OWN_SCAN_SIM)" \
-	  --work $(OWN_DIR)/scan_shift --timeout $(OWN_SIM_TIMEOUT); $(OWN_TIMED_OUT)
+	  --work $(OWN_DIR)/scan_shift --timeout $(OWN_SIM_TIMEOUT) $(if $(GRADE_NEW_BASE),--spares 'spare_*'); $(OWN_TIMED_OUT)
 
 # Simulate each reset in four states on the RTL and the netlist
 own-reset-unknown:

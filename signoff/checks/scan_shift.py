@@ -1,6 +1,7 @@
 # Scan shift check
 
 import argparse
+import fnmatch
 import pathlib
 import re
 
@@ -68,8 +69,11 @@ def check(arguments):
 
     # Count the scan flops of the netlist
     instances = netlist_instances(require(arguments.netlist, "netlist"))
-    scan_flops = sum(master.startswith("SDF") for master, _ in instances)
-    say(CHECK, f"{scan_flops} scan flops among {len(instances)} instances of {arguments.netlist}")
+    spares = sum(master.startswith("SDF") and fnmatch.fnmatchcase(name, arguments.spares)
+                 for master, name in instances) if arguments.spares else 0
+    scan_flops = sum(master.startswith("SDF") for master, _ in instances) - spares
+    say(CHECK, f"{scan_flops} scan flops among {len(instances)} instances of {arguments.netlist}"
+               + (f", {spares} spare scan flops left out" if arguments.spares else ""))
     if scan_flops != sum(lengths):
         raise CheckFailure(f"the chains hold {sum(lengths)} flops, the netlist {scan_flops} scan flops")
 
@@ -120,6 +124,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--spares", help="name pattern of spare cells, whose flops stand on no chain")
     arguments = parser.parse_args()
     finish(CHECK, lambda: check(arguments))
 

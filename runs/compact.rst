@@ -1,0 +1,204 @@
+The compact derivative
+======================
+
+Runs ``compact_first`` and ``compact_second`` laid out
+``hurley_ssbi_compact``, the function of ``hurley_ssbi_clip`` at 1.0 GHz in
+a strip of 38.718 x 193.59 um (7,495.4 um2), with 21 groups of spare
+cells, on 2026-12-23, from the plan of commit 37efcdf to commit 31d3b97,
+with four threads for each tool and eight for detailed routing. The
+implementation guide, section The compact derivative, gives the plan, and
+the design review its findings C1 to C9.
+
+Result
+------
+
+The second layout is the derivative's. Its whole sign-off, with
+``--record``, ended::
+
+   pass setup/func/SS: 0.084162 ns (at least 0), u_transform_datapath/twiddle_lane[2].twiddle_imag[2]$_DFF_P_/QN to ...real_by_imag[26]$_DFF_P_/D
+   pass hold/func/FF: 0.011044 ns (at least 0), sample_data[12] to u_sample_ingress/entry[1][12]$_DFFE_PP_/D
+   pass drop/VDD: 1.0304 % (at most 3), 7.21 mV at u_working_memory/u_bank0/u_macro (4.72, 108.96)
+   pass drop/VSS: 1.02 % (at most 3), 7.14 mV at u_working_memory/u_bank3/u_macro (33.998, 137.04)
+   SIGNOFF OPEN hurley_ssbi_compact (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open item is the gate-level loading run with ``test_mode`` high from
+reset, on the synthesized and the final netlist, with the symptom of the
+other levels (``sample_ready still low 110 cycles after core_rst_n rose
+in test mode``). The simulator's generated code for both netlists assigns
+the term ``~core_rst_n & test_mode``
+(``VdfgRegularize_h3c88b5b3_0_3``) only in its settle code
+(``Vbench_hurley_ssbi_tb__0__Slow.cpp``), as in every other level
+(``gatesim_test_mode.rst``), so both items stand in ``signoff/pending``
+with the same reason, and ``own-test-mode-netlist`` passes in their
+place. ``record`` had nothing to compare in this run, which wrote the
+level's first rows into ``signoff.csv``.
+
+Plan against each stage
+-----------------------
+
+Utilization counts cells, taps and macros over the core, from the own
+check ``utilization`` run on each stage's database. The floorplan's own
+figure, 64.7%, counts the netlist alone, before taps and spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Plan
+     - First layout
+     - Second layout
+   * - floorplan
+     - 64.7% (netlist)
+     - 65.9%
+     - 65.9%
+   * - placement
+     - about 71%
+     - 71.3%, setup +61.3 ps at SS
+     - 71.3%, setup +67.2 ps at SS
+   * - clock tree
+     - about 73% with its repair
+     - 72.1%
+     - 72.1%
+   * - timing repair
+     -
+     - 74.3%
+     - 74.4%
+   * - global route
+     - no overflow, -15 ps or better
+     - no overflow, +56.8 ps; first routes 2,001 tracks over on 906 edges, tightest 93%
+     - no overflow, +68.0 ps; first routes 2,590 tracks over on 1,041 edges, tightest 92%
+   * - detailed route and routed repair
+     - about 74%
+     - 74.3%, 0 violations, router +58.0 ps and +12.2 ps
+     - 74.4%, 0 violations, router +73.5 ps and +14.1 ps
+   * - sign-off
+     - setup 0 or more, hold 10 ps or more
+     - +70.4 ps, +10.8 ps
+     - +84.2 ps, +11.0 ps
+
+The block reached 54.6%, 59.4%, 60.0% and 61.8% at the same four stages,
+and its first routes overflowed 1,296 tracks on 556 edges, 86% at the
+tightest. Both layouts of the derivative routed without overflow after
+two extra rounds of global routing. The tightest area lies where the
+banks' centre channel meets the datapath (around 15 to 23 um across and
+79 to 82 um up).
+
+After placement every band but the banks stands at 71 to 73% in cells,
+taps and spares, and after routing at 74 to 79% (second layout: south
+73.8%, datapath 76.0%, banks 58.6%, canceller 72.2%, north 78.6%). The
+block's bands stood at 58 to 62% after routing. As in the block, the
+ingress and egress leave the south band, most of the decision FIFO for
+the banks' centre channel.
+
+The worst setup paths at placement and after routing are the twiddle
+multipliers of the transform, the squarer's square and the equalizer
+multiplier, all inside their units, and none of the 100 worst in
+sign-off starts at a fan-out register (own check ``fanout-paths``). In the
+first layout the worst port path, ``decision_ready`` into the egress
+count, kept +72 ps at placement, and in the second no port path is among
+the ten worst.
+
+Failed runs, causes and fixes
+-----------------------------
+
+First layout. Its sign-off read 10.8 ps of hold at FF, on ``sample_data``
+into the ingress registers behind their clock gate, against the router's
+12.2 ps, and the bands after routing reached 80% in the north band of 23
+rows, which holds the buffers of the 108 north pins. The review's finding
+C2 asked for rows there. The second layout gives the north band 31 rows
+from the banks band, whose columns keep four rows a macro for track
+alignment instead of eight, and aims the routed hold repair at 14 ps. Its
+placement then left one net of the scan enable's tree with 65 loads,
+which stopped the clock tree stage against the limit of 64, so
+placement's repair is bounded at a fanout of 64. Setup rose to +84.2 ps
+and hold to 11.0 ps in sign-off. The north band still ends at 78.6%,
+because the placer spreads the cells to an even density over the core.
+
+The hand-off read of the second layout fails on one figure: the shift
+view at SS reads the input setup of ``sample_valid`` 7.5 ps below the
+block's own timing (4,584.9 against 4,592.4 ps). The view's setup arc for
+that pin is 192.0 ps in shift mode and 184.5 ps in the functional view,
+which equals the block's path into ``u_sample_ingress/count[1]``. Every
+other arc of the shift view equals the functional view's. The block's
+timing gives the same path with the case analysis of the shift mode
+removed, and the clock gate's enable keeps 4,727 ps, so neither explains
+the step. The view is pessimistic there, by 7.5 ps at 4,585 ps of slack
+in the 100 MHz shift mode, and the miss stands in ``signoff/pending``
+under ``own-handoff-read``. The read compares only each kind's worst
+port, so the views of the released levels were not searched for the same
+step on other ports.
+
+Checks seen to fail
+-------------------
+
+- The spare-cell check failed on the first trial's places, with the
+  farthest cell 25.0 um from a group, and again at 20.4 um, until the
+  places were set by band (18.9 um). On a copy of the final database with
+  one spare moved by a site and one spare's input taken off its tie, it
+  failed with ``spare_05_03 moved or changed``, ``spare_09_06 not fixed
+  and untouchable`` and ``spare_09_06/A not tied``.
+- The flow's constraint check stopped with ``1 endpoints are
+  unconstrained`` when a spare flop's D was put on ``sample_valid``.
+- The equivalence proof of the placed netlist failed (not equivalent)
+  when a spare XOR's output was put on an input of a register-bank gate.
+- The own window check failed on a missing sign-off drc folder.
+
+Before and after
+----------------
+
+``hurley_ssbi_clip`` is the 1.0 GHz block's ECO layout of release 1.2,
+with the same function; its figures are those of that release's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hurley_ssbi_clip``
+     - ``hurley_ssbi_compact``
+   * - die (um)
+     - 42.228 x 211.14, 8,916.0 um2
+     - 38.718 x 193.59, 7,495.4 um2
+   * - core (um2)
+     - 8,599.1
+     - 7,205.0
+   * - utilization at the floorplan, placement, clock tree, routing
+     - 54.6, 59.4, 60.0, 62.2%
+     - 65.9, 71.3, 72.1, 74.4%
+   * - wire length M2 to M7 (um)
+     - 25,122, 46,820, 24,238, 34,122, 7,124, 18,320
+     - 22,673, 40,752, 21,017, 28,776, 5,535, 14,201
+   * - wire length in all, vias
+     - 155,746 um, 261,211
+     - 132,953 um, 258,951
+   * - setup at SS, hold at FF (ps)
+     - +74.2, +12.1
+     - +84.2, +11.0
+   * - static drop, VDD and VSS
+     - 1.09% and 0.98%
+     - 1.03% and 1.02%
+   * - power on the workload at TT (mW)
+     - 41.3
+     - 41.2
+   * - placed cells, without the spares
+     - 27,150
+     - 27,257, 26,942
+   * - SLVT share
+     - 0%
+     - 0%
+   * - spare cells
+     - none
+     - 315 in 21 groups, 40.1 um2
+   * - clock skew, port skew (ps)
+     - 17.8, 8.4
+     - 15.3, 8.7
+
+Unchecked
+---------
+
+- No limit holds the bands after routing.
+- The decision FIFO's place in the banks' channel was read from the
+  placement, not changed.
+- The shift view's step on ``sample_valid`` has no found cause.
+- The six planted faults of the counter run at level ``hurley_ssbi_clip``
+  on the same sources and bench; the derivative's configuration does not
+  list them.
