@@ -2,10 +2,11 @@
 # This file is sourced after each settings file, so a value here wins. Each value is the derivative's own,
 # and the implementation guide, section The compact derivative, derives it.
 
-# Outline: 697 sites of 0.054 um and two margins of 0.54 um give a die of 38.718 x 193.59 um (7,495.4 um2)
-# and a core of 37.638 x 191.43 um, 709 rows. The patched netlist's 4,660 um2 of cells and macros fills
-# 64.7% of that core at the floorplan.
-set frozen_die_width 38.718
+# Outline: 716 sites of 0.054 um give a die of 38.664 x 193.32 um (7,474.5 um2) and a core of 37.584 x
+# 191.16 um, 708 rows. The row count must be even, so that the top row is flipped as in the block: with 709
+# rows the top row stood unflipped, and a half-site filler beside an AO32x1 there broke GATE.S.1 at the
+# core's top edge. The patched netlist's 4,660 um2 of cells and macros fills 64.9% of that core.
+set frozen_die_width 38.664
 
 # Spare cells: 21 groups, each at a place given as fractions of the core's width and height, so that no standard
 # cell lies more than 20 um, across plus along the strip, from a group's centre. Two columns, at a quarter and
