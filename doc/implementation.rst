@@ -40,16 +40,16 @@ derived in its own section below.
      - 1,287.4 um2
    * - core, sites by rows
      - 762 by 774, 41.148 x 208.98 um
-     - 697 by 709, 37.638 x 191.43 um
+     - 696 by 708, 37.584 x 191.16 um
    * - core area
      - 8,599.1 um2
-     - 7,205.0 um2
+     - 7,184.6 um2
    * - die
      - 42.228 x 211.14 um, 8,916.0 um2
-     - 38.718 x 193.59 um, 7,495.4 um2
+     - 38.664 x 193.32 um, 7,474.5 um2
    * - utilization at the floorplan
      - 54.0%
-     - 64.7%
+     - 64.9%
 
 With the core width w, the core area is w (5 (w + 1.08) - 2.16). Without
 a frozen width, the floorplan script solves this for the area that the
@@ -877,11 +877,15 @@ Outline
 
 The area at the floorplan is 4,660.1 um2 (the cells above and the
 macros' 1,287.4 um2). At the customary 65% for a strip whose routing at
-placement used a sixth of the tracks, the core needs 7,169 um2. The
-widest strip within 7,500 um2 that keeps whole sites is 697 sites, since
-698 give a die of 38.772 x 193.86 um (7,516.3 um2). So the die is
-38.718 x 193.59 um (7,495.4 um2, 717 rows tall), the core 37.638 x
-191.43 um (709 rows, 7,205.0 um2), and the floorplan starts at 64.7%.
+placement used a sixth of the tracks, the core needs 7,169 um2. In a 1:5
+strip the die is as many rows tall as it is sites wide, and the core,
+eight rows shorter, must have an even number of rows, so that its top row
+is flipped as in the block. With 709 rows the top row stood unflipped, and
+a half-site filler beside an ``AO32x1`` there broke the deck's GATE.S.1 at
+the core's top edge (``runs/compact.rst``). The widest such strip within
+7,500 um2 is 716 sites, since 718 give 7,516.3 um2. So the die is
+38.664 x 193.32 um (7,474.5 um2), the core 37.584 x 191.16 um (708 rows,
+7,184.6 um2), and the floorplan starts at 64.9%.
 ``flow/settings/hurley_ssbi_compact.tcl`` fixes the width, which the
 floorplan check holds to the setting of 65% within half a point.
 
@@ -900,7 +904,7 @@ left 4 um of empty rows in its banks band. The derivative leaves four
 (``macro_align_rows``), so its banks band is 59.13 um tall. The north band
 holds the register interface and the buffers of 108 pins, which filled 23
 rows to 80% after routing in the first layout, so it gets 31 rows. The
-rest of the core, 123.42 um, is shared by the cells of the other bands
+rest of the core, 123.66 um, is shared by the cells of the other bands
 alone (``band_share cells``): the canceller's tables keep their
 footprint, and every other band ends at the same cell density. A share of
 the whole need, as in the block, would shrink the tables' rows too and
@@ -922,35 +926,35 @@ leave the canceller at 74%.
      - 1.08
      - 15.39
      - 14.31, 16.20
-     - 67.3%
+     - 67.4%
    * - datapath
      - 1,976.9
      - 0
      - 15.39
      - 93.42
      - 78.03, 91.26
-     - 67.3%
+     - 67.4%
    * - banks
      - 403.3
      - 1,408.1
      - 93.42
      - 152.55
      - 59.13, 61.29
-     - 49.3%
+     - 49.5%
    * - canceller
      - 481.1
      - 465.2
      - 152.55
      - 183.87
      - 31.32, 33.75
-     - 67.4%
+     - 67.6%
    * - north
      - 147.8
      - 0
      - 183.87
-     - 192.51
-     - 8.64, 6.48
-     - 45.5%
+     - 192.24
+     - 8.37, 6.48
+     - 47.0%
 
 The density counts the units' cells over the band's rows less the macro
 footprints, keep-outs and hold-buffer strips. The bands size the strip but
@@ -981,22 +985,22 @@ and moved up by rows until the pins lie on the M4 tracks.
      - Channel to the facing column (um)
    * - ``u_bank0``, ``u_bank1``
      - 0.540, 95.04 and 123.12
-     - 20.92 between the banks, 12.49 free of keep-outs and strips (block 16.0)
+     - 20.86 between the banks, 12.44 free of keep-outs and strips (block 16.0)
    * - ``u_bank2``, ``u_bank3``
-     - 29.818, 95.04 and 123.12
+     - 29.764, 95.04 and 123.12
      -
    * - ``u_spectrum0``, ``u_spectrum1``
      - 0.540, 162.00 and 168.48
-     - 8.38 between the tables, 6.22 free of keep-outs
+     - 8.32 between the tables, 6.16 free of keep-outs
    * - ``u_equalizer``, ``u_channel``
-     - 23.548, 162.00 and 168.48
+     - 23.494, 162.00 and 168.48
      -
 
 Between the tables the two columns' hold-buffer strips, 3.67 um each,
-overlap by 1.13 um, so the whole channel is kept for hold buffers. The
+overlap by 1.18 um, so the whole channel is kept for hold buffers. The
 four tables' 144 inputs need up to 720 buffers at five an input, 52.5 um2,
 or 74 um2 with the placer's padding of one site on each side, which would
-fill the channel's 77.6 um2. The first layout needed 134 there, and any
+fill the channel's 76.9 um2. The first layout needed 134 there, and any
 more go above and below the tables. Staggering the two columns to give
 each pin edge a full-width channel would take 17 um of height from the
 datapath band for a channel that holds hold buffers alone, so the columns
@@ -1019,13 +1023,13 @@ tracks.
      - Block pitch (um)
    * - south
      - 62
-     - 0.607
+     - 0.606
      - 12.6
      - 0.664
    * - north
      - 108
      - 0.348
-     - 7.3
+     - 7.2
      - 0.381
 
 Each pin is 0.024 um wide on a 0.048 um track, so at least six free tracks
@@ -1040,14 +1044,14 @@ and the banks' supply bars set rather than the strip's width: M5 and M6 at
 straps at 2.16 um over every macro. On the narrower core the M7 straps
 stand at 2.54, 13.34, 24.14 and 34.94 um, so each bank and each table has
 an M7 pair over it, as in the block. The two M9 pin pairs stand half the
-die width apart, 19.359 um, so abutting derivatives continue one M9 grid
+die width apart, 19.332 um, so abutting derivatives continue one M9 grid
 at that pitch, which the chip must present.
 
 The drop is set by the banks, which draw 6.8 mW each through their M4
 bars and keep the block's places relative to the edges. The router's
 estimate at placement, with sign-off's macro powers, gave 1.11% on VDD
 and 1.31% on VSS on the block, whose sign-off read 1.09% and 0.98%, and
-1.05% and 1.20% on the derivative. Sign-off's figure for the derivative,
+1.05% and 1.21% on the derivative. Sign-off's figure for the derivative,
 and the chip's share of the 3% that follows from it, stand in the
 integration guide. The block and the derivative have different M9
 pitches, so they cannot share a row.
@@ -1135,17 +1139,18 @@ spares, which do not count toward the specification's size estimate.
 Result
 ~~~~~~
 
-The second layout is the derivative's (``runs/compact.rst``). Its
-sign-off reads setup +84.2 ps at SS and hold +11.0 ps at FF, on the
-sample inputs into the ingress registers behind their clock gate, a drop
-of 1.03% on VDD and 1.02% on VSS, 41.2 mW on the workload, 0% SLVT, and
-27,257 placed cells, 26,942 without the spares. It ends SIGNOFF OPEN on
-the gate-level test-mode items alone. Utilization was 65.9% at the
-floorplan with taps and spares, 71.3% after placement, 72.1% after the
-clock tree and 74.4% after routing, as planned. The first layout read
-10.8 ps of hold at FF in sign-off against the router's 12.2, so the
-derivative's routed hold repair aims at 14 ps, 2 ps more than the
-block's.
+The third layout is the derivative's (``runs/compact.rst``). Its sign-off
+reads setup +85.5 ps at SS and hold +10.2 ps at FF, on the sample inputs
+into the ingress registers behind their clock gate, a drop of 1.03% on
+each rail, 41.1 mW on the workload, 0% SLVT, and 26,885 placed cells,
+26,570 without the spares. It ends SIGNOFF OPEN on the gate-level
+test-mode items alone. Utilization was 66.1% at the floorplan with taps
+and spares, 71.5% after placement, 72.2% after the clock tree and 74.2%
+after routing, as planned. The first layout read 10.8 ps of hold at FF in
+sign-off against the router's 12.2, so the derivative's routed hold repair
+aims at 14 ps, 2 ps more than the block's, which gained sign-off little.
+The second layout's own window check found the top-row fault that set the
+even row count.
 
 Make and CI
 ~~~~~~~~~~~
@@ -1154,7 +1159,7 @@ Make and CI
 derivative, one at a time. The derivative's own window check runs the
 kit's deck on every window that sign-off's draw leaves out, so that every
 window of the new layout goes through the deck: the die has 4 by 20
-windows of 9.68 um, and sign-off draws 36. ``make handoff-compact`` and
+windows of about 9.7 um, and sign-off draws 36. ``make handoff-compact`` and
 ``make handoff-read-compact`` build and read its views.
 
 CI adds the derivative's placement, the proof of its placed netlist

@@ -730,6 +730,12 @@ realistic signals; about 640 of its 1,008 labels differ from what was
 sent, though they equal what the model computes. The four-state bench was
 not run on the patched copy; the gate-level runs are sign-off's.
 
+The compact derivative ``hurley_ssbi_compact`` runs the same patched copy
+and bench. Its sign-off gave 100% of lines and branches and caught 93.3%
+of the mutants overall and 90% in control logic, the figures of
+``hurley_ssbi_clip``. Its configuration does not list the six planted
+faults, which run at level ``hurley_ssbi_clip`` on the same sources.
+
 Own sign-off checks
 -------------------
 
@@ -757,6 +763,15 @@ takes the same 15 windows over the SRAMs, which stand in the same places.
 On the grade's layout all ten passed (run ``grade_1g2``): SLVT 3.12%, loop
 latency 10 cycles, utilization 62.56%, scan_out slack +248.0 ps, the worst
 of the 100 paths at 45.6 ps.
+
+``make own-checks-compact`` runs them on the compact derivative with two
+more. ``spare-cells`` runs the floorplan check's ``spares`` item on the
+final database (every group complete, fixed, untouchable, tied, unloaded
+and at its floorplan place, every standard cell within 20 um of a group),
+and ``handoff-read`` reads the derivative's hand-off views back. The
+scan-shift check leaves the spare flops out of its count, since they
+stand on no chain, and the window check takes every window of the
+derivative that sign-off's draw left out (``--undrawn``).
 
 The window check cuts each window with 1 um of layout around it. The rows
 hold taps about 25 um apart, so a window between tap columns has no tap

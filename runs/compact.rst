@@ -1,25 +1,33 @@
 The compact derivative
 ======================
 
-Runs ``compact_first`` and ``compact_second`` laid out
+Runs ``compact_first``, ``compact_second`` and ``compact_third`` laid out
 ``hurley_ssbi_compact``, the function of ``hurley_ssbi_clip`` at 1.0 GHz in
-a strip of 38.718 x 193.59 um (7,495.4 um2), with 21 groups of spare
-cells, on 2026-12-23, from the plan of commit 37efcdf to commit 31d3b97,
-with four threads for each tool and eight for detailed routing. The
+a strip of at most 7,500 um2 with 21 groups of spare cells, on
+2026-12-23, from the plan of commit 37efcdf on, with four threads for
+each tool and eight for detailed routing. The first two stood in a die of
+38.718 x 193.59 um (7,495.4 um2), the third in one of 38.664 x 193.32 um
+(7,474.5 um2). The
 implementation guide, section The compact derivative, gives the plan, and
 the design review its findings C1 to C9.
 
 Result
 ------
 
-The second layout is the derivative's. Its whole sign-off, with
+The third layout is the derivative's. Its whole sign-off, with
 ``--record``, ended::
 
-   pass setup/func/SS: 0.084162 ns (at least 0), u_transform_datapath/twiddle_lane[2].twiddle_imag[2]$_DFF_P_/QN to ...real_by_imag[26]$_DFF_P_/D
-   pass hold/func/FF: 0.011044 ns (at least 0), sample_data[12] to u_sample_ingress/entry[1][12]$_DFFE_PP_/D
-   pass drop/VDD: 1.0304 % (at most 3), 7.21 mV at u_working_memory/u_bank0/u_macro (4.72, 108.96)
-   pass drop/VSS: 1.02 % (at most 3), 7.14 mV at u_working_memory/u_bank3/u_macro (33.998, 137.04)
+   pass setup/func/SS: 0.085496 ns (at least 0), u_squarer/field_imag[19]$_DFF_P_/QN to u_squarer/square_imag[54]$_DFF_P_/D
+   pass hold/func/FF: 0.010232 ns (at least 0), sample_data[6] to u_sample_ingress/entry[0][6]$_DFFE_PP_/D
+   pass drop/VDD: 1.0294 % (at most 3), 7.21 mV at u_working_memory/u_bank0/u_macro (4.72, 108.96)
+   pass drop/VSS: 1.0271 % (at most 3), 7.19 mV at u_working_memory/u_bank3/u_macro (33.944, 137.04)
    SIGNOFF OPEN hurley_ssbi_compact (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold at FF keeps 10.2 ps, 0.2 ps above the margin that the chip keeps, on
+the sample inputs into the ingress registers behind their clock gate. The
+router reads 14.1 ps there, and raising its aim from 12 to 14 ps gained
+sign-off only 0.2 ps in the second layout, so the step lies in the port's
+reference timing rather than in the repair, and it is not closed.
 
 The open item is the gate-level loading run with ``test_mode`` high from
 reset, on the synthesized and the final netlist, with the symptom of the
@@ -30,8 +38,8 @@ the term ``~core_rst_n & test_mode``
 (``Vbench_hurley_ssbi_tb__0__Slow.cpp``), as in every other level
 (``gatesim_test_mode.rst``), so both items stand in ``signoff/pending``
 with the same reason, and ``own-test-mode-netlist`` passes in their
-place. ``record`` had nothing to compare in this run, which wrote the
-level's first rows into ``signoff.csv``.
+place. ``record`` compares nothing in a run with ``--record``, which
+wrote the level's rows into ``signoff.csv``.
 
 Plan against each stage
 -----------------------
@@ -47,45 +55,53 @@ figure, 64.7%, counts the netlist alone, before taps and spares.
      - Plan
      - First layout
      - Second layout
+     - Third layout
    * - floorplan
      - 64.7% (netlist)
      - 65.9%
      - 65.9%
+     - 66.1%
    * - placement
      - about 71%
      - 71.3%, setup +61.3 ps at SS
-     - 71.3%, setup +67.2 ps at SS
+     - 71.3%, +67.2 ps
+     - 71.5%, +80.4 ps
    * - clock tree
      - about 73% with its repair
      - 72.1%
      - 72.1%
+     - 72.2%
    * - timing repair
      -
      - 74.3%
      - 74.4%
+     - 74.1%
    * - global route
      - no overflow, -15 ps or better
      - no overflow, +56.8 ps; first routes 2,001 tracks over on 906 edges, tightest 93%
-     - no overflow, +68.0 ps; first routes 2,590 tracks over on 1,041 edges, tightest 92%
+     - no overflow, +68.0 ps; 2,590 on 1,041, 92%
+     - no overflow, +72.4 ps; 2,993 on 1,190, 92%
    * - detailed route and routed repair
      - about 74%
      - 74.3%, 0 violations, router +58.0 ps and +12.2 ps
-     - 74.4%, 0 violations, router +73.5 ps and +14.1 ps
+     - 74.4%, 0 violations, +73.5 and +14.1 ps
+     - 74.2%, 0 violations, +77.8 and +14.1 ps
    * - sign-off
      - setup 0 or more, hold 10 ps or more
      - +70.4 ps, +10.8 ps
      - +84.2 ps, +11.0 ps
+     - +85.5 ps, +10.2 ps
 
 The block reached 54.6%, 59.4%, 60.0% and 61.8% at the same four stages,
 and its first routes overflowed 1,296 tracks on 556 edges, 86% at the
-tightest. Both layouts of the derivative routed without overflow after
-two extra rounds of global routing. The tightest area lies where the
+tightest. Every layout of the derivative routed without overflow after
+two or three extra rounds of global routing. The tightest area lies where the
 banks' centre channel meets the datapath (around 15 to 23 um across and
 79 to 82 um up).
 
 After placement every band but the banks stands at 71 to 73% in cells,
-taps and spares, and after routing at 74 to 79% (second layout: south
-73.8%, datapath 76.0%, banks 58.6%, canceller 72.2%, north 78.6%). The
+taps and spares, and after routing at 71 to 80% (third layout: south
+74.2%, datapath 75.8%, banks 57.7%, canceller 71.0%, north 79.9%). The
 block's bands stood at 58 to 62% after routing. As in the block, the
 ingress and egress leave the south band, most of the decision FIFO for
 the banks' centre channel.
@@ -95,8 +111,8 @@ multipliers of the transform, the squarer's square and the equalizer
 multiplier, all inside their units, and none of the 100 worst in
 sign-off starts at a fan-out register (own check ``fanout-paths``). In the
 first layout the worst port path, ``decision_ready`` into the egress
-count, kept +72 ps at placement, and in the second no port path is among
-the ten worst.
+count, kept +72 ps at placement, and in the later ones no port path is
+among the ten worst.
 
 Failed runs, causes and fixes
 -----------------------------
@@ -114,7 +130,23 @@ placement's repair is bounded at a fanout of 64. Setup rose to +84.2 ps
 and hold to 11.0 ps in sign-off. The north band still ends at 78.6%,
 because the placer spreads the cells to an even density over the core.
 
-The hand-off read of the second layout fails on one figure: the shift
+Second layout. Its own window check, which ran the kit's deck on the 44
+windows that sign-off's draw left out, failed on window 1,19 at the north
+edge::
+
+   window-drc: window 1,19: 1036 markers, 35 outside the stock rules ['ACTIVE.LUP.1', 'GATE.S.1']
+
+Cut again with 10 um of layout around it, the window still held 33
+GATE.S.1 markers, in three columns at x = 10.62, 10.95 and 16.78 um in the
+core's top row, each where a half-site filler (``FILLERxp5``) abuts an
+``AO32x1``. The same pair abuts 770 times in the other rows without a
+marker. The core had 709 rows, so its top row stood unflipped, where the
+block's 774 rows end on a flipped row. The third layout takes a die of
+716 sites (38.664 x 193.32 um), whose core has 708 rows, and its top row
+is flipped again. Sign-off's own draw never reached that window, so only
+the own check saw the fault.
+
+The hand-off read of the second layout failed on one figure: the shift
 view at SS reads the input setup of ``sample_valid`` 7.5 ps below the
 block's own timing (4,584.9 against 4,592.4 ps). The view's setup arc for
 that pin is 192.0 ps in shift mode and 184.5 ps in the functional view,
@@ -157,31 +189,31 @@ with the same function; its figures are those of that release's run.
      - ``hurley_ssbi_compact``
    * - die (um)
      - 42.228 x 211.14, 8,916.0 um2
-     - 38.718 x 193.59, 7,495.4 um2
+     - 38.664 x 193.32, 7,474.5 um2
    * - core (um2)
      - 8,599.1
-     - 7,205.0
+     - 7,184.6
    * - utilization at the floorplan, placement, clock tree, routing
      - 54.6, 59.4, 60.0, 62.2%
-     - 65.9, 71.3, 72.1, 74.4%
+     - 66.1, 71.5, 72.2, 74.2%
    * - wire length M2 to M7 (um)
      - 25,122, 46,820, 24,238, 34,122, 7,124, 18,320
-     - 22,673, 40,752, 21,017, 28,776, 5,535, 14,201
+     - 22,465, 41,144, 21,737, 28,292, 5,489, 14,111
    * - wire length in all, vias
      - 155,746 um, 261,211
-     - 132,953 um, 258,951
+     - 133,238 um, 258,555
    * - setup at SS, hold at FF (ps)
      - +74.2, +12.1
-     - +84.2, +11.0
+     - +85.5, +10.2
    * - static drop, VDD and VSS
      - 1.09% and 0.98%
-     - 1.03% and 1.02%
+     - 1.03% and 1.03%
    * - power on the workload at TT (mW)
      - 41.3
-     - 41.2
+     - 41.1
    * - placed cells, without the spares
      - 27,150
-     - 27,257, 26,942
+     - 26,885, 26,570
    * - SLVT share
      - 0%
      - 0%
@@ -190,12 +222,15 @@ with the same function; its figures are those of that release's run.
      - 315 in 21 groups, 40.1 um2
    * - clock skew, port skew (ps)
      - 17.8, 8.4
-     - 15.3, 8.7
+     - 14.5, 7.2
 
 Unchecked
 ---------
 
 - No limit holds the bands after routing.
+- Hold at FF keeps only 0.2 ps beyond the chip's 10 ps, and the step
+  between the router's and sign-off's figure on the sample inputs is not
+  explained.
 - The decision FIFO's place in the banks' channel was read from the
   placement, not changed.
 - The shift view's step on ``sample_valid`` has no found cause.
