@@ -1150,7 +1150,9 @@ after routing, as planned. The first layout read 10.8 ps of hold at FF in
 sign-off against the router's 12.2, so the derivative's routed hold repair
 aims at 14 ps, 2 ps more than the block's, which gained sign-off little.
 The second layout's own window check found the top-row fault that set the
-even row count.
+even row count. The third layout's window check still finds 11 GATE.S.1
+markers inside a row in window 1,18, so the row count was not the whole
+cause, and that fault is open.
 
 Make and CI
 ~~~~~~~~~~~

@@ -720,20 +720,21 @@ The compact derivative
 ----------------------
 
 ``hurley_ssbi_compact`` carries the function of ``hurley_ssbi_clip``
-(CLIPPED_SYMBOLS included) at 1.0 GHz in a strip of 38.718 x 193.59 um,
+(CLIPPED_SYMBOLS included) at 1.0 GHz in a strip of 38.664 x 193.32 um,
 16% smaller than the block. ``make handoff-compact`` builds its views in
 ``build/compact/handoff/`` with the file names above and
 ``spare_cells.txt``, and ``make handoff-read-compact`` reads them back.
-Figures come from the run ``compact_second`` in ``runs/compact.rst``.
+Figures come from the run ``compact_third`` in ``runs/compact.rst`` and
+the views of its layout.
 
 Placement in the row. You place every copy in R0 at a pitch of exactly
-38.718 um (717 sites of 0.054 um), 193.59 um tall (717 rows of 0.27 um),
+38.664 um (716 sites of 0.054 um), 193.32 um tall (716 rows of 0.27 um),
 with its south edge on the spine side. The pins keep the block's order,
-edges, layer and depth, spread over the narrower core: 0.607 um apart on
+edges, layer and depth, spread over the narrower core: 0.606 um apart on
 the south edge and 0.348 um on the north edge. The abstract obstructs M1
 to M9 over the whole outline, as the block's does.
 
-Supply. The M9 supply pins run from y = 1.071 to y = 192.519 um:
+Supply. The M9 supply pins run from y = 1.071 to y = 192.249 um:
 
 .. list-table::
    :header-rows: 1
@@ -741,21 +742,21 @@ Supply. The M9 supply pins run from y = 1.071 to y = 192.519 um:
    * - Net
      - x from the west edge (um)
    * - VSS
-     - 6.780 to 8.380
+     - 6.766 to 8.366
    * - VDD
-     - 9.380 to 10.980
+     - 9.366 to 10.966
    * - VSS
-     - 26.139 to 27.739
+     - 26.098 to 27.698
    * - VDD
-     - 28.739 to 30.339
+     - 28.698 to 30.298
 
-The pairs repeat every 19.359 um, half the width, so a row of derivatives
+The pairs repeat every 19.332 um, half the width, so a row of derivatives
 presents one M9 grid of that pitch, which your straps must match. The
 block's grid has a pitch of 21.114 um, so block and derivative cannot
 share a row. The derivative's own grid drops 7.2 mV (1.03%) on VDD, at
-bank 0, and 7.1 mV (1.02%) on VSS, at bank 3, with ideal sources on its
-M9 pins and the workload power at TT (41.2 mW). Your grid must hold the
-drop at its M9 pins within the rest, 1.97% on VDD and 1.98% on VSS.
+bank 0, and 7.2 mV (1.03%) on VSS, at bank 3, with ideal sources on its
+M9 pins and the workload power at TT (41.1 mW). Your grid must hold the
+drop at its M9 pins within the rest, 1.97% on each rail.
 
 Clocks. Insertion delay, functional mode, from the clock pin, in ps:
 
@@ -771,39 +772,39 @@ Clocks. Insertion delay, functional mode, from the clock pin, in ps:
    * - core_clk
      - SS
      - 4,233 registers
-     - 161.3
-     - 179.5
-     - 216.8
+     - 155.2
+     - 175.1
+     - 207.2
    * - core_clk
      - SS
      - 12 SRAM clock pins
-     - 174.3
-     - 197.5
-     - 217.5
+     - 167.2
+     - 188.2
+     - 207.8
    * - core_clk
      - TT
      - 4,233 registers
-     - 119.3
-     - 133.7
-     - 161.0
+     - 116.0
+     - 130.9
+     - 152.6
    * - core_clk
      - FF
      - 4,233 registers
-     - 94.5
-     - 107.6
-     - 128.9
+     - 91.9
+     - 106.0
+     - 121.5
    * - fab_clk
      - SS
      - 88 registers
-     - 52.9
-     - 58.2
-     - 63.2
+     - 50.0
+     - 55.0
+     - 60.2
    * - fab_clk
      - FF
      - 88 registers
-     - 31.8
-     - 34.7
-     - 38.0
+     - 30.4
+     - 33.3
+     - 36.7
 
 Port timing. The budgets are the block's: 450 ps on samples and
 decisions, 1.1 ns on AHB-Lite. Port slack of the block timed from its
@@ -818,25 +819,23 @@ views' netlist, SPEF and constraints, worst of each kind, in ps:
      - Output setup
      - Output hold
    * - SS
-     - 142.4
-     - 35.7
-     - 177.7
-     - 54.6
+     - 131.1
+     - 30.0
+     - 195.4
+     - 54.8
    * - TT
-     - 255.1
-     - 19.7
-     - 279.8
-     - 33.9
+     - 248.4
+     - 17.2
+     - 295.1
+     - 30.6
    * - FF
-     - 312.3
-     - 11.7
-     - 337.6
-     - 21.8
+     - 310.9
+     - 11.0
+     - 350.9
+     - 16.7
 
-The functional views read the same within 0.9 ps. The shift view at SS
-reads the input setup of ``sample_valid`` 7.5 ps lower than the block
-(4,584.9 against 4,592.4 ps), so it is pessimistic there. The sample
-port's hold binds at FF, as in the block.
+Every view reads the same as the block within 0.9 ps. The sample port's
+hold binds at FF, as in the block.
 
 Scan. The eight chains keep their ports and clocks. Their lengths are in
 ``scan_chains.txt`` (seven core_clk chains of 603 flops and the fab_clk
@@ -873,4 +872,4 @@ To use one, take its input off the tie net, wire it, and keep its
 neighbours tied. A spare flop that takes a clock must be placed on a
 chain, or be listed as unscanned, before the scan patterns are made
 again. The spares do not count toward the requirements' size estimate:
-the derivative has 27,257 placed cells, 26,942 without the spares.
+the derivative has 26,885 placed cells, 26,570 without the spares.

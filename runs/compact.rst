@@ -146,6 +146,17 @@ block's 774 rows end on a flipped row. The third layout takes a die of
 is flipped again. Sign-off's own draw never reached that window, so only
 the own check saw the fault.
 
+Third layout. Its own window check still fails, on window 1,18 below the
+north band::
+
+   window-drc: window 1,18: 1102 markers, 11 outside the stock rules ['GATE.S.1']
+   window-drc FAIL: 11 markers in 1 rules outside the stock ones: GATE.S.1 (11)
+
+The markers stand in one column at x = 10.24 um, y = 175.2 to 175.5 um,
+inside a row, so the unflipped top row was not the whole cause. The cells
+there were not yet traced, and the fault is open. The other ten own
+checks and the spare check pass (11 of 12), the hand-off read included.
+
 The hand-off read of the second layout failed on one figure: the shift
 view at SS reads the input setup of ``sample_valid`` 7.5 ps below the
 block's own timing (4,584.9 against 4,592.4 ps). The view's setup arc for
@@ -155,9 +166,9 @@ other arc of the shift view equals the functional view's. The block's
 timing gives the same path with the case analysis of the shift mode
 removed, and the clock gate's enable keeps 4,727 ps, so neither explains
 the step. The view is pessimistic there, by 7.5 ps at 4,585 ps of slack
-in the 100 MHz shift mode, and the miss stands in ``signoff/pending``
-under ``own-handoff-read``. The read compares only each kind's worst
-port, so the views of the released levels were not searched for the same
+in the 100 MHz shift mode. The third layout's views read every figure
+within 0.9 ps of the block, so no row stands for it. The read compares
+only each kind's worst port, so the views were not searched for the same
 step on other ports.
 
 Checks seen to fail
@@ -224,16 +235,60 @@ with the same function; its figures are those of that release's run.
      - 17.8, 8.4
      - 14.5, 7.2
 
+Released levels
+---------------
+
+The derivative changed shared scripts (floorplan, placement, set-up and
+checks), each new branch taken only where a level's settings ask for it.
+Rebuilt with the scripts of commit 11c58ee, the four released levels came
+out byte-identical to the release 1.2 run (SHA-256, first 16 digits; the
+GDS without its write times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.def``
+     - ``final.v``
+     - ``final_physical.v``
+     - ``final.gds``
+   * - ``hurley_ssbi``
+     - dd584c7d09415d77
+     - ba29576ca59e3b8d
+     - ac8a09ae8ae014d8
+     - 21f58952c37eeafd
+   * - ``hurley_ssbi_1g2``
+     - 803eb204ab284327
+     - 45fd4d0f215a74e6
+     - a21bc4160bc4b9ec
+     - ceb77f58eaa2cf89
+   * - ``hurley_ssbi_clip``
+     - 120b2d01bd0c75f1
+     - 08e63737c864dadc
+     - fce907018da09317
+     - 930b181289f02797
+   * - ``hurley_ssbi_1g2_clip``
+     - e35b3736ab1065fc
+     - ccef20653ea12736
+     - d6a37a5970e1a39d
+     - f38c8438c1f361c0
+
+Their sign-off was not run again this time, so their sign-off figures
+rest on the byte-identical layouts.
+
 Unchecked
 ---------
 
+- The third layout holds 11 GATE.S.1 markers in window 1,18, which
+  sign-off's draw does not reach; their cause is not found.
 - No limit holds the bands after routing.
 - Hold at FF keeps only 0.2 ps beyond the chip's 10 ps, and the step
   between the router's and sign-off's figure on the sample inputs is not
   explained.
 - The decision FIFO's place in the banks' channel was read from the
   placement, not changed.
-- The shift view's step on ``sample_valid`` has no found cause.
+- The second layout's shift-view step on ``sample_valid`` has no found
+  cause.
 - The six planted faults of the counter run at level ``hurley_ssbi_clip``
   on the same sources and bench; the derivative's configuration does not
   list them.

@@ -51,7 +51,7 @@ builds; it has not yet been through a release run.
 | Cells moved, cells added | 0, at most 940 | | | 0, 435 | 0, 381 | |
 | Placed cells | | 26,804 | 26,849 | 27,150 | 27,142 | 26,885 (26,570 without spares) |
 | Power on the workload at TT (mW) | | 41.2 | 49.6 | 41.3 | 49.6 | 41.1 |
-| Own sign-off checks | all pass | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | OWNCHECKS |
+| Own sign-off checks | all pass | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 11 of 12, window-drc fails |
 
 No level is signed off. Every verdict is SIGNOFF OPEN on one check, the
 gate-level loading run with `test_mode` high from reset, which fails on
@@ -77,7 +77,7 @@ views within 0.4 ps of the block.
 The compact derivative closes within 7,500 um2 at 1.0 GHz with every
 other sign-off check passed, its placed netlist proved equal to the
 patched RTL, and 315 spare cells held to their places
-(`runs/compact.rst`). Its hand-off views are built by `make
+(`runs/compact.rst`), but one design rule window of its own check fails. Its hand-off views are built by `make
 handoff-compact` and read back by `make handoff-read-compact`.
 
 Open, or resting on estimates (detail in `doc/verification.rst` and
@@ -86,9 +86,9 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
 - the gate-level test-mode items above (tool)
 - release 1.3: no `make signoff` of the five levels from a fresh clone
   and no `signoff run --release` of the derivative has been run yet
-- the derivative's shift view at SS reads the input setup of
-  `sample_valid` 7.5 ps below the block's own timing, which is
-  pessimistic and has no found cause; it stands in `signoff/pending`
+- the derivative's own window check fails on window 1,18: 11 GATE.S.1
+  markers in one column inside a row, which sign-off's draw does not
+  reach and whose cause is not found (`runs/compact.rst`)
 - no limit holds the derivative's bands after routing (71 to 80%)
 - the derivative's hold at FF keeps 10.2 ps, 0.2 ps beyond the chip's
   margin, and the step from the router's 14.1 ps on the sample inputs is
@@ -119,8 +119,8 @@ It runs the model and unit tests, the testbench with coverage and mutants
 under the sign-off command, synthesis, placement, equivalence and the early
 sign-off of both grades, the patched copy's model tests, bench and
 synthesized equivalence, and the compact derivative's placement,
-equivalence, early sign-off and floorplan check. It took CITIME on a
-clean checkout of commit CICOMMIT.
+equivalence, early sign-off and floorplan check. It took 8 minutes 3 seconds on a
+clean checkout of commit ca0c3f0.
 
 ```
 make signoff
