@@ -295,7 +295,7 @@ findings and their fixes follow.
        21.114 um pitch and the chip's share of the drop, which differ for
        the derivative.
      - high
-     - The guide gives the derivative's M9 pins, its pitch of 19.359 um,
+     - The guide gives the derivative's M9 pins, its pitch of 19.332 um,
        its drop from sign-off and the chip's share, and that the block
        and the derivative cannot share a row.
      - sign-off ``ir`` of ``hurley_ssbi_compact``, ``make
