@@ -423,6 +423,33 @@ if {$spare_pattern ne ""} {
       [expr {[llength $faults] ? ", faults: [lrange $faults 0 3]" : ""}]]
 }
 
+# Edge rows: where the level keeps its bare row edges for taps and fillers, no other cell may stand on one,
+# since a single gate that ends short of both neighbours' gates there breaks the deck's gate pitch check
+if {[info exists edge_fill_rows] && $edge_fill_rows} {
+  set edges [bare_row_edges]
+  set offenders {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set inst_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach edge $edges {
+      if {[overlap $inst_box $edge]} {
+        lappend offenders "[$inst getName] ([[$inst getMaster] getName])"
+        break
+      }
+    }
+  }
+  set length 0.0
+  foreach edge $edges {
+    set length [expr {$length + [microns [expr {[lindex $edge 2] - [lindex $edge 0]}]]}]
+  }
+  verdict edge-rows [expr {[llength $edges] > 0 && [llength $offenders] == 0}] \
+    [format "%d bare row edges, %.1f um, %d other cells on them%s" [llength $edges] $length [llength $offenders] \
+      [expr {[llength $offenders] ? ": [lrange $offenders 0 3]" : ""}]]
+}
+
 puts "floorplan checks on $checked_stage: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

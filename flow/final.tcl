@@ -5,6 +5,19 @@ source_settings final
 set ::clock_tree_built 1
 open_stage eco
 
+# Give the bare row edges back to the fillers, where the floorplan kept them from every other cell by hard
+# placement blockages: left empty, they would bare the next row's gate ends instead
+if {[info exists edge_fill_rows] && $edge_fill_rows} {
+  set freed 0
+  foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+      incr freed
+    }
+  }
+  puts "edges: $freed hard placement blockages on the bare row edges removed for the fillers"
+}
+
 # Fill every row, keeping the taps
 filler_placement $fill_cells
 check_placement -verbose

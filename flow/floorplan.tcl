@@ -372,6 +372,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# Fill-only edge rows, where the settings ask: each bare row edge gets hard placement blockages one row high
+# between the taps and end caps that already stand on it, so that only taps and fillers, whose gates all end
+# alike, stand there
+if {[info exists edge_fill_rows] && $edge_fill_rows} {
+  set edge_length 0.0
+  set blockages 0
+  set edges [bare_row_edges]
+  foreach edge $edges {
+    lassign $edge x1 y1 x2 y2
+    set taken {}
+    foreach inst [[block] getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$box yMin] < $y2 && $y1 < [$box yMax] && [$box xMin] < $x2 && $x1 < [$box xMax]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+    set x $x1
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $x2 $x2]]] {
+      lassign $span t1 t2
+      if {$t1 > $x} {
+        odb::dbBlockage_create [block] $x $y1 $t1 $y2
+        incr blockages
+      }
+      set x [expr {max($x, $t2)}]
+    }
+    set edge_length [expr {$edge_length + [microns [expr {$x2 - $x1}]]}]
+  }
+  puts [format "edges: %d bare row edges, %.1f um of rows kept for taps and fillers, %d blockages" [llength $edges] $edge_length $blockages]
+}
+
 # Spare cells, where the settings give them: groups of gates and flops in a grid over the core, each cell's
 # inputs on the group's tie cell and its outputs open, placed and fixed before global placement and kept
 # untouched by later stages, so that a later fix can be made in metal alone

@@ -33,6 +33,44 @@ proc dbu {value} {
   return [expr {round($value * [[block] getDbUnitsPerMicron])}]
 }
 
+# The bare row edges: the parts of each row whose lower or upper side no other row abuts (the core's top and
+# bottom, and the rows cut around the macros), in database units. The cells' gates end up to 1.5 nm apart from
+# one master to another; where rows abut, the gates of the two rows merge and the ends are hidden, but on a
+# bare edge a single gate that ends short of both neighbours' gates does not shield them from each other in
+# the deck's gate pitch check (GATE.S.1), which then reads an 88 nm gap.
+proc bare_row_edges {} {
+  set row_boxes {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set edges {}
+  foreach box $row_boxes {
+    lassign $box x1 y1 x2 y2
+    foreach y_probe [list [expr {$y1 - 1}] [expr {$y2 + 1}]] {
+      set covered {}
+      foreach other $row_boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$oy1 < $y_probe && $y_probe < $oy2 && $ox1 < $x2 && $x1 < $ox2} {
+          lappend covered [list [expr {max($ox1, $x1)}] [expr {min($ox2, $x2)}]]
+        }
+      }
+      set x $x1
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span c1 c2
+        if {$c1 > $x} {
+          lappend edges [list $x $y1 $c1 $y2]
+        }
+        set x [expr {max($x, $c2)}]
+      }
+      if {$x < $x2} {
+        lappend edges [list $x $y1 $x2 $y2]
+      }
+    }
+  }
+  return [lsort -unique $edges]
+}
+
 # Tell whether a macro master has its signal pins on its west edge when unturned
 proc pins_on_west {master} {
   set sum 0.0

@@ -61,3 +61,10 @@ set place_max_fanout 64
 # at FF in sign-off against the router's 12.2, on sample_data into the ingress registers behind their clock
 # gate, and the chip keeps 10 ps
 set eco_hold_margin 14
+
+# Bare row edges kept for taps and fillers: the third layout's own window check found GATE.S.1 above a table
+# macro's keep-out, where a half-site filler stood between a BUFx2 and an INVx3 whose gates reach 0.5 nm
+# further at that row's bare lower side, and the deck read an 88 nm gate gap there. Each row side that no
+# other row abuts gets a hard placement blockage one row high, so that only taps and fillers, whose gates all
+# end alike, stand on it; floorplan-check 'edge-rows' holds it.
+set edge_fill_rows 1
