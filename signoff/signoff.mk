@@ -46,9 +46,11 @@ ci:
 # Whole sign-off of the routed and streamed layout, rebuilt first; it takes about fifteen minutes. A run waits for
 # any other sign-off run to end, so that only one runs at a time. make signoff signs off each level in turn.
 .PHONY: signoff signoff-full
+# A sign-off run in progress, other than a make whose own command line holds the words
+SIGNOFF_RUNNING = ps -eo comm=,args= | awk '$$1 != "make" && /signoff [r]un/ { found = 1 } END { exit !found }'
 signoff-full: final
-	@if pgrep -f "signoff [r]un" > /dev/null; then echo "signoff-full: waiting for another sign-off run to end"; fi
-	@while pgrep -f "signoff [r]un" > /dev/null; do sleep 20; done
+	@if $(SIGNOFF_RUNNING); then echo "signoff-full: waiting for another sign-off run to end"; fi
+	@while $(SIGNOFF_RUNNING); do sleep 20; done
 	$(SIGNOFF_RUN) -v --out $(BUILD)/signoff-full
 
 signoff: signoff-full
