@@ -889,6 +889,16 @@ the core's top edge (``runs/compact.rst``). The widest such strip within
 ``flow/settings/hurley_ssbi_compact.tcl`` fixes the width, which the
 floorplan check holds to the setting of 65% within half a point.
 
+Bare row edges. The even row count was not the whole cause: the cells'
+gates end up to 1.5 nm apart from one master to another, and on any row
+side that no other row abuts (the core's top and bottom, and the rows cut
+around the macros) a single gate that ends short of both neighbours' gates
+breaks GATE.S.1 in the same way. The derivative keeps each such edge, one
+row high (10 edges, 175.8 um of rows, 0.7% of the core), for taps and
+fillers, whose gates all end alike: hard placement blockages hold the
+other cells off from the floorplan on, and the final stage takes them off
+before the fill. The floorplan check ``edge-rows`` holds it.
+
 Bands
 ~~~~~
 
@@ -1139,20 +1149,18 @@ spares, which do not count toward the specification's size estimate.
 Result
 ~~~~~~
 
-The third layout is the derivative's (``runs/compact.rst``). Its sign-off
-reads setup +85.5 ps at SS and hold +10.2 ps at FF, on the sample inputs
-into the ingress registers behind their clock gate, a drop of 1.03% on
-each rail, 41.1 mW on the workload, 0% SLVT, and 26,885 placed cells,
-26,570 without the spares. It ends SIGNOFF OPEN on the gate-level
+The fourth layout is the derivative's (``runs/compact.rst``). Its sign-off
+reads setup +76.0 ps at SS and hold +13.4 ps at FF, a drop of 1.03% on
+each rail, 41.2 mW on the workload, 0% SLVT, and 27,133 placed cells,
+26,818 without the spares. It ends SIGNOFF OPEN on the gate-level
 test-mode items alone. Utilization was 66.1% at the floorplan with taps
-and spares, 71.5% after placement, 72.2% after the clock tree and 74.2%
+and spares, 71.5% after placement, 72.2% after the clock tree and 74.5%
 after routing, as planned. The first layout read 10.8 ps of hold at FF in
 sign-off against the router's 12.2, so the derivative's routed hold repair
-aims at 14 ps, 2 ps more than the block's, which gained sign-off little.
-The second layout's own window check found the top-row fault that set the
-even row count. The third layout's window check still finds 11 GATE.S.1
-markers inside a row in window 1,18, so the row count was not the whole
-cause, and that fault is open.
+aims at 14 ps, 2 ps more than the block's. The second layout's own window
+check found the top-row fault that set the even row count, and the third
+layout's found the same fault above a table macro's keep-out, which set
+the bare row edges.
 
 Make and CI
 ~~~~~~~~~~~
@@ -1292,3 +1300,10 @@ the floorplan and scan targets, and prints one line for each:
    * - layers
      - signals are limited to M2 to M7, in the database and the settings,
        and the supply pins are on M9
+   * - spares
+     - where a level has spare cells: every group complete, fixed,
+       untouchable, tied and unloaded at its floorplan place, and every
+       standard cell within the level's reach of a group
+   * - edge-rows
+     - where a level keeps its bare row edges for fillers: no cell but a
+       tap or a filler stands on a row side that no other row abuts

@@ -724,7 +724,7 @@ The compact derivative
 16% smaller than the block. ``make handoff-compact`` builds its views in
 ``build/compact/handoff/`` with the file names above and
 ``spare_cells.txt``, and ``make handoff-read-compact`` reads them back.
-Figures come from the run ``compact_third`` in ``runs/compact.rst`` and
+Figures come from the run ``compact_fourth`` in ``runs/compact.rst`` and
 the views of its layout.
 
 Placement in the row. You place every copy in R0 at a pitch of exactly
@@ -755,7 +755,7 @@ presents one M9 grid of that pitch, which your straps must match. The
 block's grid has a pitch of 21.114 um, so block and derivative cannot
 share a row. The derivative's own grid drops 7.2 mV (1.03%) on VDD, at
 bank 0, and 7.2 mV (1.03%) on VSS, at bank 3, with ideal sources on its
-M9 pins and the workload power at TT (41.1 mW). Your grid must hold the
+M9 pins and the workload power at TT (41.2 mW). Your grid must hold the
 drop at its M9 pins within the rest, 1.97% on each rail.
 
 Clocks. Insertion delay, functional mode, from the clock pin, in ps:
@@ -772,39 +772,39 @@ Clocks. Insertion delay, functional mode, from the clock pin, in ps:
    * - core_clk
      - SS
      - 4,233 registers
-     - 155.2
-     - 175.1
-     - 207.2
+     - 159.6
+     - 179.0
+     - 227.2
    * - core_clk
      - SS
      - 12 SRAM clock pins
-     - 167.2
-     - 188.2
-     - 207.8
+     - 174.5
+     - 200.1
+     - 227.9
    * - core_clk
      - TT
      - 4,233 registers
-     - 116.0
-     - 130.9
-     - 152.6
+     - 120.2
+     - 133.6
+     - 168.0
    * - core_clk
      - FF
      - 4,233 registers
-     - 91.9
-     - 106.0
-     - 121.5
+     - 95.6
+     - 107.8
+     - 135.0
    * - fab_clk
      - SS
      - 88 registers
-     - 50.0
-     - 55.0
-     - 60.2
+     - 49.8
+     - 54.5
+     - 59.4
    * - fab_clk
      - FF
      - 88 registers
-     - 30.4
-     - 33.3
-     - 36.7
+     - 30.3
+     - 33.1
+     - 36.0
 
 Port timing. The budgets are the block's: 450 ps on samples and
 decisions, 1.1 ns on AHB-Lite. Port slack of the block timed from its
@@ -819,20 +819,20 @@ views' netlist, SPEF and constraints, worst of each kind, in ps:
      - Output setup
      - Output hold
    * - SS
-     - 131.1
-     - 30.0
-     - 195.4
-     - 54.8
+     - 124.2
+     - 28.2
+     - 172.1
+     - 58.4
    * - TT
-     - 248.4
-     - 17.2
-     - 295.1
-     - 30.6
+     - 241.6
+     - 21.5
+     - 278.5
+     - 35.1
    * - FF
-     - 310.9
-     - 11.0
-     - 350.9
-     - 16.7
+     - 296.8
+     - 13.2
+     - 339.7
+     - 21.2
 
 Every view reads the same as the block within 0.9 ps. The sample port's
 hold binds at FF, as in the block.
@@ -872,4 +872,4 @@ To use one, take its input off the tie net, wire it, and keep its
 neighbours tied. A spare flop that takes a clock must be placed on a
 chain, or be listed as unscanned, before the scan patterns are made
 again. The spares do not count toward the requirements' size estimate:
-the derivative has 26,885 placed cells, 26,570 without the spares.
+the derivative has 27,133 placed cells, 26,818 without the spares.

@@ -771,7 +771,10 @@ and at its floorplan place, every standard cell within 20 um of a group),
 and ``handoff-read`` reads the derivative's hand-off views back. The
 scan-shift check leaves the spare flops out of its count, since they
 stand on no chain, and the window check takes every window of the
-derivative that sign-off's draw left out (``--undrawn``).
+derivative that sign-off's draw left out (``--undrawn``). On the
+derivative's fourth layout all twelve passed (run ``compact_fourth``),
+the window check over 44 windows; on its third, the window check failed
+on GATE.S.1 at a bare row edge (``runs/compact.rst``).
 
 The window check cuts each window with 1 um of layout around it. The rows
 hold taps about 25 um apart, so a window between tap columns has no tap

@@ -1,39 +1,42 @@
 The compact derivative
 ======================
 
-Runs ``compact_first``, ``compact_second`` and ``compact_third`` laid out
-``hurley_ssbi_compact``, the function of ``hurley_ssbi_clip`` at 1.0 GHz in
+Runs ``compact_first``, ``compact_second``, ``compact_third`` and
+``compact_fourth`` laid out ``hurley_ssbi_compact``, the function of ``hurley_ssbi_clip`` at 1.0 GHz in
 a strip of at most 7,500 um2 with 21 groups of spare cells, on
 2026-12-23, from the plan of commit 37efcdf on, with four threads for
 each tool and eight for detailed routing. The first two stood in a die of
-38.718 x 193.59 um (7,495.4 um2), the third in one of 38.664 x 193.32 um
-(7,474.5 um2). The
+38.718 x 193.59 um (7,495.4 um2), the third and fourth in one of
+38.664 x 193.32 um (7,474.5 um2). The
 implementation guide, section The compact derivative, gives the plan, and
 the design review its findings C1 to C9.
 
 Result
 ------
 
-The third layout is the derivative's. Its whole sign-off, with
-``--record``, ended::
+The fourth layout, of commit 38d1be2, is the derivative's. Its whole
+sign-off, with ``--record``, ended::
 
-   pass setup/func/SS: 0.085496 ns (at least 0), u_squarer/field_imag[19]$_DFF_P_/QN to u_squarer/square_imag[54]$_DFF_P_/D
-   pass hold/func/FF: 0.010232 ns (at least 0), sample_data[6] to u_sample_ingress/entry[0][6]$_DFFE_PP_/D
+   pass setup/func/SS: 0.07598 ns (at least 0), u_transform_datapath/twiddle_lane[1].twiddle_real[3]$_DFF_P_/QN to u_transform_datapath/twiddle_lane[1].u_multiplier/real_by_real[27]$_DFF_P_/D
+   pass hold/func/FF: 0.013354 ns (at least 0), u_squarer/intensity_delay[50]$_DFF_P_/QN to u_transform_datapath/scaled_imag[5]$_DFF_P_/SI
    pass drop/VDD: 1.0294 % (at most 3), 7.21 mV at u_working_memory/u_bank0/u_macro (4.72, 108.96)
-   pass drop/VSS: 1.0271 % (at most 3), 7.19 mV at u_working_memory/u_bank3/u_macro (33.944, 137.04)
+   pass drop/VSS: 1.0273 % (at most 3), 7.19 mV at u_working_memory/u_bank3/u_macro (33.944, 137.04)
    SIGNOFF OPEN hurley_ssbi_compact (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Hold at FF keeps 10.2 ps, 0.2 ps above the margin that the chip keeps, on
-the sample inputs into the ingress registers behind their clock gate. The
-router reads 14.1 ps there, and raising its aim from 12 to 14 ps gained
-sign-off only 0.2 ps in the second layout, so the step lies in the port's
-reference timing rather than in the repair, and it is not closed.
+Hold at FF keeps 13.4 ps, on a scan input inside the core. The third
+layout's binding path, ``sample_data`` into the ingress registers behind
+their clock gate, read 10.2 ps in sign-off against the router's 14.1 ps;
+the fourth layout's own port check (``handoff-read``) gives the
+figures of that port kind. The step between the router and sign-off on
+that path was not explained in the third layout, and was not looked at
+again in the fourth.
 
 The open item is the gate-level loading run with ``test_mode`` high from
 reset, on the synthesized and the final netlist, with the symptom of the
 other levels (``sample_ready still low 110 cycles after core_rst_n rose
-in test mode``). The simulator's generated code for both netlists assigns
-the term ``~core_rst_n & test_mode``
+in test mode``). In the fourth layout's run, as in the third's, the
+simulator's generated code for both netlists assigns the term
+``~core_rst_n & test_mode``
 (``VdfgRegularize_h3c88b5b3_0_3``) only in its settle code
 (``Vbench_hurley_ssbi_tb__0__Slow.cpp``), as in every other level
 (``gatesim_test_mode.rst``), so both items stand in ``signoff/pending``
@@ -56,41 +59,49 @@ figure, 64.7%, counts the netlist alone, before taps and spares.
      - First layout
      - Second layout
      - Third layout
+     - Fourth layout
    * - floorplan
      - 64.7% (netlist)
      - 65.9%
      - 65.9%
+     - 66.1%
      - 66.1%
    * - placement
      - about 71%
      - 71.3%, setup +61.3 ps at SS
      - 71.3%, +67.2 ps
      - 71.5%, +80.4 ps
+     - 71.5%, +71.2 ps
    * - clock tree
      - about 73% with its repair
      - 72.1%
      - 72.1%
+     - 72.2%
      - 72.2%
    * - timing repair
      -
      - 74.3%
      - 74.4%
      - 74.1%
+     - 74.5%
    * - global route
      - no overflow, -15 ps or better
      - no overflow, +56.8 ps; first routes 2,001 tracks over on 906 edges, tightest 93%
      - no overflow, +68.0 ps; 2,590 on 1,041, 92%
      - no overflow, +72.4 ps; 2,993 on 1,190, 92%
+     - no overflow, +58.6 ps; 2,495 on 1,000 (tightest not read)
    * - detailed route and routed repair
      - about 74%
      - 74.3%, 0 violations, router +58.0 ps and +12.2 ps
      - 74.4%, 0 violations, +73.5 and +14.1 ps
      - 74.2%, 0 violations, +77.8 and +14.1 ps
+     - 74.5%, 0 violations, +68.2 and +14.1 ps
    * - sign-off
      - setup 0 or more, hold 10 ps or more
      - +70.4 ps, +10.8 ps
      - +84.2 ps, +11.0 ps
      - +85.5 ps, +10.2 ps
+     - +76.0 ps, +13.4 ps
 
 The block reached 54.6%, 59.4%, 60.0% and 61.8% at the same four stages,
 and its first routes overflowed 1,296 tracks on 556 edges, 86% at the
@@ -153,9 +164,54 @@ north band::
    window-drc FAIL: 11 markers in 1 rules outside the stock ones: GATE.S.1 (11)
 
 The markers stand in one column at x = 10.24 um, y = 175.2 to 175.5 um,
-inside a row, so the unflipped top row was not the whole cause. The cells
-there were not yet traced, and the fault is open. The other ten own
-checks and the spare check pass (11 of 12), the hand-off read included.
+in row 645, the first row above the keep-out of the table macro
+``u_canceller/u_spectrum1/u_macro``, whose rows below are cut. The other
+ten own checks and the spare check pass (11 of 12), the hand-off read
+included.
+
+Cause. The deck's GATE.S.1 takes the projected space between gates below
+100 nm, leaves out the 34 nm of the regular pitch, and reports the rest.
+Row 645 holds a ``BUFx2``, a half-site filler and an ``INVx3`` there, each
+with its gate, so the gates stand at the regular pitch. But the cells'
+gates end up to 1.5 nm apart from one master to another: read from the
+kit's layouts, the filler's gate runs from -5 to 275 nm in its own frame,
+and the ``BUFx2``'s and ``INVx3``'s to 275.5 nm. Where rows abut, the gates
+of two rows merge and the ends are hidden. Row 645 is flipped, so the
+cells' upper ends face its lower side, where no row continues over the
+macro's keep-out. There the filler's shorter gate does not shield the
+two longer ones from each other, and the deck reads the 88 nm between
+them. The rule alone, run on the whole GDS (gates and fins only, 49 s),
+found this one column and nothing else in the derivative, and nothing in
+any of the four released levels. The second layout's top-row fault was the
+same effect at the core's top edge.
+
+Fix. Each row side that no other row abuts (the core's top and bottom, and
+the rows cut around the macros: 10 edges, 175.8 um of rows) gets hard
+placement blockages one row high, between the taps and end caps that stand
+there, from the floorplan on; the final stage takes them off before the
+fill, so that only taps and fillers, whose gates all end alike, stand on a
+bare edge (setting ``edge_fill_rows``, used by the derivative alone). A
+first try that left those rows empty bared the next rows' gate ends
+instead, and the rule found 121 markers over 13 columns; with the rows
+filled it finds none. The floorplan check ``edge-rows`` holds the rule:
+no cell but a tap or a filler on a bare edge.
+
+Fourth layout. The same floorplan with the bare edges kept for taps and
+fillers, which take 0.3 points of utilization from the cells. Sign-off
+reads +76.0 ps of setup at SS and +13.4 ps of hold at FF. ``make
+own-checks-compact`` passed 12 of 12 in 25 minutes::
+
+   window-drc PASS: 44 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   read-handoff PASS: 10 sessions, 10 warnings, no error
+   utilization PASS: 74.53% of the core in cells, taps and macros (64.86% at the floorplan)
+   fanout-paths PASS: none of the 100 worst setup paths (down to 105.9 ps) starts at one of the 297 fan-out registers
+   own-checks: 12 passed, 0 failed
+
+The other eight: scan-shift (8 chains, 4,307 flops), reset-unknown,
+test-mode-netlist, slvt-share (0%), loop-latency (10 cycles), pin-sides,
+scan-out-slack (+307.9 ps) and spare-cells (18.8 um reach). The hand-off
+read gives the sample port's hold at FF as 13.2 ps, the view and the
+block alike, where the third layout read 11.0 ps.
 
 The hand-off read of the second layout failed on one figure: the shift
 view at SS reads the input setup of ``sample_valid`` 7.5 ps below the
@@ -185,12 +241,18 @@ Checks seen to fail
 - The equivalence proof of the placed netlist failed (not equivalent)
   when a spare XOR's output was put on an input of a register-bank gate.
 - The own window check failed on a missing sign-off drc folder.
+- The floorplan check ``edge-rows`` failed on the third layout's placed
+  database: ``10 bare row edges, 175.8 um, 153 other cells on them``.
+- The sign-off wait of ``make signoff-full`` never ended when the sign-off
+  command was given on make's command line, since it matched its own make;
+  it now skips make processes.
 
 Before and after
 ----------------
 
 ``hurley_ssbi_clip`` is the 1.0 GHz block's ECO layout of release 1.2,
-with the same function; its figures are those of that release's run.
+with the same function; its figures are those of that release's run. The
+derivative's are the fourth layout's, from its whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -206,25 +268,25 @@ with the same function; its figures are those of that release's run.
      - 7,184.6
    * - utilization at the floorplan, placement, clock tree, routing
      - 54.6, 59.4, 60.0, 62.2%
-     - 66.1, 71.5, 72.2, 74.2%
+     - 66.1, 71.5, 72.2, 74.5%
    * - wire length M2 to M7 (um)
      - 25,122, 46,820, 24,238, 34,122, 7,124, 18,320
-     - 22,465, 41,144, 21,737, 28,292, 5,489, 14,111
+     - 22,315, 41,898, 21,340, 29,016, 5,347, 13,444
    * - wire length in all, vias
      - 155,746 um, 261,211
-     - 133,238 um, 258,555
+     - 133,360 um, 258,099
    * - setup at SS, hold at FF (ps)
      - +74.2, +12.1
-     - +85.5, +10.2
+     - +76.0, +13.4
    * - static drop, VDD and VSS
      - 1.09% and 0.98%
      - 1.03% and 1.03%
    * - power on the workload at TT (mW)
      - 41.3
-     - 41.1
+     - 41.2
    * - placed cells, without the spares
      - 27,150
-     - 26,885, 26,570
+     - 27,133, 26,818
    * - SLVT share
      - 0%
      - 0%
@@ -233,14 +295,15 @@ with the same function; its figures are those of that release's run.
      - 315 in 21 groups, 40.1 um2
    * - clock skew, port skew (ps)
      - 17.8, 8.4
-     - 14.5, 7.2
+     - 19.3, 8.6
 
 Released levels
 ---------------
 
 The derivative changed shared scripts (floorplan, placement, set-up and
 checks), each new branch taken only where a level's settings ask for it.
-Rebuilt with the scripts of commit 11c58ee, the four released levels came
+Rebuilt with the scripts of commit 11c58ee, and again with those of
+commit 38d1be2 (the bare row edges), the four released levels came
 out byte-identical to the release 1.2 run (SHA-256, first 16 digits; the
 GDS without its write times):
 
@@ -279,12 +342,15 @@ rest on the byte-identical layouts.
 Unchecked
 ---------
 
-- The third layout holds 11 GATE.S.1 markers in window 1,18, which
-  sign-off's draw does not reach; their cause is not found.
+- The bare row edges are kept for fillers in the derivative alone. The
+  four released levels have such edges too, with other cells on them; the
+  gate pitch rule on their whole GDS finds nothing, but a new placement
+  of theirs could meet the fault.
+- Other rules with the same kind of projected check on bare gate ends
+  were not searched for.
 - No limit holds the bands after routing.
-- Hold at FF keeps only 0.2 ps beyond the chip's 10 ps, and the step
-  between the router's and sign-off's figure on the sample inputs is not
-  explained.
+- The third layout's step between the router's 14.1 ps and sign-off's
+  10.2 ps of hold on the sample inputs is not explained.
 - The decision FIFO's place in the banks' channel was read from the
   placement, not changed.
 - The second layout's shift-view step on ``sample_valid`` has no found

@@ -50,3 +50,4 @@ release_1_2 (1.2 GHz ECO),final,7.5,0.0,-,-,12.4,-,0,4067.4
 compact_first (whole sign-off of hurley_ssbi_compact),final,70.4,0.0,-,-,10.8,0,0,4021.0
 compact_second (whole sign-off of hurley_ssbi_compact with --record),final,84.2,0.0,-,-,11.0,0,0,4026.4
 compact_third (whole sign-off of hurley_ssbi_compact with --record),final,85.5,0.0,-,-,10.2,0,0,3993.0
+compact_fourth (whole sign-off of hurley_ssbi_compact with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4

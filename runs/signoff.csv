@@ -61,16 +61,16 @@ hurley_ssbi_clip,timed_endpoints,18763
 hurley_ssbi_clip,wire_length_um,155746
 hurley_ssbi_compact,bench_symbol_interval_cycles,829
 hurley_ssbi_compact,bench_symbol_latency_cycles,1064
-hurley_ssbi_compact,cell_area_um2,3992.98
+hurley_ssbi_compact,cell_area_um2,4019.4
 hurley_ssbi_compact,core_area_um2,7184.56
 hurley_ssbi_compact,die_area_um2,7474.52
 hurley_ssbi_compact,excepted_endpoints,298
 hurley_ssbi_compact,exceptions,17
-hurley_ssbi_compact,hold_slack_ns,0.010232
+hurley_ssbi_compact,hold_slack_ns,0.013354
 hurley_ssbi_compact,max_delays_ns,3.5
 hurley_ssbi_compact,period_ns,1
-hurley_ssbi_compact,power_mw,41.0784
-hurley_ssbi_compact,setup_slack_ns,0.085496
+hurley_ssbi_compact,power_mw,41.2062
+hurley_ssbi_compact,setup_slack_ns,0.07598
 hurley_ssbi_compact,synth_cells,23692
 hurley_ssbi_compact,timed_endpoints,18763
-hurley_ssbi_compact,wire_length_um,133238
+hurley_ssbi_compact,wire_length_um,133360

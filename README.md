@@ -34,24 +34,24 @@ The figures of the four released levels come from the release 1.2 run, a
 fresh clone of commit 5f19ed3 (tag `v1.2` at 32b666f, which fixes one own
 check), as `runs/release_1_2.rst` records. Those of the compact
 derivative come from its whole sign-off with `--record`, the run
-`compact_third` (`runs/compact.rst`), on the layout that commit 11c58ee
+`compact_fourth` (`runs/compact.rst`), on the layout that commit 38d1be2
 builds; it has not yet been through a release run.
 
 | Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` | `hurley_ssbi_compact` |
 |---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 27 passed |
 | Symbol interval and latency (cycles) | 832 and 1,400 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 |
-| Setup, func SS (ps) | at least 0 | +81.0 | +27.5 | +74.2 | +7.5 | +85.5 |
-| Hold, FF (ps) | at least 10 | +12.1 | +12.4 | +12.1 | +12.35 | +10.2 |
+| Setup, func SS (ps) | at least 0 | +81.0 | +27.5 | +74.2 | +7.5 | +76.0 |
+| Hold, FF (ps) | at least 10 | +12.1 | +12.4 | +12.1 | +12.35 | +13.4 |
 | Static drop, VDD and VSS (%) | at most 3 | 1.09 and 0.98 | 1.30 and 1.18 | 1.09 and 0.98 | 1.30 and 1.18 | 1.03 and 1.03 |
 | SLVT share (%) | at most 28 | 0 | 3.1 | 0 | 3.2 | 0 |
 | Coverage, lines and branches (%) | at least 90 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 |
 | Mutants, all and control (%) | 85 and 70 | 93.3 and 85.0 | 93.3 and 85.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 |
 | Die (um2) | at most 8,917; derivative 7,500 | 8,916 | 8,916 | 8,916 | 8,916 | 7,474.5 |
 | Cells moved, cells added | 0, at most 940 | | | 0, 435 | 0, 381 | |
-| Placed cells | | 26,804 | 26,849 | 27,150 | 27,142 | 26,885 (26,570 without spares) |
-| Power on the workload at TT (mW) | | 41.2 | 49.6 | 41.3 | 49.6 | 41.1 |
-| Own sign-off checks | all pass | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 11 of 12, window-drc fails |
+| Placed cells | | 26,804 | 26,849 | 27,150 | 27,142 | 27,133 (26,818 without spares) |
+| Power on the workload at TT (mW) | | 41.2 | 49.6 | 41.3 | 49.6 | 41.2 |
+| Own sign-off checks | all pass | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 12 of 12 |
 
 No level is signed off. Every verdict is SIGNOFF OPEN on one check, the
 gate-level loading run with `test_mode` high from reset, which fails on
@@ -77,8 +77,12 @@ views within 0.4 ps of the block.
 The compact derivative closes within 7,500 um2 at 1.0 GHz with every
 other sign-off check passed, its placed netlist proved equal to the
 patched RTL, and 315 spare cells held to their places
-(`runs/compact.rst`), but one design rule window of its own check fails. Its hand-off views are built by `make
-handoff-compact` and read back by `make handoff-read-compact`.
+(`runs/compact.rst`), and passes all twelve own checks, among them the
+kit's design rule deck on every window that sign-off's draw leaves out.
+Its bare row edges are kept for taps and fillers, which cured the gate
+pitch fault (GATE.S.1) that its third layout showed above a macro's
+keep-out. Its hand-off views are built by `make handoff-compact` and read
+back by `make handoff-read-compact`.
 
 Open, or resting on estimates (detail in `doc/verification.rst` and
 `runs/`):
@@ -86,13 +90,14 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
 - the gate-level test-mode items above (tool)
 - release 1.3: no `make signoff` of the five levels from a fresh clone
   and no `signoff run --release` of the derivative has been run yet
-- the derivative's own window check fails on window 1,18: 11 GATE.S.1
-  markers in one column inside a row, which sign-off's draw does not
-  reach and whose cause is not found (`runs/compact.rst`)
+- the bare row edges are kept for fillers in the derivative alone; the
+  released levels have other cells on theirs, and the gate pitch rule on
+  their whole layouts finds nothing, but a new placement of theirs could
+  meet the same fault (`runs/compact.rst`)
 - no limit holds the derivative's bands after routing (71 to 80%)
-- the derivative's hold at FF keeps 10.2 ps, 0.2 ps beyond the chip's
-  margin, and the step from the router's 14.1 ps on the sample inputs is
-  not explained
+- the derivative's third layout read 10.2 ps of hold at FF on the sample
+  inputs against the router's 14.1 ps, a step that is not explained; the
+  fourth reads 13.4 ps, 13.2 ps at the sample port
 - the SRAMs' typical-only views, so timing at SS and FF, power and drop
   through them are estimates, and the macros' power is the specification's
 - the clock-enable mutants that survive sign-off's draw, which the RTL's
