@@ -14,8 +14,10 @@ the design review its findings C1 to C9.
 Result
 ------
 
-The fourth layout, of commit 38d1be2, is the derivative's. Its whole
-sign-off, with ``--record``, ended::
+The fourth layout, of commit 38d1be2, is the derivative's; the release
+1.3 run rebuilt it byte-identical from a fresh clone
+(``runs/release_1_3.rst``). Its whole sign-off, with ``--record``,
+ended::
 
    pass setup/func/SS: 0.07598 ns (at least 0), u_transform_datapath/twiddle_lane[1].twiddle_real[3]$_DFF_P_/QN to u_transform_datapath/twiddle_lane[1].u_multiplier/real_by_real[27]$_DFF_P_/D
    pass hold/func/FF: 0.013354 ns (at least 0), u_squarer/intensity_delay[50]$_DFF_P_/QN to u_transform_datapath/scaled_imag[5]$_DFF_P_/SI

@@ -30,16 +30,17 @@ abstracts equal their grades' in outline, pins and blockages.
 
 ## Targets and results
 
-The figures of the four released levels come from the release 1.2 run, a
-fresh clone of commit 5f19ed3 (tag `v1.2` at 32b666f, which fixes one own
-check), as `runs/release_1_2.rst` records. Those of the compact
-derivative come from its whole sign-off with `--record`, the run
-`compact_fourth` (`runs/compact.rst`), on the layout that commit 38d1be2
-builds; it has not yet been through a release run.
+The figures of all five levels come from the release 1.3 run, one
+uninterrupted `make signoff` of a fresh clone of commit 10c40ec (tag
+`v1.3`; the later commits change only records and documents), as
+`runs/release_1_3.rst` records. The four released levels rebuilt there
+byte-identical to release 1.2 with equal sign-off figures, and the
+compact derivative byte-identical to its run `compact_fourth`
+(`runs/compact.rst`).
 
 | Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` | `hurley_ssbi_compact` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 27 passed |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 28 passed |
 | Symbol interval and latency (cycles) | 832 and 1,400 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 |
 | Setup, func SS (ps) | at least 0 | +81.0 | +27.5 | +74.2 | +7.5 | +76.0 |
 | Hold, FF (ps) | at least 10 | +12.1 | +12.4 | +12.1 | +12.35 | +13.4 |
@@ -59,8 +60,8 @@ the synthesized and the final netlist of every level through a fault of
 the simulator (`runs/gatesim_test_mode.rst`). Its items stand in
 `signoff/pending` with `tool:` reasons, and the own check
 `test-mode-netlist` passes in their place. `signoff run --release` fails
-on them. The check was run again with sign-off 1.6d on the 1.0 GHz block
-and failed the same way.
+on them. The release 1.3 runs tried the check again with sign-off 1.6d
+on all five levels, and it failed the same way on each.
 
 ## Closed and open
 
@@ -69,7 +70,8 @@ and both ECO layouts are routed, streamed and pass every other sign-off
 check in func and shift modes at SS, TT and FF; the ECO netlists are
 proved equal to the patched RTL, no start cell moved, and six planted
 faults of the counter are caught by the bench. The frozen layouts rebuild
-byte-identical to release 1.1 (`runs/release_1_2.rst`). The hand-off views
+byte-identical to release 1.1 (`runs/release_1_2.rst`), and all four
+released levels to release 1.2 (`runs/release_1_3.rst`). The hand-off views
 of the four released levels are built by `make handoff` and read back by
 `make handoff-read` (with `-1g2`, `-clip`, `-clip-1g2`), with the cell
 views within 0.4 ps of the block.
@@ -88,8 +90,6 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
 `runs/`):
 
 - the gate-level test-mode items above (tool)
-- release 1.3: no `make signoff` of the five levels from a fresh clone
-  and no `signoff run --release` of the derivative has been run yet
 - the bare row edges are kept for fillers in the derivative alone; the
   released levels have other cells on theirs, and the gate pitch rule on
   their whole layouts finds nothing, but a new placement of theirs could
@@ -124,8 +124,8 @@ It runs the model and unit tests, the testbench with coverage and mutants
 under the sign-off command, synthesis, placement, equivalence and the early
 sign-off of both grades, the patched copy's model tests, bench and
 synthesized equivalence, and the compact derivative's placement,
-equivalence, early sign-off and floorplan check. It took 8 minutes 3 seconds on a
-clean checkout of commit ca0c3f0.
+equivalence, early sign-off and floorplan check. It took 10 minutes 31 seconds
+on a clean checkout of commit 10c40ec.
 
 ```
 make signoff
@@ -135,8 +135,9 @@ rebuilds every level from a clean checkout, ECOs and the derivative
 included, and signs them off one at a time with the own checks, the ECO
 levels with their equivalence proof, hand-off read and abstract
 comparison, and the derivative with its hand-off read and spare check. The
-four levels of release 1.2 took about two hours; the derivative's sign-off
-and own checks take about half an hour more. Any target takes a level
+five levels took 3 hours 11 minutes in the release 1.3 run, beside the
+`signoff run --release` runs of the earlier levels
+(`runs/release_1_3.rst`). Any target takes a level
 suffix: `make signoff-clip-1g2`, `make handoff-compact`. Every stage runs
 again only when the content of its inputs changes.
 
