@@ -5,8 +5,10 @@ Release 1.3 is commit 10c40ec, with five levels: the four of release 1.2
 (``hurley_ssbi``, ``hurley_ssbi_1g2``, ``hurley_ssbi_clip`` and
 ``hurley_ssbi_1g2_clip``) and the compact derivative
 ``hurley_ssbi_compact``, the function of ``hurley_ssbi_clip`` at 1.0 GHz
-in a strip of 7,474.5 um2 with 315 spare cells. The commits after it
-change only the records and documents. It was cloned afresh into a new
+in a strip of 7,474.5 um2 with 315 spare cells. Tag ``v1.3`` stands on
+the commit that adds this record; the commits between change only the
+records and documents (``git diff 10c40ec v1.3 --stat`` lists
+``README.md``, ``doc/``, ``runs/`` and ``tools/logs/`` alone). It was cloned afresh into a new
 checkout beside the working one, with ``build`` a link to an empty build
 folder outside the checkout, on the 15-core machine with four threads for
 each tool, and run with an empty environment but for the search path.

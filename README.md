@@ -32,7 +32,8 @@ abstracts equal their grades' in outline, pins and blockages.
 
 The figures of all five levels come from the release 1.3 run, one
 uninterrupted `make signoff` of a fresh clone of commit 10c40ec (tag
-`v1.3`; the later commits change only records and documents), as
+`v1.3` stands on the commit that adds the record; the commits between
+change only records and documents), as
 `runs/release_1_3.rst` records. The four released levels rebuilt there
 byte-identical to release 1.2 with equal sign-off figures, and the
 compact derivative byte-identical to its run `compact_fourth`
