@@ -54,8 +54,10 @@ equivalence checker proved its ECO netlist equal to the patched RTL
 The own window check took 15 windows over the SRAMs at each grade, 80 and
 73 windows at the ECO levels, and the 44 windows of the derivative that
 sign-off's draw left out. At the derivative, the ``record`` check passed
-17 of 17 against the rows of ``runs/signoff.csv`` that the run
-``compact_fourth`` wrote.
+17 of 17 within its tolerance, against the rows of ``runs/signoff.csv``
+in the clone, which were still those of the run ``compact_third`` (setup
+0.085496 and hold 0.010232 ns, against 0.07598 and 0.013354 measured);
+the run ``compact_fourth`` wrote its rows after commit 10c40ec.
 
 signoff run --release
 ---------------------
