@@ -1177,6 +1177,170 @@ against the patched RTL, ``signoff run --early`` on it and the floorplan
 check. Its synthesis is the patched copy's, which CI already builds for
 that copy's equivalence proof.
 
+The saturating count ECO
+------------------------
+
+Release 1.4 changes CLIPPED_SYMBOLS on the compact derivative alone: the
+count holds at 65,535, and a register write to 0x014 clears it
+(``doc/interface.rst``). The derivative's base layers are already ordered,
+so the change is made in metal from its spare cells, on its final
+database as release 1.3 left it. The level is ``hurley_ssbi_compact_sat``.
+Its sources are the counter's patched copy with the patch set
+``eco/clip_saturate/`` on top, and the RTL change is four lines in
+``register_bank.sv``: a clear strobe for a write to index 5, a saturation
+term in the count enable, and the clear beside the reset. A clear wins
+over a clipped symbol counted on the same core_clk edge.
+
+Gates of the change
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis gave the counter a next-state cone of 64 gates that no other
+logic shares. Each bit's gate reads the count pulse
+``symbol_clipped_q`` (in inverted form) and the core reset from the reset
+buffers, once in true form at three pins and at fourteen pins inverted.
+The carry chain already forms NAND of bits 14 to 0 (the net driven by
+``u_register_bank/_0638_``). The change therefore needs no new count
+logic. It gates the pulse with the count being full, and gates the
+reset with the clear:
+
+- ``count_step_n = ~pulse | (bits 14..0 all one & bit 15)``, one OAI21
+  on the carry net, bit 15's QN and the pulse, through one inverter.
+- ``clear = register_write & (index == 5)``, from the register bank's
+  register-access term and the access registers of the clock crossing
+  (``access_write``, ``access_index[2:0]``), in a NOR2, an OR2 and a NAND2.
+- ``count_reset_n = reset_n & ~clear`` in an AO22 with a BUFx2 to drive
+  its fifteen loads, and an INVx2 for the three true-sense pins.
+
+All eight gates come from spare group 20 at (26.8 to 30.4, 184.4 to
+184.9) um, the group nearest the counter (x 30.7 to 37.8 um, y 177.7 to
+180.9 um) and the access registers (x 26.4 to 28.0 um, y 176.9 to
+179.3 um). The spare flops, the XOR2, the AND2, one NAND2 and the AO21 of
+that group stay tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - Reads
+     - Drives
+     - Farthest pin (um)
+   * - ``spare_20_11``
+     - INVx2
+     - pulse, true sense
+     - ``symbol_clipped_q`` QN
+     - the OAI21
+     - 39.7
+   * - ``spare_20_04``
+     - OAI21x1
+     - gated pulse, inverted
+     - carry net, bit 15 QN, the inverter
+     - the cone's seven pulse pins, on the pulse's old net
+     - 14.7
+   * - ``spare_20_09``
+     - NOR2x1
+     - ``register_write``
+     - register access term, ``access_write`` QN
+     - the NAND2
+     - 12.7
+   * - ``spare_20_06``
+     - OR2x2
+     - ``~(index[2] & index[0])``
+     - ``access_index[2]`` and ``[0]`` QN
+     - the AO22
+     - 10.0
+   * - ``spare_20_07``
+     - NAND2x1
+     - ``~(register_write & ~index[1])``
+     - the NOR2, ``access_index[1]`` QN
+     - the AO22
+     - 9.7
+   * - ``spare_20_03``
+     - AO22x1
+     - ``reset_n & ~clear``
+     - ``rebuffer744`` twice, the OR2 and the NAND2
+     - the BUFx2
+     - 18.8
+   * - ``spare_20_13``
+     - BUFx2
+     - counter reset, inverted
+     - the AO22
+     - fourteen cone pins and the INVx2
+     - 12.6
+   * - ``spare_20_12``
+     - INVx2
+     - counter reset, true sense
+     - the BUFx2
+     - three cone pins
+     - 9.8
+
+The distances are Manhattan, cell origin to cell origin, from the
+derivative's final DEF. The 39.7 um one is the pulse register's output,
+which stands in the ingress band at (20.5, 154.2) um: the gated pulse
+must reach the whole cone, so the OAI21 takes over the pulse's old net,
+whose wiring to the cone's seven pins stays, and the register and its
+scan buffer (``hold3596``) move to a new net that runs to the inverter.
+The map is written by hand in ``eco/clip_saturate/spares.tcl``. The stage
+finds the counter's cone, its pulse and reset inputs by tracing the
+database, checks each named signal's start registers, and stops on any
+spare that is not tied or not of the expected master.
+
+Masks
+~~~~~
+
+Every cell pin is on M1 and is reached through V1 from M2, so the least
+that a new connection can change is V1, M2, V2 and M3. The plan keeps the
+change to those four masks:
+
+- New nets and the branches of nets that gain a pin are routed on M2 and
+  M3 only, in a scratch database in which every other net's wiring is
+  held as special wiring. Each branch starts at a pin placed on the old
+  net's own M2 or M3 wiring, the point nearest the new pin.
+- A pin that leaves a net takes its V1, and the net's wiring that served
+  only that pin is removed up to the first junction, kept pin or wire
+  above M3. Wiring above M3 stays as it is, and the M3 segment under a
+  kept V3 via stays, so that the via keeps its metal. What stays of such
+  a branch is a dead end of the old wiring.
+- M1 and every layer from V3 up, and every base layer, stay as released.
+
+Each further mask needs a run that shows that these four cannot route
+or close the change. The hand-off's mask report (``flow/mask_diff.py``)
+compares the two GDS files layer by layer, and fails on any base layer
+that differs or any layer outside the plan.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS the new paths are short against 1.0 ns. The longest is the
+saturation term: the count's carry chain to ``_0638_`` (about eight gate
+levels, as today), 14 um of M2 and M3 to the OAI21, 13 um back over the
+pulse's old wiring, and the cone's two or three levels to the D pins,
+about 0.75 ns of logic and wire in all. The clear path runs from the
+access registers through the register-access OR4, three spare gates, the
+BUFx2 and two cone levels, about 0.35 ns. No new path reaches a port or
+another clock, so the port budgets and the skew do not change.
+
+At FF the shortest new path is bit 15's QN through the OAI21 and three
+cone gates, about 45 ps, and the clear path has six gates. Both lie well
+above the 10 ps hold target, so no hold buffer is planned. If one were
+needed, the spare BUFx2 of groups 18 and 19, and a detour on M2 or M3,
+are the only means: no cell is added or resized.
+
+Router against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is judged on the router's extraction and timing at each step, and
+closed on sign-off's.
+
+Reach
+~~~~~
+
+The mapping is proved by the equivalence checker against the patched RTL
+(``make eco-equivalence-sat-compact``) and by sign-off. The bench reaches
+65,535 by counting, and hits the cycle where a clear meets a counted
+symbol (``doc/verification.rst``).
+
 Running the flow
 ----------------
 
