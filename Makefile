@@ -17,7 +17,8 @@ GRADE_SOURCE_compact := clip_count
 GRADE_SOURCE := $(GRADE_SOURCE_$(GRADE))
 # The derivative takes the patched sources' synthesis at the 1.0 GHz setting as it is, so it shares that netlist
 GRADE_SYNTH_BUILD_compact := build/clip_count
-GRADE_SYNTH_BUILD := $(GRADE_SYNTH_BUILD_$(GRADE))
+# An ECO on the derivative synthesizes its own patched copy in its own build folder
+GRADE_SYNTH_BUILD := $(if $(ECO),,$(GRADE_SYNTH_BUILD_$(GRADE)))
 # The derivative is a new base layout, so it carries spare cells, and its own window check takes every window
 # that sign-off's draw leaves out
 GRADE_NEW_BASE_compact := yes
@@ -27,10 +28,17 @@ GRADE_SETTINGS := $(wildcard flow/settings/$(GRADE_LEVEL).tcl)
 
 # Functional ECOs on each frozen grade's routed database, each with a patched copy of the frozen sources.
 # ECO=clip builds the clipped-symbol counter in BUILD/clip_count as level LEVEL_clip: make signoff-clip.
-ECOS := clip
+# ECO=sat, on the compact derivative alone, makes the count saturate and clear on write from the derivative's
+# spare cells, in metal alone, as level hurley_ssbi_compact_sat in build/compact/clip_saturate:
+# make signoff-sat-compact.
+ECOS := clip sat
 ECO_GRADES := 1g2
 ECO ?=
 ECO_NAME_clip := clip_count
+ECO_NAME_sat := clip_saturate
+# The counter ECO adds cells by a functional patch; the saturating count is made in metal from spare cells
+ECO_KIND_sat := spare
+ECO_KIND := $(ECO_KIND_$(ECO))
 ECO_NAME := $(ECO_NAME_$(ECO))
 LEVEL := $(GRADE_LEVEL)$(if $(ECO),_$(ECO))
 BUILD := $(GRADE_BUILD)$(if $(ECO),/$(ECO_NAME))

@@ -184,10 +184,11 @@ or table takes wait states while it crosses to the core_clk domain.
      - [15:0] abandoned symbols and dropped beats, modulo 2^16
    * - 0x014
      - CLIPPED_SYMBOLS
-     - read
+     - read (a write clears it at ``hurley_ssbi_compact_sat``)
      - 0
-     - [15:0] whole symbols with a sample at -128 or +127, modulo 2^16
-       (ECO layouts of release 1.2 only)
+     - [15:0] whole symbols with a sample at -128 or +127, modulo 2^16,
+       or held at 65,535 at ``hurley_ssbi_compact_sat`` (levels with the
+       counter only, see Clipped symbols)
    * - 0x400 to 0x4FC
      - EQUALIZER[k]
      - read/write
@@ -209,10 +210,13 @@ other copy and the coefficient back with their current values.
 Clipped symbols
 ---------------
 
-The ECO layouts of release 1.2 (``hurley_ssbi_clip`` and
-``hurley_ssbi_1g2_clip``) add CLIPPED_SYMBOLS at 0x014, for the chip's
-gain control. In the layouts of release 1.1 that offset is unmapped and
-ends with ERROR, and in both releases 0x018 to 0x3FC end with ERROR.
+CLIPPED_SYMBOLS at 0x014 counts clipped symbols for the chip's gain
+control. It is present in the ECO layouts of release 1.2
+(``hurley_ssbi_clip`` and ``hurley_ssbi_1g2_clip``), in the compact
+derivative (``hurley_ssbi_compact``) and in the derivative's ECO
+``hurley_ssbi_compact_sat``. In the layouts of release 1.1 that offset is
+unmapped and ends with ERROR, and at every level 0x018 to 0x3FC end with
+ERROR.
 
 A symbol is clipped when at least one of its 136 samples, the eight of the
 cyclic prefix included, is -128 (0x80) or +127 (0x7F). The count goes up
@@ -242,10 +246,55 @@ the symbols that the engine processed.
        reset.
    * - ``fab_rst_n`` alone
      - The count is kept, and a symbol in progress is counted as usual.
+
+The levels differ at the top of the count and on a write to 0x014.
+``hurley_ssbi_clip``, ``hurley_ssbi_1g2_clip`` and ``hurley_ssbi_compact``
+wrap and ignore writes. ``hurley_ssbi_compact_sat`` holds the count at
+65,535 and clears it on a write. You can then read it as the number of
+clipped symbols since the last clear or core reset, where 65,535 means
+that many or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - ``hurley_ssbi_clip``, ``hurley_ssbi_1g2_clip``,
+       ``hurley_ssbi_compact``
+     - ``hurley_ssbi_compact_sat``
    * - count at 65,535 and one more clipped symbol
      - The count wraps to 0.
+     - The count stays at 65,535.
    * - write to 0x014
      - Ends OKAY and changes nothing.
+     - Ends OKAY and clears the count to 0, whatever the write data.
+   * - write to 0x014 in the core_clk cycle in which a clipped symbol is
+       counted
+     - Ends OKAY, and the symbol is counted.
+     - Ends OKAY. The clear wins, that symbol is never counted, and the
+       count is 0 afterwards.
+   * - write to any other register or to a table word
+     - The count is unchanged.
+     - The count is unchanged, and a clipped symbol counted in the same
+       cycle is counted.
+   * - byte or halfword write to 0x014, or a write to 0x015 to 0x017
+     - ERROR, with no effect.
+     - ERROR, with no effect. The count is not cleared.
+   * - write to 0x014 that ``fab_rst_n`` cuts
+     - No effect on the count.
+     - The count may or may not be cleared, as for any abandoned write.
+   * - ``fab_rst_n`` alone at a count of 65,535
+     - The count is kept.
+     - The count is kept and stays at 65,535.
+
+At ``hurley_ssbi_compact_sat`` the register bank clears the count at the
+core_clk edge at which it takes the write, before the OKAY response, so a
+read issued after that response returns only the symbols counted since
+the clear. That edge falls somewhere in the write's wait states, so a
+clipped symbol whose last beat leaves the ingress during the write may be
+counted before the clear, lost with it, or counted after it. A write that
+ends with ERROR because of a core reset never reaches the register, so it
+does not clear the count.
 
 A read while the count moves, and an access in the first cycle after each
 reset, behave as for the other counters below.

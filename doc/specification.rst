@@ -147,6 +147,31 @@ the next final slice and never a pass in progress, and a final slice can
 follow the other slot's final slice with no idle cycle when the port is
 ready.
 
+Clipped symbols
+~~~~~~~~~~~~~~~
+
+The levels with the clipped-symbol counter (``hurley_ssbi_clip``,
+``hurley_ssbi_1g2_clip``, ``hurley_ssbi_compact`` and
+``hurley_ssbi_compact_sat``) count clipped symbols in CLIPPED_SYMBOLS, a
+16-bit register at 0x014. A symbol is clipped when any of its 136 samples,
+the cyclic prefix included, is -128 or +127. The ingress marks the open
+symbol from its first beat on and sends one pulse to the register bank
+when the symbol's last beat leaves for the working memory. A symbol that a
+new first beat abandons, and beats dropped while no symbol is open, are
+never counted.
+
+At ``hurley_ssbi_clip``, ``hurley_ssbi_1g2_clip`` and
+``hurley_ssbi_compact`` the count wraps at 2^16 and ignores writes. At
+``hurley_ssbi_compact_sat`` it holds at 65,535, and a register write to
+0x014 clears it to 0 whatever the data. A write to another register or a
+table word leaves it as it is, and so does a write that the front end ends
+with ERROR. When the register bank takes the clearing write at the same
+core_clk edge at which a clipped symbol's pulse would raise the count, the
+clear wins, that symbol is not counted, and the count is 0 afterwards. At
+every level ``core_rst_n`` clears the count and ``fab_rst_n`` alone keeps
+it. The interface document gives the outcome of each case at the ports in
+its section Clipped symbols.
+
 Latency
 ~~~~~~~
 

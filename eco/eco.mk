@@ -8,8 +8,11 @@ DESIGN_FILE := $(if $(SOURCE_NAME),$(ECO_SOURCE)/design.json,design.json)
 BENCH_SOURCE_DIR := $(if $(SOURCE_NAME),$(ECO_SOURCE)/tb,tb)
 MODEL_SOURCE_DIR := $(if $(SOURCE_NAME),$(ECO_SOURCE)/model,model)
 
-# Copy the frozen sources and apply the patches in name order
-ECO_PATCHES := $(sort $(wildcard eco/$(SOURCE_NAME)/*.patch))
+# Copy the frozen sources and apply the patches in name order, set by set: a patch set that builds on another
+# names the sets that it stacks on, in order, itself last
+ECO_PATCH_SETS_clip_saturate := clip_count clip_saturate
+ECO_PATCH_SETS := $(or $(ECO_PATCH_SETS_$(SOURCE_NAME)),$(SOURCE_NAME))
+ECO_PATCHES := $(foreach set,$(ECO_PATCH_SETS),$(sort $(wildcard eco/$(set)/*.patch)))
 ECO_FOLDERS := rtl tb tests/cases model
 ECO_FROZEN_FILES := design.json $(foreach folder,$(ECO_FOLDERS),$(shell find $(folder) -type f -not -name '*.pyc'))
 
