@@ -350,13 +350,22 @@ if {$spare_pattern ne ""} {
   set groups {}
   set group_size [expr {[llength $spare_cells] + 1}]
   set floorplan_places {}
-  set places_file [open $layout_dir/spares.txt]
+  set places_file [open [expr {[info exists ::env(SPARE_PLACES)] ? $::env(SPARE_PLACES) : "$layout_dir/spares.txt"}]]
   foreach line [lrange [split [read $places_file] \n] 1 end] {
     if {[llength $line] == 5} {
       dict set floorplan_places [lindex $line 0] [lrange $line 1 end]
     }
   }
   close $places_file
+
+  # A spare-cell ECO's map names the spares that it uses: those keep their places and read no tie net
+  set used_spares [dict create]
+  if {[info exists ::env(SPARE_MAP)]} {
+    source $::env(SPARE_MAP)
+    foreach gate $spare_gates {
+      dict set used_spares [lindex $gate 0] 1
+    }
+  }
   foreach inst $cells {
     set name [$inst getName]
     if {![string match $spare_pattern $name]} {
@@ -368,6 +377,18 @@ if {$spare_pattern ne ""} {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $floorplan_places $name] || [dict get $floorplan_places $name] ne [list $master_name [format %.3f $x1] [format %.3f $y1] [$inst getOrient]]} {
       lappend faults "$name moved or changed"
+    }
+    if {[dict exists $used_spares $name]} {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "$name not fixed"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && ($net eq "NULL" || [string match spare_*_low [$net getName]])} {
+          lappend faults "$name/[[$iterm getMTerm] getName] of a used spare is open or tied"
+        }
+      }
+      continue
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
       lappend faults "$name not fixed and untouchable"
@@ -419,7 +440,7 @@ if {$spare_pattern ne ""} {
     }
   }
   verdict spares [expr {[llength $faults] == 0 && $incomplete == 0 && [dict size $groups] == [dict size $floorplan_places] / $group_size && [dict size $groups] > 0 && $reach <= $spare_reach}] \
-    [format "%d groups of %d cells, %d incomplete, farthest cell %.1f um from a group (limit %.1f), %s%s" [dict size $groups] $group_size $incomplete $reach $spare_reach $farthest \
+    [format "%d groups of %d cells, %d incomplete, %d used, farthest cell %.1f um from a group (limit %.1f), %s%s" [dict size $groups] $group_size $incomplete [dict size $used_spares] $reach $spare_reach $farthest \
       [expr {[llength $faults] ? ", faults: [lrange $faults 0 3]" : ""}]]
 }
 

@@ -80,6 +80,59 @@ final_INPUTS := $(LAYOUT_DIR)/eco.odb flow/settings/final.tcl
 LAYOUT_ENV += FLOW_HOOKS=$(FLOW_HOOKS)
 ifeq ($(ECO),)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
+else ifeq ($(ECO_KIND),spare)
+
+# A spare-cell ECO changes metal alone on the grade's final database: the map's connections, the old wiring
+# trimmed off the pins that left their nets, the new connections routed in a scratch database that holds every
+# other wire, those routes spliced in, and the final database
+ECO_START := $(GRADE_BUILD)/layout
+SPARE_MAP := eco/$(ECO_NAME)/spares.tcl
+SPARE_ENV = $(LAYOUT_ENV) ECO_START=$(ECO_START) SPARE_MAP=$(SPARE_MAP)
+spare_edit_INPUTS := flow/spare_edit.tcl $(ECO_START)/final.odb $(SPARE_MAP) flow/settings/final.tcl $(LAYOUT_COMMON)
+spare_trim_INPUTS := flow/spare_wires.py $(LAYOUT_DIR)/spare_edit.def $(LAYOUT_DIR)/spare_edit.txt
+spare_route_INPUTS := flow/spare_route.tcl flow/settings/spare_route.tcl flow/settings/route.tcl $(LAYOUT_DIR)/spare_trim.def \
+  $(LAYOUT_DIR)/spare_anchors.txt $(LAYOUT_DIR)/spare_edit.txt $(LAYOUT_COMMON)
+spare_splice_INPUTS := flow/spare_wires.py $(LAYOUT_DIR)/spare_trim.def $(LAYOUT_DIR)/spare_route.def $(LAYOUT_DIR)/spare_edit.txt \
+  $(LAYOUT_DIR)/spare_released.txt
+final_INPUTS := flow/spare_final.tcl $(LAYOUT_DIR)/spare_splice.def $(SPARE_MAP) $(BACKEND_SCENES) $(FLOW_HOOKS)/spare_check.tcl flow/settings/clock.tcl \
+  flow/settings/route.tcl flow/settings/final.tcl $(LAYOUT_COMMON)
+spare_edit_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_edit.log flow/spare_edit.tcl > /dev/null \
+  || { grep -v "STA-0440" $(LAYOUT_DIR)/spare_edit.log | tail -25; exit 1; }; grep -E "^spare-edit:|saved after" $(LAYOUT_DIR)/spare_edit.log
+spare_trim_COMMAND = python3 flow/spare_wires.py trim --input $(LAYOUT_DIR)/spare_edit.def --edits $(LAYOUT_DIR)/spare_edit.txt \
+  --output $(LAYOUT_DIR)/spare_trim.def --report $(LAYOUT_DIR)/spare_trim.txt --anchors $(LAYOUT_DIR)/spare_anchors.txt \
+  --top-layer $(SPARE_TOP_LAYER)
+spare_route_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_route.log flow/spare_route.tcl > /dev/null \
+  || { grep -v "STA-0440" $(LAYOUT_DIR)/spare_route.log | tail -25; exit 1; }; grep -E "^spare-route:|saved after" $(LAYOUT_DIR)/spare_route.log
+spare_splice_COMMAND = python3 flow/spare_wires.py splice --input $(LAYOUT_DIR)/spare_trim.def --routed $(LAYOUT_DIR)/spare_route.def \
+  --edits $(LAYOUT_DIR)/spare_edit.txt --released $(LAYOUT_DIR)/spare_released.txt --output $(LAYOUT_DIR)/spare_splice.def \
+  --report $(LAYOUT_DIR)/spare_splice.txt --rerouted $(LAYOUT_DIR)/rerouted_nets.txt
+final_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/final.log flow/spare_final.tcl > /dev/null \
+  || { grep -v "STA-0440" $(LAYOUT_DIR)/final.log | tail -25; exit 1; }; grep -E "^spare-final:|saved after" $(LAYOUT_DIR)/final.log
+# The highest metal that the change may touch; the routing layers are in flow/settings/spare_route.tcl
+SPARE_TOP_LAYER := $(lastword $(subst -, ,$(shell awk '$$1 == "set" && $$2 == "spare_route_layers" { print $$3 }' flow/settings/spare_route.tcl)))
+
+# Each step runs again only when the content of its inputs changes; the outputs of each step are these files
+spare_edit_OUTPUTS := spare_edit.def spare_edit.txt
+spare_trim_OUTPUTS := spare_trim.def spare_anchors.txt
+spare_route_OUTPUTS := spare_route.def spare_released.txt
+spare_splice_OUTPUTS := spare_splice.def rerouted_nets.txt
+final_OUTPUTS := final.odb final.def final.v final_physical.v spares.txt
+define spare_step
+$(LAYOUT_DIR)/$(1).sum: $$($(1)_INPUTS) layout-always
+	@mkdir -p $(LAYOUT_DIR)/report
+	@{ echo "$(PNR)"; sha256sum $$(filter-out layout-always,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$(addprefix $(LAYOUT_DIR)/,$$($(1)_OUTPUTS)) &: $(LAYOUT_DIR)/$(1).sum
+	@echo "layout: $(ECO_NAME) $(1)"
+	@$$($(1)_COMMAND)
+endef
+$(foreach step,spare_edit spare_trim spare_route spare_splice final,$(eval $(call spare_step,$(step))))
+
+# The scan chains are the start's, which the change leaves alone
+$(LAYOUT_DIR)/chains.txt: $(ECO_START)/chains.txt
+	cp $< $@
+views: $(LAYOUT_DIR)/chains.txt
 else
 
 # An ECO layout comes from the grade's final database and the ECO's edit list in two stages: the edit, placed

@@ -22,10 +22,12 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Run every CI step in order, stopping at the first that fails; the 1.2 GHz grade adds its synthesis, placement,
-# equivalence and early sign-off, and the compact derivative its placement, equivalence, early sign-off and floorplan check
+# equivalence and early sign-off, the compact derivative its placement, equivalence, early sign-off and floorplan check,
+# and the saturating count its model tests, bench and synthesized equivalence
 CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
   synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 model-test-clip signoff-bench-clip eco-synth-equivalence-clip \
-  place-compact equivalence-compact signoff-early-compact floorplan-check-compact
+  place-compact equivalence-compact signoff-early-compact floorplan-check-compact \
+  model-test-sat-compact signoff-bench-sat-compact eco-synth-equivalence-sat-compact
 
 ci:
 	@passed=0; \
@@ -84,7 +86,7 @@ OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAI
 # Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss. A new base layout
 # also holds its spare cells to their floorplan places on the final database, and reads its hand-off views back.
 OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack window-drc \
-  $(if $(GRADE_NEW_BASE),spare-cells handoff-read)
+  $(if $(GRADE_NEW_BASE),spare-cells handoff-read) $(if $(filter spare,$(ECO_KIND)),masks)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
 signoff: own-checks
@@ -140,11 +142,13 @@ OWN_DRC_STOCK ?= $(BUILD)/signoff-full/drc/violations.txt $(if $(GRADE)$(ECO),bu
 OWN_ECO_WINDOWS := $(if $(ECO),$(LAYOUT_DIR)/eco_windows.txt)
 # The windows take about a minute each on one core, and an ECO layout adds up to 70 of them
 OWN_WINDOW_TIMEOUT := 3000
-# A new base layout, such as the compact derivative, takes every window that sign-off's draw left out instead
-OWN_UNDRAWN_WINDOWS := $(if $(GRADE_NEW_BASE),--undrawn $(BUILD)/signoff-full/drc)
+# A new base layout, such as the compact derivative, takes every window that sign-off's draw left out instead,
+# and an ECO on it the windows that the ECO touched and that the draw left out
+OWN_UNDRAWN_WINDOWS := $(if $(GRADE_NEW_BASE),--undrawn $(BUILD)/signoff-full/drc $(if $(ECO),--undrawn-only))
+OWN_WINDOW_LIST = $(sort $(if $(GRADE_NEW_BASE),,$(OWN_WINDOWS)) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null)))
 own-window-drc: $(OWN_ECO_WINDOWS)
 	@timeout $(OWN_WINDOW_TIMEOUT) python3 signoff/checks/window_drc.py --gds $(FINAL_GDS) --deck $(OWN_DRC_DECK) --klayout "klayout -b" \
-	  $(if $(OWN_UNDRAWN_WINDOWS),$(OWN_UNDRAWN_WINDOWS),--windows $(sort $(OWN_WINDOWS) $(if $(OWN_ECO_WINDOWS),$(shell cat $(OWN_ECO_WINDOWS) 2>/dev/null)))) \
+	  $(if $(OWN_WINDOW_LIST),--windows $(OWN_WINDOW_LIST)) $(OWN_UNDRAWN_WINDOWS) \
 	  --stock $(OWN_DRC_STOCK) \
 	  --work $(OWN_DIR)/window_drc --jobs 8 --timeout $(OWN_TIMEOUT); \
 	  status=$$?; if [ $$status -eq 124 ]; then echo "window-drc FAIL: timed out after $(OWN_WINDOW_TIMEOUT) s"; fi; exit $$status
@@ -158,10 +162,12 @@ $(LAYOUT_DIR)/eco_windows.txt: $(FINAL_DEF) flow/eco_windows.py
 own-handoff-read:
 	@$(MAKE) --no-print-directory handoff-read
 
-# Hold the spare cells of the final database to their groups, ties, open outputs, places and reach
+# Hold the spare cells of the final database to their groups, ties, open outputs, places and reach; a spare-cell
+# ECO holds them to the start's places, and the spares that its map uses to their new connections
+OWN_SPARE_ENV := $(if $(filter spare,$(ECO_KIND)),SPARE_MAP=$(SPARE_MAP) SPARE_PLACES=$(ECO_START)/spares.txt)
 own-spare-cells:
 	@mkdir -p $(OWN_DIR)
-	@set -o pipefail; $(LAYOUT_ENV) CHECK_STAGE=$(OWN_STAGE) CHECK_ONLY=spares timeout $(OWN_TIMEOUT) $(PNR) -log $(OWN_DIR)/spare_cells.log \
+	@set -o pipefail; $(LAYOUT_ENV) $(OWN_SPARE_ENV) CHECK_STAGE=$(OWN_STAGE) CHECK_ONLY=spares timeout $(OWN_TIMEOUT) $(PNR) -log $(OWN_DIR)/spare_cells.log \
 	  flow/check_floorplan.tcl | grep --line-buffered -E "^check |floorplan checks"; $(OWN_TIMED_OUT)
 
 # Count the SLVT cells of the netlist
@@ -205,15 +211,27 @@ own-fanout-paths: own-setup-paths
 own-scan-out-slack: own-setup-paths
 	@$(OWN_PYTHON) signoff/checks/scan_out_slack.py --paths $(OWN_PATHS); $(OWN_TIMED_OUT)
 
-# The 1.2 GHz grade follows the 1.0 GHz block, then the ECO layouts of each, then the compact derivative, one
-# sign-off at a time
+# The 1.2 GHz grade follows the 1.0 GHz block, then the counter ECO on each, then the compact derivative and its
+# spare-cell ECO, one sign-off at a time
 ifeq ($(GRADE)$(ECO),)
-signoff: $(addprefix signoff-,$(ECO_GRADES) $(ECOS) $(foreach grade,$(ECO_GRADES),$(addsuffix -$(grade),$(ECOS))) compact)
+signoff: $(addprefix signoff-,$(ECO_GRADES) clip $(addprefix clip-,$(ECO_GRADES)) compact sat-compact)
 endif
 
 # An ECO layout's sign-off also proves its netlist against the patched RTL, reads its hand-off views back and
-# holds its abstract to the grade's released one
+# holds its abstract to the grade's released one; a spare-cell ECO also reports the masks that it changed
 ifneq ($(ECO),)
-signoff: eco-equivalence handoff-read handoff-compare
+signoff: eco-equivalence handoff-read handoff-compare $(if $(filter spare,$(ECO_KIND)),mask-report)
 endif
+
+# Compare the ECO's GDS with its start's, layer by layer, failing on a base layer or a mask outside the plan
+SPARE_MASKS := V1 M2 V2 M3
+MASK_REPORT := $(HANDOFF_DIR)/masks.txt
+.PHONY: mask-report own-masks
+mask-report: $(MASK_REPORT)
+$(MASK_REPORT): $(FINAL_GDS) $(ECO_START)/final.gds flow/mask_diff.py
+	@mkdir -p $(dir $@)
+	python3 flow/mask_diff.py --released $(ECO_START)/final.gds --new $(FINAL_GDS) --expect $(SPARE_MASKS) --out $@
+
+own-masks:
+	@$(MAKE) --no-print-directory mask-report
 

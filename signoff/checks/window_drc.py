@@ -144,8 +144,15 @@ def check(arguments):
     die = layout.top_cell().dbbox()
     grid = (die.width() / math.ceil(die.width() / WINDOW_UM), die.height() / math.ceil(die.height() / WINDOW_UM))
     windows = [parse_window(text) for text in arguments.windows]
-    if arguments.undrawn:
+    if arguments.undrawn and arguments.undrawn_only:
+        undrawn = set(undrawn_windows(pathlib.Path(arguments.undrawn), die, grid))
+        say(CHECK, f"{len(windows)} windows given, {len(set(windows) & undrawn)} of them left out of sign-off's draw")
+        windows = sorted(set(windows) & undrawn)
+    elif arguments.undrawn:
         windows = sorted(set(windows) | set(undrawn_windows(pathlib.Path(arguments.undrawn), die, grid)))
+    if not windows and arguments.undrawn_only:
+        say(CHECK, "every given window was drawn by sign-off, so none is left to check")
+        return
     if not windows:
         raise CheckFailure("no window to check")
 
@@ -197,6 +204,7 @@ def main():
     parser.add_argument("--klayout", required=True, help="command that runs a KLayout deck in batch")
     parser.add_argument("--windows", nargs="*", default=[], help="COLUMN,ROW of each window to check")
     parser.add_argument("--undrawn", help="sign-off's drc folder: check every window that it did not draw as well")
+    parser.add_argument("--undrawn-only", action="store_true", help="check only the given windows that sign-off did not draw")
     parser.add_argument("--stock", nargs="+", required=True, help="sign-off's marker lists of the windows that it drew")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
