@@ -94,7 +94,7 @@ spare_route_INPUTS := flow/spare_route.tcl flow/settings/spare_route.tcl flow/se
   $(LAYOUT_DIR)/spare_anchors.txt $(LAYOUT_DIR)/spare_edit.txt $(LAYOUT_COMMON)
 spare_splice_INPUTS := flow/spare_wires.py $(LAYOUT_DIR)/spare_trim.def $(LAYOUT_DIR)/spare_route.def $(LAYOUT_DIR)/spare_edit.txt \
   $(LAYOUT_DIR)/spare_released.txt
-final_INPUTS := flow/spare_final.tcl $(LAYOUT_DIR)/spare_splice.def $(SPARE_MAP) $(BACKEND_SCENES) $(FLOW_HOOKS)/spare_check.tcl flow/settings/clock.tcl \
+final_INPUTS := flow/spare_final.tcl $(LAYOUT_DIR)/spare_splice.def $(LAYOUT_DIR)/spare_properties.txt $(SPARE_MAP) $(BACKEND_SCENES) $(FLOW_HOOKS)/spare_check.tcl flow/settings/clock.tcl \
   flow/settings/route.tcl flow/settings/final.tcl $(LAYOUT_COMMON)
 spare_edit_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_edit.log flow/spare_edit.tcl > /dev/null \
   || { grep -v "STA-0440" $(LAYOUT_DIR)/spare_edit.log | tail -25; exit 1; }; grep -E "^spare-edit:|saved after" $(LAYOUT_DIR)/spare_edit.log
@@ -112,7 +112,7 @@ final_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/final.log flow/spare_fina
 SPARE_TOP_LAYER := $(lastword $(subst -, ,$(shell awk '$$1 == "set" && $$2 == "spare_route_layers" { print $$3 }' flow/settings/spare_route.tcl)))
 
 # Each step runs again only when the content of its inputs changes; the outputs of each step are these files
-spare_edit_OUTPUTS := spare_edit.def spare_edit.txt
+spare_edit_OUTPUTS := spare_edit.def spare_edit.txt spare_properties.txt
 spare_trim_OUTPUTS := spare_trim.def spare_anchors.txt
 spare_route_OUTPUTS := spare_route.def spare_released.txt
 spare_splice_OUTPUTS := spare_splice.def rerouted_nets.txt

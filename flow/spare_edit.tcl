@@ -351,6 +351,24 @@ foreach net_name [lsort [dict keys $changed]] {
 close $listing
 puts "spare-edit: [dict size $changed] nets changed, [llength $created] of them new"
 
+# Keep what the DEF does not carry for the final database: the floorplan's own properties, and the marks and
+# placement status of the dont-touch cells and nets
+set properties [open $layout_dir/spare_properties.txt w]
+foreach name {band_edges floorplan_utilization} {
+  puts $properties [list property $name [[odb::dbStringProperty_find [block] $name] getValue]]
+}
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+    puts $properties [list inst [$inst getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+}
+foreach net [[block] getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $properties [list net [$net getName]]
+  }
+}
+close $properties
+
 write_db $layout_dir/spare_edit.odb
 write_def $layout_dir/spare_edit.def
 puts "stage spare_edit saved after [format %.1f [expr {([clock milliseconds] - $stage_start) / 1000.0}]] s"

@@ -10,6 +10,23 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $layout_dir/spare_splice.def
+foreach line [split [string trim [exec cat $layout_dir/spare_properties.txt]] \n] {
+  lassign $line kind name value mark
+  switch $kind {
+    property {
+      odb::dbStringProperty_create [block] $name $value
+    }
+    inst {
+      set inst [[block] findInst $name]
+      $inst setPlacementStatus $value
+      $inst setDoNotTouch $mark
+    }
+    net {
+      [[block] findNet $name] setDoNotTouch 1
+    }
+  }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints
 source $flow_dir/scenes.tcl
 set report_dir $layout_dir/report
