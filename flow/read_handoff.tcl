@@ -27,6 +27,23 @@ proc report_port_slack {} {
   puts "read: figure output_setup [worst_path_slack -to $outputs -path_delay max]"
   puts "read: figure output_hold [worst_path_slack -to $outputs -path_delay min]"
 
+  # Print the worst slack of every port, so that each port of the view can be held to the block's
+  foreach port [get_ports -quiet [concat $inputs $outputs]] {
+    set name [get_full_name $port]
+    set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    foreach {check path_delay} {setup max hold min} {
+      set paths [find_timing_paths $side $port -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        puts "read: port $name $direction $check - -"
+        continue
+      }
+      set path [lindex $paths 0]
+      set far [get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]
+      puts [format "read: port %s %s %s %.2f %s" $name $direction $check [get_property $path slack] [get_full_name $far]]
+    }
+  }
+
   # Write the worst port paths of each kind for the record
   set report $::work_dir/ports.rpt
   report_checks -from $inputs -path_delay max -digits 1 > $report
@@ -92,6 +109,7 @@ if {$view eq "block"} {
   link_design hurley_ssbi
   read_spef $handoff_dir/spef/hurley_ssbi_$corner.spef
   read_sdc $handoff_dir/sdc/hurley_ssbi.$mode.sdc
+  write_sdc -digits 3 $work_dir/constraints.sdc
   check_constrained
   puts "read: figure setup [format %.1f [worst_slack -max]]"
   puts "read: figure setup_tns [format %.1f [total_negative_slack -max]]"
@@ -184,6 +202,7 @@ if {$view eq "block"} {
 
   # Time the block as a cell with the budgets at its pins
   read_sdc $handoff_dir/sdc/cell/hurley_ssbi.$mode.$corner.sdc
+  write_sdc -digits 3 $work_dir/constraints.sdc
   check_constrained
   report_port_slack
 }
