@@ -1331,7 +1331,20 @@ Router against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO is judged on the router's extraction and timing at each step, and
-closed on sign-off's.
+closed on sign-off's. The two differ in two ways on the derivative's
+layouts (``runs/compact.rst``). The router's extraction reads hold up to
+2.1 ps above sign-off's at endpoints below 16 ps, on every path. On the
+paths from ports, the router also counts the input budgets from a
+reference register that it picks before any parasitics are read, with
+both corners loaded, and that pick was 2.4 ps late on the third layout
+(0.4 ps on the fourth). Together they made the third layout's step from
+14.1 ps in the router to 10.2 ps in sign-off.
+
+No new path of this change starts or ends at a port, so only the
+extraction term applies to it: a new path needs 12 ps of hold in the
+router to keep 10 ps in sign-off. Its sign-off figures decide, and the
+worst hold of the design stays where it was, on a scan path inside the
+core, which the change does not touch.
 
 Reach
 ~~~~~

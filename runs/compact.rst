@@ -225,9 +225,129 @@ timing gives the same path with the case analysis of the shift mode
 removed, and the clock gate's enable keeps 4,727 ps, so neither explains
 the step. The view is pessimistic there, by 7.5 ps at 4,585 ps of slack
 in the 100 MHz shift mode. The third layout's views read every figure
-within 0.9 ps of the block, so no row stands for it. The read compares
-only each kind's worst port, so the views were not searched for the same
-step on other ports.
+within 0.9 ps of the block, so no row stands for it.
+
+Rebuilt later, the second layout's shift views were read port by port
+(the hand-off read of release 1.4 compares every port). The per-port read
+fails on them, at -7.5 ps (shift SS) and -4.3 ps (shift FF) on
+``sample_valid`` alone. Both constraint tables of that arc are offset by
+a constant 7.55 ps at every slew point, and the offset comes from one
+endpoint, ``u_sample_ingress/count[1]``: with that endpoint's D check
+disabled, the arc equals the functional view's. It follows ``scan_en``
+held at 1 on that flop's SE. Writing the view again with SE at 0 on that
+one pin removes it, while ``test_mode`` and ``core_rst_n`` have no
+effect. The view session's own timer reads the path alike in both modes,
+so the offset is added by the timing model writer under that case
+analysis. Why it is added there was not found. The third and fourth
+layouts have the same endpoint and path shape and read 0.0 ps.
+
+The router's hold step on the sample inputs
+-------------------------------------------
+
+The third layout's routed repair stage read 14.3 ps of hold at FF on its
+worst sample input (``sample_data[6]`` into
+``u_sample_ingress/entry[0][6]``), and sign-off read 10.2 ps on the same
+path. The stage's own figure of 14.1 ps is the worst hold of the whole
+design, where the repair stopped. Both timers read the same constraint
+files, with 8 ps of hold uncertainty, derates of 0.95 and 1.05 on cells
+and nets, a minimum input delay of 0 from the reference register's clock
+pin, the BUFx4 driver and propagated clocks. They differ in the register
+that the port budgets count from, and in the parasitics.
+
+.. list-table:: Worst sample input of the third layout at FF (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Router, routed repair stage
+     - Sign-off
+   * - Libraries in the session
+     - SS and FF scenes
+     - FF alone
+   * - Parasitics
+     - the flow's extraction
+     - its own
+   * - Reference register
+     - ``u_transform_datapath/scaled_imag[51]``
+     - ``u_squarer/result[43]``
+   * - Its early clock latency, where the input launches
+     - 109.27
+     - 108.26
+   * - Port to D
+     - 46.58
+     - 45.56
+   * - Data arrival
+     - 155.84
+     - 153.82
+   * - Capture clock latency
+     - 128.28
+     - 130.46
+   * - Uncertainty, library hold
+     - 8.0, 5.28
+     - 8.0, 5.13
+   * - Required time
+     - 141.56
+     - 143.59
+   * - Slack
+     - 14.28
+     - 10.23
+
+Every back-end stage reads the constraints, and with them picks each
+clock's reference register, before it reads any parasitics. The stage
+picks with the SS and FF scenes loaded, on clock nets that carry only
+their pin loads. The mean FF arrival of the core_clk registers is 75.9 ps
+there, and 115.5 ps once the SPEF is read. The register that the stage
+picks, ``scaled_imag[51]``, stands 2.6 ps after the FF mean on the
+extracted wires, so every sample input launches its hold check about
+2.4 ps late. Sign-off picks its register at FF alone after reading its
+own SPEF. The rest of the step is the extraction: net resistance agrees
+within 1%, but sign-off's extractor gives some nets more capacitance and
+others less (21.1 against 19.6 fF of wire on the core_clk trunk), so the
+capture clock at the ingress registers arrives 2.2 ps later and the data
+1.0 ps sooner.
+
+One factor was changed at a time in the router's own timer:
+
+.. list-table:: Hold at FF of the worst sample input (ps)
+   :header-rows: 1
+
+   * - Session
+     - Third layout, ``sample_data[6]``
+     - Fourth layout, ``sample_data[17]``
+   * - Routed repair stage as built (SS and FF, constraints before the SPEF, the flow's SPEF)
+     - 14.28
+     - 14.66
+   * - SS and FF, constraints read again after the SPEF
+     - 12.44
+     - 15.66
+   * - FF alone, constraints after the flow's SPEF
+     - 11.90
+     - 14.33
+   * - FF alone, constraints after sign-off's SPEF
+     - 10.26
+     - 13.65
+   * - Sign-off
+     - 10.23
+     - 13.70
+
+The third layout's 4.05 ps are 2.38 ps of reference register, 1.64 ps of
+extraction and 0.03 ps between the two timers. The fourth layout shows
+the same mechanism. Its register (``result[64]``) stands only 0.4 ps after
+the FF mean, so the step is 0.96 ps. Sign-off's 13.4 ps on the fourth
+layout is a scan path inside the core (``intensity_delay[50]`` to
+``scaled_imag[5]/SI``), which the router reads at 14.4 ps, and all of
+that step is extraction.
+
+At endpoints below 16 ps, sign-off's extraction reads hold up to 2.1 ps
+below the flow's. A port path adds the error of a register picked without
+wires: on the third layout, the registers within 0.5 ps of the unwired
+mean lie from 2.1 ps before to 4.8 ps after the FF mean once wired. A
+change that relies on the router's hold figures must keep 2 ps for
+extraction on every path and 5 ps more on port paths, or time the ports
+as sign-off does, with the FF libraries alone and the SPEF read before
+the constraints, which read within 1.7 ps of sign-off on both layouts.
+The flow was not changed: reading parasitics before the constraints in
+every back-end stage would change the released layouts. TT, and the same
+pick's effect on port setup at SS, were not checked.
 
 Checks seen to fail
 -------------------
@@ -351,12 +471,11 @@ Unchecked
 - Other rules with the same kind of projected check on bare gate ends
   were not searched for.
 - No limit holds the bands after routing.
-- The third layout's step between the router's 14.1 ps and sign-off's
-  10.2 ps of hold on the sample inputs is not explained.
 - The decision FIFO's place in the banks' channel was read from the
   placement, not changed.
-- The second layout's shift-view step on ``sample_valid`` has no found
-  cause.
+- The second layout's shift-view step on ``sample_valid`` is traced to the
+  timing model writer under ``scan_en`` at 1 on one endpoint's SE pin, but
+  why the writer adds it there was not found.
 - The six planted faults of the counter run at level ``hurley_ssbi_clip``
   on the same sources and bench; the derivative's configuration does not
   list them.

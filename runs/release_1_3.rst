@@ -42,11 +42,11 @@ it was not stopped or resumed. The result lines::
    read-handoff PASS: 10 sessions, 10 warnings, no error
    own-checks: 12 passed, 0 failed
 
-The --release runs beside it, one at a time and never beside another
-sign-off run, lengthened it. Without them it would take about 2 hours 45 minutes, an
-estimate (release 1.2's 127 minutes for the four levels, and the
-derivative's own sign-off of about 12 minutes and own checks of 25 in the
-run ``compact_fourth``), not a measured time.
+The ``--release`` runs of the earlier levels ran beside it, one at a time
+and never beside another sign-off run, and lengthened it. This run does
+not measure ``make signoff`` alone, and this record gives no time for it.
+Release 1.4 measures it in a run with nothing beside it
+(``runs/release_1_4.rst``).
 
 Between the own checks and the hand-off read of each ECO level, the
 equivalence checker proved its ECO netlist equal to the patched RTL
