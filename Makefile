@@ -51,6 +51,8 @@ include tools/tools.mk
 include model/model.mk
 include tests/unit/unit.mk
 include tb/bench.mk
+# The patched copy's own bench, where its tb folder brings one
+-include $(BENCH_SOURCE_DIR)/bench_patched.mk
 include flow/flow.mk
 include signoff/signoff.mk
 

@@ -64,7 +64,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
   }
   set use spare
-  if {$output_net ne "NULL" && ![string match spare_*_low [$output_net getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set use "tie, [expr {[llength [$output_net getITerms]] - 1}] spare inputs"
+  } elseif {$output_net ne "NULL" && ![string match spare_*_low [$output_net getName]]} {
     set use "used, drives [$output_net getName]"
     incr used
   }

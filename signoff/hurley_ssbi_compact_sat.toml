@@ -45,7 +45,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Planted faults of the saturating count, each on the stacked copy, which the bench must catch
+# Planted faults of the saturating count, each on the stacked copy, which the bench must catch. Only the long run
+# reaches 65,535 by counting (about 13 minutes, twice for the clean and the faulty copy), so the wrap is judged in
+# release runs alone.
+[[fault]]
+patch = "eco/clip_saturate/faults/clip_saturate_wraps.patch"
+command = "make bench-long-sat-compact"
+says = "BENCH FAIL"
+release = true
+
 [[fault]]
 patch = "eco/clip_saturate/faults/clip_saturate_clear_ignored.patch"
 fails = "bench"
