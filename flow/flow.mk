@@ -88,15 +88,21 @@ else ifeq ($(ECO_KIND),spare)
 ECO_START := $(GRADE_BUILD)/layout
 SPARE_MAP := eco/$(ECO_NAME)/spares.tcl
 SPARE_ENV = $(LAYOUT_ENV) ECO_START=$(ECO_START) SPARE_MAP=$(SPARE_MAP)
-spare_edit_INPUTS := flow/spare_edit.tcl $(ECO_START)/final.odb $(SPARE_MAP) flow/settings/final.tcl $(LAYOUT_COMMON)
+SPARE_START_SUM := eco/$(ECO_NAME)/start.sha256
+spare_edit_INPUTS := flow/spare_edit.tcl flow/spare_procs.tcl $(ECO_START)/final.odb $(ECO_START)/final.def $(SPARE_MAP) $(SPARE_START_SUM) \
+  flow/settings/final.tcl $(LAYOUT_COMMON)
 spare_trim_INPUTS := flow/spare_wires.py $(LAYOUT_DIR)/spare_edit.def $(LAYOUT_DIR)/spare_edit.txt
 spare_route_INPUTS := flow/spare_route.tcl flow/settings/spare_route.tcl flow/settings/route.tcl $(LAYOUT_DIR)/spare_trim.def \
   $(LAYOUT_DIR)/spare_anchors.txt $(LAYOUT_DIR)/spare_edit.txt $(LAYOUT_COMMON)
 spare_splice_INPUTS := flow/spare_wires.py $(LAYOUT_DIR)/spare_trim.def $(LAYOUT_DIR)/spare_route.def $(LAYOUT_DIR)/spare_edit.txt \
   $(LAYOUT_DIR)/spare_released.txt
-final_INPUTS := flow/spare_final.tcl $(LAYOUT_DIR)/spare_splice.def $(LAYOUT_DIR)/spare_properties.txt $(SPARE_MAP) $(BACKEND_SCENES) $(FLOW_HOOKS)/spare_check.tcl flow/settings/clock.tcl \
+final_INPUTS := flow/spare_final.tcl flow/spare_procs.tcl $(LAYOUT_DIR)/spare_splice.def $(LAYOUT_DIR)/spare_properties.txt \
+  $(LAYOUT_DIR)/spare_scan.txt $(SPARE_MAP) $(BACKEND_SCENES) $(FLOW_HOOKS)/spare_check.tcl flow/settings/clock.tcl \
   flow/settings/route.tcl flow/settings/final.tcl $(LAYOUT_COMMON)
-spare_edit_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_edit.log flow/spare_edit.tcl > /dev/null \
+spare_edit_COMMAND = sha256sum --quiet --check <(sed 's|  .*|  $(ECO_START)/final.def|' $(SPARE_START_SUM)) \
+  || { echo "spare-edit: $(ECO_START)/final.def is not the released start that $(SPARE_START_SUM) names"; exit 1; }; \
+  echo "spare-edit: the start database is the released one ($$(cut -c1-16 $(SPARE_START_SUM)))"; \
+  $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_edit.log flow/spare_edit.tcl > /dev/null \
   || { grep -v "STA-0440" $(LAYOUT_DIR)/spare_edit.log | tail -25; exit 1; }; grep -E "^spare-edit:|saved after" $(LAYOUT_DIR)/spare_edit.log
 spare_trim_COMMAND = python3 flow/spare_wires.py trim --input $(LAYOUT_DIR)/spare_edit.def --edits $(LAYOUT_DIR)/spare_edit.txt \
   --output $(LAYOUT_DIR)/spare_trim.def --report $(LAYOUT_DIR)/spare_trim.txt --anchors $(LAYOUT_DIR)/spare_anchors.txt \
@@ -112,7 +118,7 @@ final_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/final.log flow/spare_fina
 SPARE_TOP_LAYER := $(lastword $(subst -, ,$(shell awk '$$1 == "set" && $$2 == "spare_route_layers" { print $$3 }' flow/settings/spare_route.tcl)))
 
 # Each step runs again only when the content of its inputs changes; the outputs of each step are these files
-spare_edit_OUTPUTS := spare_edit.def spare_edit.txt spare_properties.txt
+spare_edit_OUTPUTS := spare_edit.def spare_edit.txt spare_properties.txt spare_scan.txt
 spare_trim_OUTPUTS := spare_trim.def spare_anchors.txt
 spare_route_OUTPUTS := spare_route.def spare_released.txt
 spare_splice_OUTPUTS := spare_splice.def rerouted_nets.txt

@@ -4,17 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source_settings final
 read_db $::env(ECO_START)/final.odb
 source $::env(SPARE_MAP)
+source $flow_dir/spare_procs.tcl
 set report_dir $layout_dir/report
 file mkdir $report_dir
-
-# Names as the database holds them, and as netlists print them
-proc db_name {name} {
-  return [string map {/ \\/ [ \\[ ] \\]} $name]
-}
-
-proc plain_name {name} {
-  return [string map {\\/ / \\[ [ \\] ]} $name]
-}
 
 proc find_inst {name} {
   set inst [[block] findInst [db_name $name]]
@@ -22,52 +14,6 @@ proc find_inst {name} {
     error "spare-edit: no cell $name in the start database"
   }
   return $inst
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc pin_name {iterm} {
-  return "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
-
-proc is_register {inst} {
-  return [expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]}]
-}
-
-# Follow a net back through buffers and inverters to the cell that drives it, counting inversions
-proc trace_source {net} {
-  set inversions 0
-  while 1 {
-    set inst [driver_of $net]
-    if {$inst eq "NULL"} {
-      return [list NULL $inversions]
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
-      set net [[$inst findITerm A] getNet]
-      incr inversions
-    } else {
-      return [list $inst $inversions]
-    }
-  }
 }
 
 # Registers that a net's logic starts from
@@ -226,6 +172,11 @@ foreach class [lsort [dict keys $sources]] {
 if {[dict exists $sources pulse]} {
   error "spare-edit: the cone reads the count pulse in true sense, which the map does not move"
 }
+
+# Keep each scan flop's clock, scan enable and the register that feeds its scan input
+set scan_file [open $layout_dir/spare_scan.txt w]
+puts $scan_file [join [scan_connections] \n]
+close $scan_file
 
 # Check the spare cells: master, every input on the group's tie net and no output net
 foreach gate $spare_gates {

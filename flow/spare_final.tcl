@@ -45,6 +45,24 @@ if {$other_violations > 0 || $antenna_nets > 0} {
   error "spare-final: the routed change breaks [expr {$other_violations + $antenna_nets}] rules"
 }
 
+# Hold every scan flop to the clock, scan enable and scan source that it had at the start
+source $flow_dir/spare_procs.tcl
+set start_scan [split [string trim [exec cat $layout_dir/spare_scan.txt]] \n]
+set final_scan [scan_connections]
+set changed_scan 0
+foreach start $start_scan final $final_scan {
+  if {$start ne $final} {
+    incr changed_scan
+    if {$changed_scan <= 5} {
+      puts "spare-final: scan connection changed: $start, now $final"
+    }
+  }
+}
+if {$changed_scan > 0 || [llength $start_scan] != [llength $final_scan]} {
+  error "spare-final: $changed_scan of [llength $start_scan] scan flops changed their clock, scan enable or scan source"
+}
+puts "spare-final: [llength $final_scan] scan flops keep their clock, scan enable and scan source"
+
 # Write the netlists, with and without the physical cells and supplies
 write_verilog -remove_cells $physical_cells $layout_dir/final.v
 write_verilog -include_pwr_gnd $layout_dir/final_physical.v

@@ -21,12 +21,14 @@ name = "shift"
 sdc = ["constraints/hurley_ssbi.grade.sdc", "constraints/hurley_ssbi.shift.sdc"]
 
 # The ECO starts from the derivative's final database, whose base layers are ordered: it keeps every cell where
-# it stands, the clock tree, and every mask but the two metals and two cuts that the plan names
+# it stands, the clock tree, and the wiring of every layer from V3 up. M1 is left out, because every new VIA12
+# counts as wiring on M1 here, although the via's M1 enclosure lies within the pin that it lands on; the own
+# check masks holds the merged M1 of the GDS equal to the start's.
 [frozen]
 start = "build/compact/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only ECO from the spare cells on the derivative's released layout; only M2, M3, V1 and V2 may change"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO from the spare cells on the derivative's released layout; only V1, M2, V2 and M3 may change"
 
 # Goals of the ECO: no cell added, removed, moved or resized
 [[goal]]
@@ -44,6 +46,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets whose wiring the change may touch: the eight new nets, the nine that gain a pin, the three reset and
+# tie nets that lose pins, and one neighbour routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 21
 
 # Planted faults of the saturating count, each on the stacked copy, which the bench must catch. Only the long run
 # reaches 65,535 by counting (about 13 minutes, twice for the clean and the faulty copy), so the wrap is judged in

@@ -86,7 +86,7 @@ OWN_TIMED_OUT = status=$$?; if [ $$status -eq 124 ]; then echo "$(@:own-%=%) FAI
 # Checks in order; a failing check listed in signoff/pending under own-NAME is a known miss. A new base layout
 # also holds its spare cells to their floorplan places on the final database, and reads its hand-off views back.
 OWN_CHECKS := scan-shift reset-unknown test-mode-netlist slvt-share loop-latency utilization pin-sides fanout-paths scan-out-slack window-drc \
-  $(if $(GRADE_NEW_BASE),spare-cells handoff-read) $(if $(filter spare,$(ECO_KIND)),masks)
+  $(if $(GRADE_NEW_BASE),spare-cells handoff-read) $(if $(filter spare,$(ECO_KIND)),masks long-count)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-setup-paths
 signoff: own-checks
@@ -234,4 +234,10 @@ $(MASK_REPORT): $(FINAL_GDS) $(ECO_START)/final.gds flow/mask_diff.py
 
 own-masks:
 	@$(MAKE) --no-print-directory mask-report
+
+# Count real clipped symbols from 0 past the top of CLIPPED_SYMBOLS, which sign-off's runs cannot reach
+OWN_LONG_TIMEOUT := 2400
+own-long-count:
+	@set -o pipefail; timeout $(OWN_LONG_TIMEOUT) $(MAKE) --no-print-directory bench-long | grep --line-buffered -E "^bench:|BENCH"; \
+	  status=$$?; if [ $$status -eq 124 ]; then echo "long-count FAIL: timed out after $(OWN_LONG_TIMEOUT) s"; fi; exit $$status
 
