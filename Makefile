@@ -50,6 +50,7 @@ include eco/eco.mk
 include tools/tools.mk
 include model/model.mk
 include tests/unit/unit.mk
+-include eco/clip_saturate/unit.mk
 include tb/bench.mk
 # The patched copy's own bench, where its tb folder brings one
 -include $(BENCH_SOURCE_DIR)/bench_patched.mk

@@ -53,14 +53,21 @@ max = 0
 figure = "nets_rerouted"
 max = 21
 
-# Planted faults of the saturating count, each on the stacked copy, which the bench must catch. Only the long run
-# reaches 65,535 by counting (about 13 minutes, twice for the clean and the faulty copy), so the wrap is judged in
-# release runs alone.
+# Planted faults of the saturating count, each on the stacked copy. The bench's runs never reach 65,535, so the
+# register bank's own test, which counts a pulse every cycle, judges the wrap; the make call names the level
+# directly, so that it takes the planted copy as it stands.
 [[fault]]
 patch = "eco/clip_saturate/faults/clip_saturate_wraps.patch"
-command = "make bench-long-sat-compact"
-says = "BENCH FAIL"
-release = true
+command = "make unit-saturate ECO=sat GRADE=compact"
+says = "FAIL count holds at 65,535"
+
+[[fault]]
+patch = "eco/clip_saturate/faults/clip_saturate_read_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/clip_saturate/faults/clip_saturate_table_write_clears.patch"
+fails = "bench"
 
 [[fault]]
 patch = "eco/clip_saturate/faults/clip_saturate_clear_ignored.patch"
@@ -98,3 +105,16 @@ fails = "bench"
 [[fault]]
 patch = "eco/clip_saturate/faults/clip_restart_keeps_mark.patch"
 fails = "bench"
+
+# Planted faults of the ECO's layout: a map that reads the wrong count bit, which the proof against the patched RTL
+# must refuse, and a scan buffer left on the net that the gated pulse takes over, which the ECO's own check of the
+# scan connections must stop
+[[fault]]
+patch = "eco/clip_saturate/faults/spare_map_wrong_bit.patch"
+build = "make final-sat-compact"
+fails = "equiv"
+
+[[fault]]
+patch = "eco/clip_saturate/faults/spare_scan_buffer_left.patch"
+command = "make final-sat-compact"
+says = "scan flops changed their clock, scan enable or scan source"

@@ -27,7 +27,7 @@ signoff-early: $(PLACED_DEF)
 CI_STEPS := model-test unit-test signoff-function synth place flow-checks equivalence signoff-early floorplan-check \
   synth-1g2 place-1g2 equivalence-1g2 signoff-early-1g2 model-test-clip signoff-bench-clip eco-synth-equivalence-clip \
   place-compact equivalence-compact signoff-early-compact floorplan-check-compact \
-  model-test-sat-compact signoff-bench-sat-compact eco-synth-equivalence-sat-compact
+  model-test-sat-compact unit-saturate-sat-compact signoff-bench-sat-compact eco-synth-equivalence-sat-compact
 
 ci:
 	@passed=0; \
