@@ -381,7 +381,7 @@ def command_splice(args):
     # List every net whose wiring changed: trimmed, extended, new or routed again
     changed = {name.replace("\\", "") for name in list(removed) + list(added)} | new | released
     with open(args.rerouted, "w") as out:
-        out.write("\n".join(sorted(changed)) + "\n")
+        out.write("\n".join(sorted(plain[name] for name in changed)) + "\n")
     print(f"spare-splice: {spliced} nets spliced, new wiring on " + " ".join(f"{layer} ({count})" for layer, count in sorted(layers.items())))
 
 
