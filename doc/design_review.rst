@@ -338,3 +338,197 @@ findings and their fixes follow.
      - low
      - The guide states the measured results and the decisions.
      - none
+
+The saturating count ECO plan
+-----------------------------
+
+The plan of the saturating count ECO in the implementation guide was
+reviewed once, by reading and by runs on the ECO's build, before the
+level's sign-off, with the requirements, the
+specification, the interface guide's section Clipped symbols, the RTL
+patch, the spare map and the level's configuration. It was also checked
+against the ECO's build: both final netlists and DEF files, the edit
+list, the router's timing of the changed logic and the mask report.
+
+Much of the plan held. The eight gates form the patched RTL's clear and
+saturation terms with the right senses. ``net744`` and ``net745`` carry
+the inverted core reset and ``net747`` the true one. The counter's cone
+of 64 gates drives nothing outside the counter. Group 20 is the nearest
+group, 11.0 um from the counter against 19.3 um for group 18, and every
+distance in the plan's table matches the final DEF.
+
+Only V1, M2, V2 and M3 differ in the GDS. Four masks are the fewest,
+because M2 runs across the strip and every new net climbs between rows.
+The router reads +220.2 ps of setup at SS and +63.2 ps of hold at FF on
+the changed logic. Sign-off's layout checks read +76.0 ps and +13.4 ps
+for the whole design, the same as before the change.
+
+The RTL clears at the edge at which the register bank takes the write,
+and the clear wins over a pulse at that edge, as the specification says.
+A clear cannot meet the end of a core reset, because the core side of
+the handshake leaves its arming state only after the front end's mark
+has come and gone. If the two did meet, the count would still be 0.
+Byte, halfword and unaligned writes end with ERROR at the front end and
+never reach the register bank. In the final netlist, every scan flop's
+scan input has the same driver as in the start netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The level's [frozen] table lists M1 as a layer that must not
+       change. Sign-off counts a layer's vias as part of that layer, and
+       the plan's own change adds a VIA12 at every new pin. The item
+       ``layer/M1`` therefore fails on every run (20 changes, the first on
+       ``_0143_`` at 28.107, 184.761 um). ``signoff/pending`` lists this
+       failure as a tool fault. The M1 mask itself is unchanged: both GDS
+       files hold 245,996 merged M1 shapes, and no M1 area is added or
+       removed.
+     - medium
+     - Take M1 out of ``layers``, because the mask report already fails
+       on any layer outside V1, M2, V2 and M3. Another way is to name the
+       20 nets under ``except``, with that reason. Then drop the pending
+       row, since the fault is not the command's. The plan should say
+       that the mask report, not [frozen], holds the M1 mask.
+     - sign-off ``frozen`` of ``hurley_ssbi_compact_sat``, ``own-masks``
+   * - T2
+     - The proof holds scan_en at 0 and leaves out the scan outputs, so
+       it cannot see the scan side of the takeover. ``hold3596`` carries
+       the pulse register's QN to the scan input of
+       ``u_canceller/code_stage4[1]``. If it had stayed on the taken-over
+       net, chain 4 would shift ~(pulse & ~full) instead of QN. The plan's
+       Reach names only the proof, sign-off and the bench. The scan shift
+       check does fail on such a netlist (chain 4), but only because the
+       counter flops start unknown and the unknown passes through the
+       OAI21. From known values, the two netlists differ only while all
+       sixteen counter bits are one.
+     - medium
+     - Name the scan shift check in the plan's Reach for this level. Also
+       add a check that compares the driver of every scan input and scan
+       output, through buffers, between the start and final netlists. A
+       second proof of the final netlist against the start's, with
+       scan_en and test_mode at 1, would serve too.
+     - ``own-scan-shift`` of ``hurley_ssbi_compact_sat`` (passes on the
+       ECO's netlist, fails with ``hold3596/A`` on
+       ``u_register_bank/_0073_``), and the new comparison
+   * - T3
+     - The plan says that the bench reaches 65,535 by counting. Only the
+       long run does, and it takes 54 million cycles (about 13 minutes).
+       It runs on the RTL alone, it is not one of the design file's runs,
+       and its wrap fault is judged only in release runs. CI and ``make
+       signoff`` therefore never see the count hold at 65,535, and no
+       netlist is ever simulated there.
+     - medium
+     - Add a unit test of the stacked copy's register bank that drives
+       the count pulse every cycle. It reaches 65,535 in about 65,600
+       cycles and can catch the wrap fault in every run. The plan should
+       say that the netlist's saturation rests on the proof alone.
+     - new unit test of the stacked register bank, named in a
+       ``[[fault]]`` command, and the long run in release runs
+   * - T4
+     - All ten planted faults patch the RTL. None of them shows that the
+       proof or the scan check catches a wrong map, which is the new part
+       of this ECO. Two RTL faults that the bench was written to catch
+       are not planted either: a clear on any access to 0x014
+       (``register_access`` in place of ``register_write``), and a clear
+       on a table write to word 5, with the target left out.
+     - low
+     - Plant two map faults, each built by the ECO's steps from a changed
+       map. In one, the OR2 reads ``access_index[1]`` in place of
+       ``[0]``, and it must fail ``rtl``. In the other, ``hold3596`` stays
+       on the old net, and it must fail the scan shift check. Also plant
+       the two RTL faults, which must fail the bench.
+     - sign-off ``faults`` of ``hurley_ssbi_compact_sat``
+   * - T5
+     - The takeover leaves the old pulse net's trunk to the register in
+       place, about 30 um on M4 to M6 from (22.2, 154.5) to (31.7, 175.7)
+       um. That trunk is now open at the register end and sits on a net
+       that an OAI21x1 drives. The net's wire capacitance rose from 6.55
+       to 8.19 fF, and its driver is weaker (80.7 ps at SS). A new 38.7 um
+       net on M2 and M3 runs beside the trunk through the tables' channel.
+       The plan counts only 13 um of the old wiring. The router finds 35
+       dead ends in all. ASAP7 has no antenna rules, so the router's 0
+       antenna violations and sign-off's N/A say nothing about these dead
+       ends. The kit's deck has not yet checked their windows.
+     - low
+     - Keep the register and ``hold3596`` on the old net, and move the
+       seven cone pins to a new net from the OAI21, about 15 um from
+       group 20. The inverter then joins the old net near the cone. No
+       long dead end remains, and the scan path is not touched. If the
+       takeover stays, the plan should give the dead wire and its load,
+       and state that every dead end joins its net's driver through the
+       same or lower layers, so it is discharged while it is etched.
+     - ``spare_final_drc.rpt``, ``spare_timing.rpt``, and the own window
+       check on every window that holds a dead end
+   * - T6
+     - [frozen] keeps neither the netlist nor the logic, and no goal
+       bounds ``nets_rerouted`` (20 in the layout run). A change to any
+       other net's M2 or M3 wiring therefore passes it. The route already
+       frees ``u_register_bank/_0211_``, because of an end-of-line fault on
+       M2 at 33.09, 179.15 um, but the plan says that every other net's
+       wiring is held. [frozen] cannot hold the chains or the ties of the
+       unused spares either.
+     - low
+     - Add a goal of ``nets_rerouted`` at most 20. The plan should name
+       the freed neighbour and the reason, and the checks that hold the
+       rest: the scan shift check, and ``own-spare-cells`` with the map.
+     - sign-off ``goals`` and ``frozen`` of ``hurley_ssbi_compact_sat``,
+       ``own-spare-cells``
+   * - T7
+     - The ECO starts from ``build/compact/layout/final.odb``, which make
+       rebuilds. The mask report compares the ECO with that rebuild, not
+       with release 1.3. If a rebuild differed, for example under another
+       router version, the ECO would start from masks that were never
+       ordered, and every check would still pass. Today the start
+       matches the release record (``final.def`` cce2be97aec30111,
+       ``final.v`` f428fd295fa8c224, GDS without times
+       0891745606793f0c).
+     - low
+     - Make the first ECO step compare these checksums with the release
+       record and stop on any difference.
+     - the step's own stop, ``flow/gds_checksum.py``
+
+Each finding was closed as follows, in the layout and runs of
+``runs/eco_clip_saturate.rst``:
+
+- T1: M1 is off the [frozen] layers, with the reason in the
+  configuration, and the pending row is gone. The own check masks holds
+  the merged M1 of the GDS equal to release 1.3's.
+- T2: the ECO's final stage compares every scan flop's clock net, scan
+  enable net and the register behind its scan input (through buffers and
+  inverters) with the start, and stops on any change (4,349 flops). The
+  planted fault ``spare_scan_buffer_left`` leaves ``hold3596`` on the
+  taken-over net, and the stage stops on it. ``own-scan-shift`` runs on
+  the ECO's netlist as well.
+- T3: a unit test of the stacked register bank drives the pulse every
+  cycle and reaches 65,535 in 245,502 cycles, in under a second. CI runs
+  it, and it judges the wrap fault in every sign-off run. The long count
+  stays as the own check ``long-count``. The netlist's saturation rests
+  on the equivalence proofs.
+- T4: two layout faults are planted. ``spare_map_wrong_bit`` makes the
+  OAI21 read bit 14's QN in place of bit 15's and must fail ``equiv``,
+  and ``spare_scan_buffer_left`` must stop the final stage. The two RTL
+  faults ``clip_saturate_read_clears`` and
+  ``clip_saturate_table_write_clears`` are planted and caught by the
+  bench.
+- T5: the takeover stays. Moving the seven cone pins to a new net was the
+  first route, and it left an end-of-line fault on M2 against
+  ``u_register_bank/_0211_`` that the router could not clear, because the
+  pins' old way in was blocked by the trimmed stub. The dead trunk and
+  the load that it adds are given in the plan. ASAP7 has no antenna
+  rules, and the own window check takes every window that holds a wire
+  of a net that the change touched and that sign-off's draw left out.
+- T6: a goal bounds ``nets_rerouted`` at 21: eight new nets, nine that
+  gain a pin, three that only lose pins and the freed neighbour, which
+  the plan now names. The spare ties and the chains are held by
+  ``own-spare-cells`` with the map and by the final stage's scan
+  comparison.
+- T7: the first step of the ECO checks the start DEF's SHA-256 against
+  ``eco/clip_saturate/start.sha256``, release 1.3's, and stops on any
+  difference.

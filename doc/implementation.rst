@@ -1304,6 +1304,15 @@ change to those four masks:
   a branch is a dead end of the old wiring.
 - M1 and every layer from V3 up, and every base layer, stay as released.
 
+The pulse's old net keeps its trunk from the pulse register, about 30 um
+on M4 to M6 from (22.2, 154.5) to (31.7, 175.7) um, as a dead end, since
+its lower layers alone may change. That wire raises the net's capacitance
+from 6.55 to 8.19 fF, which the OAI21 drives in 80.7 ps at SS. The route
+also frees one neighbour, ``u_register_bank/_0211_``, whose wiring lies on
+M2 and M3: the first route left an end-of-line fault on M2 between it and
+the gated pulse at (33.09, 179.15) um, and the router could not move a
+held wire.
+
 Each further mask needs a run that shows that these four cannot route
 or close the change. The hand-off's mask report (``flow/mask_diff.py``)
 compares the two GDS files layer by layer, and fails on any base layer
@@ -1350,9 +1359,15 @@ Reach
 ~~~~~
 
 The mapping is proved by the equivalence checker against the patched RTL
-(``make eco-equivalence-sat-compact``) and by sign-off. The bench reaches
-65,535 by counting, and hits the cycle where a clear meets a counted
-symbol (``doc/verification.rst``).
+(``make eco-equivalence-sat-compact``) and by sign-off, both with
+``scan_en`` at 0. The scan side of the change is held by the final
+stage, which compares every scan flop's clock, scan enable and the
+register behind its scan input with the start and stops on any change,
+and by the own scan shift check. The ECO starts only from release 1.3's
+DEF, whose checksum ``eco/clip_saturate/start.sha256`` holds. The bench
+hits the cycle where a clear meets a counted symbol, a unit test of the
+register bank reaches 65,535 in 245,502 cycles, and a long bench run
+counts real clipped symbols from 0 past 65,535 (``doc/verification.rst``).
 
 Running the flow
 ----------------

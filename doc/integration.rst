@@ -873,3 +873,61 @@ neighbours tied. A spare flop that takes a clock must be placed on a
 chain, or be listed as unscanned, before the scan patterns are made
 again. The spares do not count toward the requirements' size estimate:
 the derivative has 27,133 placed cells, 26,818 without the spares.
+
+The saturating count ECO
+------------------------
+
+``hurley_ssbi_compact_sat`` is the compact derivative of release 1.3 with
+one change in the register map: CLIPPED_SYMBOLS holds at 65,535 instead of
+wrapping, and any write to 0x014 clears it (``doc/interface.rst`` gives
+the cases, the clear winning over a symbol counted on the same core_clk
+edge). The change is made in metal alone, from eight of the derivative's
+spare cells, so the base layers that you have ordered for the derivative
+serve it. ``make handoff-sat-compact`` builds its views in
+``build/compact/clip_saturate/handoff/`` with the file names above, and
+``make handoff-read-sat-compact`` reads them back. Figures come from the
+run ``eco_clip_saturate`` in ``runs/``.
+
+Masks. Four masks differ from release 1.3's GDS: V1, M2, V2 and M3.
+``masks.txt`` in the hand-off compares the two GDS files layer by layer,
+merged over the whole hierarchy. Every base layer, M1 and every layer
+from V3 up are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - Added (um2)
+     - Removed (um2)
+   * - V1
+     - 0.0100
+     - 0.0075
+   * - M2
+     - 1.1806
+     - 0.0289
+   * - V2
+     - 0.0509
+     - 0.0055
+   * - M3
+     - 1.7286
+     - 0.0160
+
+What you keep and what you take anew. The abstract equals the
+derivative's in outline, pins and blockages, and the clock arrivals
+(``clocks.txt``) and the scan chains (``scan_chains.txt``) are the
+derivative's, so your floorplan, pin access, clock balance and scan
+patterns stand. Every port's setup and hold slack in every mode and
+corner lies within 0.1 ps of the derivative's, and no new path reaches a
+port. You must take anew the GDS, both netlists and the SPEF, which hold
+the new wiring, and ``spare_cells.txt``, which marks the eight spares that
+the change uses. The Liberty views and constraints change only in their
+figures below 0.1 ps. Your software must treat CLIPPED_SYMBOLS as a
+saturating count that a write clears: read it once per control interval,
+and write any value to 0x014 after the read, so that the next read counts
+from the clear.
+
+Spare cells. 307 cells stay spare: 286 gates and flops and the 21 tie
+cells. The change uses, all in group 20 at x = 26.8 to 30.4 um and
+y = 184.4 to 184.9 um, an INVx2, the OAI21x1, the NOR2x1, the OR2x2, one
+NAND2x1, the AO22x1, the BUFx2 and the other INVx2. The group keeps its
+two flops, the XOR2x1, the AND2x2, one NAND2x1 and the AO21x1, still tied.

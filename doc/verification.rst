@@ -938,3 +938,145 @@ Each check was seen to fail on a bad input made by hand under
      - each fails
 
 A time-out of 2 s stopped the four-state check with a FAIL line.
+
+The saturating count ECO
+------------------------
+
+The level ``hurley_ssbi_compact_sat`` runs on its own patched copy,
+``build/clip_saturate/src``, which takes the patches of
+``eco/clip_count/`` and then those of ``eco/clip_saturate/``
+(``make eco-source-sat-compact``). Its bench is the counter's, with the
+checks of CLIPPED_SYMBOLS changed where a write now clears the count, and
+these added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks of the count
+   * - ``test=loading``
+     - a write of all ones at a count of 16 reads back 0, then a write of 0
+   * - ``test=registers``
+     - a clear of a count of 5, then counting again from 0; 17 accesses
+       that must keep the count, each followed by a read (writes to
+       CONTROL, STATUS, SYMBOLS_IN, SYMBOLS_OUT, INPUT_ERRORS, 0x414 and
+       0x814, a read of 0x014, an IDLE transfer and another slave's write,
+       which end OKAY, and byte, halfword and doubleword writes to 0x014
+       and writes to 0x015, 0x016, 0x018 and 0x01C, which end with ERROR);
+       a clear while a clipped symbol waits at beat 12 (it counts after
+       the clear, leaving 1) and while a counted symbol is still being
+       processed (0); the collision sweep below
+   * - ``test=fabric_reset``
+     - a clear in the first cycle after a fabric reset, and a read in the
+       second, which must return 0; ``fab_rst_n`` alone keeps the count
+   * - ``test=core_reset``
+     - ``core_rst_n`` clears the count
+
+The collision sweep hits the core_clk edge where the register bank takes a
+clearing write and a count pulse together, from the ports alone. Reads and
+writes of a register are taken on the same edge for the same issue time,
+and a read returns the count before that edge. Each trial starts from a
+core reset, counts one clipped symbol, holds a second one before its last
+beat, aligns both clocks, and releases that beat N core_clk cycles after a
+fixed time at which it issues one access. Each offset runs twice, once
+with a read and once with a write. The first offset where the read no
+longer sees the second count is the collision: there the write must leave
+0, and one offset later 1. At 1.0 GHz it is offset 8 of 0 to 10, and the
+bench prints the hit. It fails if no read flips, if offset 0 already
+misses the count, or if any trial takes its last beat or its access on
+another edge. The sweep finds the same edge at other core_clk periods
+(offset 9 at 0.833 ns, 6 at 1.1 ns).
+
+Two runs reach 65,535, which the bench's runs never do:
+
+- A unit test of the stacked copy's register bank
+  (``eco/clip_saturate/register_bank_saturate_tb.sv``,
+  ``make unit-saturate-sat-compact``) drives the count pulse every cycle
+  and counts from 0 to 65,535 in 245,502 cycles, in under a second. It
+  checks the hold at 65,535, clears at many counts and data, the clear
+  against a pulse on each edge from three before to two after, accesses
+  that must not clear (register writes to indices 0 to 4, reads of index
+  5, table reads and writes of word 5), and the reset. CI runs it.
+- A long bench run (``+test=clip_saturate_long``, ``make
+  bench-long-sat-compact``) counts real clipped symbols from 0, with no
+  preset, back to back at two iterations, with every decision label
+  checked. It reads the count at 1,000, 16,384, 32,768, 49,152 and 65,534
+  and every 4,096 symbols while traffic runs, then checks four more
+  symbols at 65,535, a clear at the top and 16 more symbols (12 counted).
+  It takes 65,554 symbols and 54.35 million core_clk cycles, 760 s on the
+  15-core machine with one simulator thread. It is outside CI and the
+  design file's runs, and runs as the level's own check ``long-count``.
+
+The model tests follow the new function (148 pass): the hold at 65,535 by
+real steps from 0, clears at several counts, the collision at 0, 7 and
+65,535 with pulses on the edges either side, writes to every other
+register and to table words that keep the count, writes that the front
+end refuses, and each reset alone.
+
+Sign-off's whole run of the level (run ``eco_saturate_second``) passes
+the bench (12 runs), coverage at 100% of lines and branches, and catches
+28 of 30 mutants overall (93.3%) and 18 of 20 in control logic (90%). Its
+draw put one mutant in the new logic, ``clipped_clear`` stuck at 0, which
+``test=fabric_reset`` caught; the saturation term drew none, and the unit
+test and the long run stand in for it. The faults check catches all 14
+planted faults of the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it breaks
+     - Caught by
+   * - ``clip_saturate_wraps``
+     - the count wraps to 0 after 65,535
+     - the unit test (also the long run)
+   * - ``clip_saturate_clear_ignored``
+     - a write to 0x014 leaves the count
+     - ``test=loading``: read 0x10, expected 0
+   * - ``clip_saturate_collision_counts``
+     - the symbol counted at the clear's edge is kept, leaving 1
+     - ``test=registers``: 1 after a clear at offset 8
+   * - ``clip_saturate_other_write_clears``
+     - every register write clears the count
+     - ``test=loading``: read 0x02, expected 0x04
+   * - ``clip_saturate_read_clears``
+     - a read of 0x014 clears the count
+     - ``test=loading``: read 0x0c, expected 0x10
+   * - ``clip_saturate_table_write_clears``
+     - a table write to word 5 clears the count
+     - ``test=loading``: read 0x0c, expected 0x10
+   * - ``spare_map_wrong_bit``
+     - the spare map feeds bit 14 where bit 15 belongs, so the layout
+       holds at 32,767
+     - ``equiv``: 16 counter registers' next states differ
+   * - ``spare_scan_buffer_left``
+     - the pulse register's scan buffer stays on the net that the gated
+       pulse takes over
+     - the ECO's final stage, which stops on the changed scan source
+   * - ``clip_count_beats``, ``clip_high_end_only``,
+       ``clip_data_beats_only``
+     - the counter's faults in the ingress
+     - ``test=loading``
+   * - ``clip_abandoned_counted``, ``clip_restart_keeps_mark``
+     - the counter's faults on abandoned and restarted symbols
+     - ``test=malformed``
+   * - ``clip_cleared_by_fabric_reset``
+     - ``fab_rst_n`` clears the count
+     - ``test=fabric_reset``
+
+All six faults of the clipped-symbol counter carry over, since none
+concerns the wrap or a write to 0x014. Five change only the ingress, and
+apply as they were with the copy's path. The fabric reset fault's hunk in
+the register bank is written again on the new clear condition.
+
+The ECO's layout is proved equal to the patched RTL by the equivalence
+checker (``make eco-equivalence-sat-compact``) and by sign-off's equiv and
+rtl checks, with ``scan_en`` at 0. Its scan side is held by the final
+stage's comparison of every scan flop's clock, scan enable and scan source
+with the start (4,349 flops), and by the own scan shift check.
+
+The limits: the bench reaches 65,535 only in the long run, which does not
+run on a netlist; a clear that meets a count pulse at 65,535 is checked in
+the unit test alone; and the sweep's same-edge hit rests on the equal
+timing of reads and writes in the register bank, which the unit test
+checks directly.

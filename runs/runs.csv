@@ -51,3 +51,5 @@ compact_first (whole sign-off of hurley_ssbi_compact),final,70.4,0.0,-,-,10.8,0,
 compact_second (whole sign-off of hurley_ssbi_compact with --record),final,84.2,0.0,-,-,11.0,0,0,4026.4
 compact_third (whole sign-off of hurley_ssbi_compact with --record),final,85.5,0.0,-,-,10.2,0,0,3993.0
 compact_fourth (whole sign-off of hurley_ssbi_compact with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4
+eco_saturate_first (whole sign-off of hurley_ssbi_compact_sat with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4
+eco_saturate_second (whole sign-off of hurley_ssbi_compact_sat with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4

@@ -74,3 +74,18 @@ hurley_ssbi_compact,setup_slack_ns,0.07598
 hurley_ssbi_compact,synth_cells,23692
 hurley_ssbi_compact,timed_endpoints,18763
 hurley_ssbi_compact,wire_length_um,133360
+hurley_ssbi_compact_sat,bench_symbol_interval_cycles,829
+hurley_ssbi_compact_sat,bench_symbol_latency_cycles,1064
+hurley_ssbi_compact_sat,cell_area_um2,4019.4
+hurley_ssbi_compact_sat,core_area_um2,7184.56
+hurley_ssbi_compact_sat,die_area_um2,7474.52
+hurley_ssbi_compact_sat,excepted_endpoints,298
+hurley_ssbi_compact_sat,exceptions,17
+hurley_ssbi_compact_sat,hold_slack_ns,0.013354
+hurley_ssbi_compact_sat,max_delays_ns,3.5
+hurley_ssbi_compact_sat,period_ns,1
+hurley_ssbi_compact_sat,power_mw,41.2065
+hurley_ssbi_compact_sat,setup_slack_ns,0.07598
+hurley_ssbi_compact_sat,synth_cells,23633
+hurley_ssbi_compact_sat,timed_endpoints,18763
+hurley_ssbi_compact_sat,wire_length_um,133515
