@@ -1369,6 +1369,50 @@ hits the cycle where a clear meets a counted symbol, a unit test of the
 register bank reaches 65,535 in 245,502 cycles, and a long bench run
 counts real clipped symbols from 0 past 65,535 (``doc/verification.rst``).
 
+Result
+~~~~~~
+
+The ECO closed on the first plan of gates and masks, after the changes
+to the wiring steps that ``runs/eco_clip_saturate.rst`` records. Sign-off
+reads the design as before the change: +76.0 ps of setup at SS and
++13.4 ps of hold at FF, 1.03% of drop on each rail and 41.2 mW. The new
+paths read +220.2 ps of setup at SS and +63.2 ps of hold at FF in the
+router. The change adds 155 um of wire on M2 and M3 and 151 vias, and
+touches 20 nets.
+
+The ECO runs as five make steps in ``build/compact/clip_saturate/layout``,
+each again only when the content of its inputs changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Does
+     - Saves
+   * - ``spare_edit``
+     - checks the start DEF's checksum, the map's cells and signals, and
+       makes the connections
+     - ``spare_edit.def``, ``spare_edit.txt`` (the pins that each net lost
+       and gained), ``spare_scan.txt``, ``spare_properties.txt``
+   * - ``spare_trim``
+     - removes the old wiring of the pins that left their nets, up to M3,
+       and picks where each extended net's branch joins its wiring
+     - ``spare_trim.def``, ``spare_anchors.txt``
+   * - ``spare_route``
+     - routes the new nets and branches on M2 and M3 in a scratch database
+       that holds every other net's wiring as special wiring
+     - ``spare_route.def``
+   * - ``spare_splice``
+     - adds the routed wiring to the trimmed DEF
+     - ``spare_splice.def``, ``rerouted_nets.txt``
+   * - ``final``
+     - reads the spliced DEF, checks the wiring and the scan connections,
+       writes the netlists, the spare list and the router's timing
+     - ``final.odb``, ``final.def``, ``final.v``, ``spares.txt``
+
+Each step takes a few seconds, and the whole ECO to its GDS about a
+minute.
+
 Running the flow
 ----------------
 
@@ -1495,7 +1539,9 @@ the floorplan and scan targets, and prints one line for each:
    * - spares
      - where a level has spare cells: every group complete, fixed,
        untouchable, tied and unloaded at its floorplan place, and every
-       standard cell within the level's reach of a group
+       standard cell within the level's reach of a group; on a spare-cell
+       ECO, each spare that its map uses fixed at its place with no input
+       left open or tied, and the rest as before
    * - edge-rows
      - where a level keeps its bare row edges for fillers: no cell but a
        tap or a filler stands on a row side that no other row abuts

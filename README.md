@@ -7,7 +7,8 @@ symbol every 832 core_clk cycles or better, and hands the decided labels
 to the fabric. It is a flat ASAP7 hard macro of 42.228 x 211.14 um with
 eight SRAM macros, an AHB-Lite register port on fab_clk and eight scan
 chains. A compact derivative carries the same function in a strip of
-38.664 x 193.32 um, with spare cells.
+38.664 x 193.32 um, with spare cells, and a metal-only ECO of it makes its
+clipped-symbol count saturate and clear on write.
 
 <img src="doc/images/floorplan.png" alt="Floorplans of hurley_ssbi and hurley_ssbi_compact at one scale: bands, macros, hold-buffer strips, pins, M9 straps and spare groups" height="360">
 
@@ -23,10 +24,12 @@ The picture shows both floorplans at one scale, from their final DEFs
 | `hurley_ssbi_clip` | the 1.0 GHz block with the clipped-symbol counter (CLIPPED_SYMBOLS at 0x014), an ECO on its released layout |
 | `hurley_ssbi_1g2_clip` | the same ECO on the 1.2 GHz grade's released layout |
 | `hurley_ssbi_compact` | the compact derivative: the function of `hurley_ssbi_clip` at 1.0 GHz, synthesized whole and laid out in a strip of 7,474.5 um2 with 315 spare cells |
+| `hurley_ssbi_compact_sat` | the derivative with CLIPPED_SYMBOLS holding at 65,535 and cleared by a write, made from eight of its spare cells in V1, M2, V2 and M3 alone |
 
 Each level has its configuration in `signoff/`. The ECO levels build from
-a patched copy of the frozen sources (`eco/clip_count/`), and their
-abstracts equal their grades' in outline, pins and blockages.
+a patched copy of the frozen sources (`eco/clip_count/`, and for the
+saturating count `eco/clip_saturate/` on top of it), and their abstracts
+equal their grades' in outline, pins and blockages.
 
 ## Targets and results
 
@@ -37,23 +40,26 @@ change only records and documents), as
 `runs/release_1_3.rst` records. The four released levels rebuilt there
 byte-identical to release 1.2 with equal sign-off figures, and the
 compact derivative byte-identical to its run `compact_fourth`
-(`runs/compact.rst`).
+(`runs/compact.rst`). The figures of the sixth level,
+`hurley_ssbi_compact_sat`, come from its whole sign-off run
+`eco_saturate_second` of commit 5e44675 (`runs/eco_clip_saturate.rst`);
+release 1.4, which adds it, has not been run yet.
 
-| Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` | `hurley_ssbi_compact` |
-|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 28 passed |
-| Symbol interval and latency (cycles) | 832 and 1,400 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 |
-| Setup, func SS (ps) | at least 0 | +81.0 | +27.5 | +74.2 | +7.5 | +76.0 |
-| Hold, FF (ps) | at least 10 | +12.1 | +12.4 | +12.1 | +12.35 | +13.4 |
-| Static drop, VDD and VSS (%) | at most 3 | 1.09 and 0.98 | 1.30 and 1.18 | 1.09 and 0.98 | 1.30 and 1.18 | 1.03 and 1.03 |
-| SLVT share (%) | at most 28 | 0 | 3.1 | 0 | 3.2 | 0 |
-| Coverage, lines and branches (%) | at least 90 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 |
-| Mutants, all and control (%) | 85 and 70 | 93.3 and 85.0 | 93.3 and 85.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 |
-| Die (um2) | at most 8,917; derivative 7,500 | 8,916 | 8,916 | 8,916 | 8,916 | 7,474.5 |
-| Cells moved, cells added | 0, at most 940 | | | 0, 435 | 0, 381 | |
-| Placed cells | | 26,804 | 26,849 | 27,150 | 27,142 | 27,133 (26,818 without spares) |
-| Power on the workload at TT (mW) | | 41.2 | 49.6 | 41.3 | 49.6 | 41.2 |
-| Own sign-off checks | all pass | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 12 of 12 |
+| Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` | `hurley_ssbi_compact` | `hurley_ssbi_compact_sat` |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 28 passed | OPEN, 29 passed |
+| Symbol interval and latency (cycles) | 832 and 1,400 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 |
+| Setup, func SS (ps) | at least 0 | +81.0 | +27.5 | +74.2 | +7.5 | +76.0 | +76.0 |
+| Hold, FF (ps) | at least 10 | +12.1 | +12.4 | +12.1 | +12.35 | +13.4 | +13.4 |
+| Static drop, VDD and VSS (%) | at most 3 | 1.09 and 0.98 | 1.30 and 1.18 | 1.09 and 0.98 | 1.30 and 1.18 | 1.03 and 1.03 | 1.03 and 1.03 |
+| SLVT share (%) | at most 28 | 0 | 3.1 | 0 | 3.2 | 0 | 0 |
+| Coverage, lines and branches (%) | at least 90 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 |
+| Mutants, all and control (%) | 85 and 70 | 93.3 and 85.0 | 93.3 and 85.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 |
+| Die (um2) | at most 8,917; derivative 7,500 | 8,916 | 8,916 | 8,916 | 8,916 | 7,474.5 | 7,474.5 |
+| Cells moved, cells added | 0, at most 940; saturating count 0, 0 | | | 0, 435 | 0, 381 | | 0, 0 (8 spares used) |
+| Placed cells | | 26,804 | 26,849 | 27,150 | 27,142 | 27,133 (26,818 without spares) | 27,133 |
+| Power on the workload at TT (mW) | | 41.2 | 49.6 | 41.3 | 49.6 | 41.2 | 41.2 |
+| Own sign-off checks | all pass | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 12 of 12 | 13 of 14, then 14 (window check alone) |
 
 No level is signed off. Every verdict is SIGNOFF OPEN on one check, the
 gate-level loading run with `test_mode` high from reset, which fails on
@@ -87,6 +93,15 @@ pitch fault (GATE.S.1) that its third layout showed above a macro's
 keep-out. Its hand-off views are built by `make handoff-compact` and read
 back by `make handoff-read-compact`.
 
+The saturating count (`hurley_ssbi_compact_sat`) is made in metal from
+eight spare cells of the derivative, with no cell added, moved or resized,
+the clock tree and scan chains unchanged, and only V1, M2, V2 and M3
+differing from release 1.3's GDS (`masks.txt` in its hand-off, from
+`flow/mask_diff.py`). Its layout is proved equal to the patched RTL, its
+bench hits the edge where a clear meets a counted symbol, a unit test and
+a long bench run reach 65,535, and sign-off's faults check catches its 14
+planted faults (`runs/eco_clip_saturate.rst`).
+
 Open, or resting on estimates (detail in `doc/verification.rst` and
 `runs/`):
 
@@ -96,9 +111,19 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
   their whole layouts finds nothing, but a new placement of theirs could
   meet the same fault (`runs/compact.rst`)
 - no limit holds the derivative's bands after routing (71 to 80%)
-- the derivative's third layout read 10.2 ps of hold at FF on the sample
-  inputs against the router's 14.1 ps, a step that is not explained; the
-  fourth reads 13.4 ps, 13.2 ps at the sample port
+- the router's hold on port paths counts from a reference register picked
+  before any parasitics are read, 2.4 ps late on the derivative's third
+  layout, and its extraction reads up to 2.1 ps more hold than sign-off's;
+  the flow was not changed (`runs/compact.rst`)
+- release 1.4, which adds `hurley_ssbi_compact_sat`, has not been run:
+  there is no `make signoff` of the six levels from a fresh clone and no
+  `--release` run of each, so the sixth level's figures come from its own
+  run and its own checks passed 13 of 14 in one run, the window check
+  then passing alone after a fix (`runs/eco_clip_saturate.rst`)
+- the saturating count's old wiring is trimmed on M2 and M3 alone, which
+  leaves 35 dead ends above them; sign-off's frozen check can't hold M1,
+  because it counts each new VIA12 as M1 wiring, so the mask report holds
+  it
 - the SRAMs' typical-only views, so timing at SS and FF, power and drop
   through them are estimates, and the macros' power is the specification's
 - the clock-enable mutants that survive sign-off's draw, which the RTL's
@@ -111,7 +136,10 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
   constraints add
 - 26.6k to 27.2k placed cells against the requirements' estimate of
   about 50k
-- the counter's wrap at 2^16 is reached only by the model tests
+- the counter's wrap at 2^16 is reached only by the model tests at the
+  levels that wrap; at `hurley_ssbi_compact_sat` the hold at 65,535 is
+  reached by the register bank's unit test and the bench's long run, both
+  on the RTL
 
 ## Using the repository
 
@@ -124,9 +152,10 @@ make ci
 It runs the model and unit tests, the testbench with coverage and mutants
 under the sign-off command, synthesis, placement, equivalence and the early
 sign-off of both grades, the patched copy's model tests, bench and
-synthesized equivalence, and the compact derivative's placement,
-equivalence, early sign-off and floorplan check. It took 10 minutes 31 seconds
-on a clean checkout of commit 10c40ec.
+synthesized equivalence, the compact derivative's placement,
+equivalence, early sign-off and floorplan check, and the saturating
+count's model tests, unit test, bench and synthesized equivalence. It ran
+24 steps in 10 minutes 21 seconds on a clean checkout of commit 68960d5.
 
 ```
 make signoff
@@ -135,12 +164,14 @@ make signoff
 rebuilds every level from a clean checkout, ECOs and the derivative
 included, and signs them off one at a time with the own checks, the ECO
 levels with their equivalence proof, hand-off read and abstract
-comparison, and the derivative with its hand-off read and spare check. The
-five levels took 3 hours 11 minutes in the release 1.3 run, beside the
-`signoff run --release` runs of the earlier levels
-(`runs/release_1_3.rst`). Any target takes a level
-suffix: `make signoff-clip-1g2`, `make handoff-compact`. Every stage runs
-again only when the content of its inputs changes.
+comparison, the derivative with its hand-off read and spare check, and
+the saturating count with its mask report and long run as well. The
+five levels of release 1.3 took 3 hours 11 minutes in that release's run,
+beside the `signoff run --release` runs of the earlier levels
+(`runs/release_1_3.rst`); the six levels' time alone has not been
+measured. Any target takes a level suffix: `make signoff-clip-1g2`,
+`make handoff-compact`, `make signoff-sat-compact`. Every stage runs again
+only when the content of its inputs changes.
 
 ## Tools
 
@@ -154,10 +185,11 @@ layout pictures.
 
 - `doc/specification.rst`, `doc/interface.rst`: the design and what its
   ports and registers do
-- `doc/design_review.rst`: review findings of the plan, the ECO plan and
-  the derivative's plan
+- `doc/design_review.rst`: review findings of the plan, the ECO plan, the
+  derivative's plan and the saturating count's plan
 - `doc/model.rst`, `doc/verification.rst`, `doc/implementation.rst`
-  (floorplan, flow, the grade, the ECO and the compact derivative)
+  (floorplan, flow, the grade, the ECO, the compact derivative and its
+  saturating count)
 - `doc/integration.rst`: for the chip team
 - `runs/`: the run table (`runs.csv`), sign-off figures (`signoff.csv`)
   and a record of each run that decided something
