@@ -1064,6 +1064,125 @@ planted faults of the level:
      - ``fab_rst_n`` clears the count
      - ``test=fabric_reset``
 
+Because sign-off's draw put only one mutant in the new logic, 46 mutants
+of the lines that the saturating patch adds or changes were also run by
+hand on the stacked copy. They cover ``CLIPPED_SYMBOLS_INDEX``, the
+assignment of ``clipped_clear``, the clear condition, the count condition
+and the value that reset and clear load. Every operand was held at 0 and
+at 1, ``&`` and ``|`` were swapped, as were ``==`` and ``!=``, each
+condition was negated, and each bit of ``3'd5`` and ``16'hffff`` was
+inverted. A dropped term is the same as holding its partner at 1 in an AND,
+or at 0 in an OR, so it was run only once. Each mutant ran the unit test
+(``make unit-saturate-sat-compact``) and the copy's 12 bench runs
+(``make bench-patched-sat-compact``), with the file restored after each.
+The unit test caught all 46, so there are no survivors. The bench caught
+28 of them. The 18 that it misses all change the top of the count. Two of
+them drop the saturation term and wrap, and 16 of them hold the count at
+the inverted constant, from 65,534 (bit 0) down to 32,767 (bit 15). None of
+the 18 is equivalent, because each one changes what 0x014 returns at or
+near the top. No bench run reaches 65,535, so sign-off's mutant check
+would keep any of these as a survivor if its draw landed there. The unit
+test in CI and the long run are the checks that cover this logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Mutant
+     - Unit test, first failing check
+     - Bench, first failing run
+   * - ``CLIPPED_SYMBOLS_INDEX`` bit 0 inverted (index 4)
+     - register write to index 4 keeps the count at 65535 (read 0)
+     - ``test=loading``: read 0x10, expected 0
+   * - ``CLIPPED_SYMBOLS_INDEX`` bit 1 inverted (index 7)
+     - write to index 5 clears 65,535 (read 65535)
+     - ``test=loading``: read 0x10, expected 0
+   * - ``CLIPPED_SYMBOLS_INDEX`` bit 2 inverted (index 1)
+     - register write to index 1 keeps the count at 65535 (read 0)
+     - ``test=loading``: read 0x10, expected 0
+   * - ``register_write`` at 0 in ``clipped_clear``
+     - write to index 5 clears 65,535 (read 65535)
+     - ``test=loading``: read 0x10, expected 0
+   * - ``register_write`` at 1 (dropped)
+     - count 1000 (read 0)
+     - ``test=loading``: read 0x0c, expected 0x10
+   * - index compare at 0
+     - write to index 5 clears 65,535 (read 65535)
+     - ``test=loading``: read 0x10, expected 0
+   * - index compare at 1 (dropped)
+     - register write to index 0 keeps the count at 65535 (read 0)
+     - ``test=loading``: read 0x02, expected 0x04
+   * - ``register_index`` at 0, and at all ones
+     - write to index 5 clears 65,535 (read 65535)
+     - ``test=loading``: read 0x10, expected 0
+   * - ``&`` to ``|`` in ``clipped_clear``
+     - count 1000 (read 0)
+     - ``test=loading``: read 0x02, expected 0x04
+   * - ``==`` to ``!=`` in ``clipped_clear``
+     - register write to index 0 keeps the count at 65535 (read 0)
+     - ``test=loading``: read 0x02, expected 0x04
+   * - ``clipped_clear`` negated
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - ``rst`` at 0 in the clear condition (dropped)
+     - count 0 after reset (read unknown)
+     - ``test=core_reset``: read 0x0c, expected 0x07
+   * - ``rst`` at 1 in the clear condition
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - ``clipped_clear`` at 0 in the clear condition (dropped)
+     - write to index 5 clears 65,535 (read 65535)
+     - ``test=loading``: read 0x10, expected 0
+   * - ``clipped_clear`` at 1 in the clear condition
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - ``|`` to ``&`` in the clear condition
+     - count 0 after reset (read unknown)
+     - ``test=loading``: read 0x10, expected 0
+   * - clear condition negated
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - ``symbol_clipped_q`` at 0 in the count condition
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - ``symbol_clipped_q`` at 1 (dropped)
+     - count 0 after reset (read 4)
+     - ``test=workload``: read 0x79, expected 0
+   * - saturation term at 0
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - saturation term at 1 (dropped), and ``clipped_symbols`` at 0 inside
+       it, which both wrap
+     - count holds at 65,535 after one more pulse (read 0)
+     - passes
+   * - ``clipped_symbols`` at all ones inside the saturation term
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - ``&`` to ``|`` in the count condition
+     - count 0 after reset (read 4)
+     - ``test=workload``: read 0x79, expected 0
+   * - ``!=`` to ``==`` in the count condition
+     - count 1000 (read 0)
+     - ``test=loading``: read 0, expected 0x04
+   * - count condition negated
+     - count 0 after reset (read 4)
+     - ``test=workload``: read 0x79, expected 0
+   * - ``16'hffff`` bit 0 to bit 12 inverted (13 mutants)
+     - count 65535 (read 65,534 down to 61,439)
+     - passes
+   * - ``16'hffff`` bit 13 inverted
+     - count 60344 (read 57,343)
+     - passes
+   * - ``16'hffff`` bit 14 inverted
+     - count 52152 (read 49,151)
+     - passes
+   * - ``16'hffff`` bit 15 inverted
+     - count 35768 (read 32,767)
+     - passes
+   * - reset and clear value 1, 0x8000 or 0xffff (3 mutants)
+     - count 0 after reset (read the value)
+     - ``test=workload``: read the value, expected 0
+
 All six faults of the clipped-symbol counter carry over, since none
 concerns the wrap or a write to 0x014. Five change only the ingress, and
 apply as they were with the copy's path. The fabric reset fault's hunk in
@@ -1076,7 +1195,9 @@ stage's comparison of every scan flop's clock, scan enable and scan source
 with the start (4,349 flops), and by the own scan shift check.
 
 The limits: the bench reaches 65,535 only in the long run, which does not
-run on a netlist; a clear that meets a count pulse at 65,535 is checked in
+run on a netlist, so 18 of the 46 hand mutants pass the bench's runs, and
+sign-off's mutant check would keep such a mutant as a survivor if its draw
+landed there; a clear that meets a count pulse at 65,535 is checked in
 the unit test alone; and the sweep's same-edge hit rests on the equal
 timing of reads and writes in the register bank, which the unit test
 checks directly.
