@@ -45,12 +45,13 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-# Whole sign-off of the routed and streamed layout, rebuilt first; it takes about fifteen minutes. A run waits for
+# Whole sign-off of the routed and streamed layout, rebuilt first with the level's synthesized netlist, which sign-off
+# reads as files.synth and which a spare-cell ECO's layout does not need; it takes about fifteen minutes. A run waits for
 # any other sign-off run to end, so that only one runs at a time. make signoff signs off each level in turn.
 .PHONY: signoff signoff-full
 # A sign-off run in progress, other than a make whose own command line holds the words
 SIGNOFF_RUNNING = ps -eo comm=,args= | awk '$$1 != "make" && /signoff [r]un/ { found = 1 } END { exit !found }'
-signoff-full: final
+signoff-full: final $(SYNTH_NETLIST)
 	@if $(SIGNOFF_RUNNING); then echo "signoff-full: waiting for another sign-off run to end"; fi
 	@while $(SIGNOFF_RUNNING); do sleep 20; done
 	$(SIGNOFF_RUN) -v --out $(BUILD)/signoff-full
