@@ -53,3 +53,9 @@ compact_third (whole sign-off of hurley_ssbi_compact with --record),final,85.5,0
 compact_fourth (whole sign-off of hurley_ssbi_compact with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4
 eco_saturate_first (whole sign-off of hurley_ssbi_compact_sat with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4
 eco_saturate_second (whole sign-off of hurley_ssbi_compact_sat with --record),final,76.0,0.0,-,-,13.4,0,0,4019.4
+release_1_4_first (make signoff from a fresh clone of 5f86bc7; 1.0 GHz block),final,81.0,0.0,-,-,12.1,0,0,3976.1
+release_1_4_first (1.2 GHz grade),final,27.5,0.0,-,-,12.4,0,0,4039.1
+release_1_4_first (1.0 GHz ECO),final,74.2,0.0,-,-,12.1,-,0,4007.2
+release_1_4_first (1.2 GHz ECO),final,7.5,0.0,-,-,12.4,-,0,4067.4
+release_1_4_first (compact derivative),final,76.0,0.0,-,-,13.4,0,0,4019.4
+release_1_4_first (saturating count; sign-off failed without the synthesized netlist),final,76.0,0.0,-,-,13.4,0,0,4019.4
