@@ -162,7 +162,7 @@ sign-off of both grades, the patched copy's model tests, bench and
 synthesized equivalence, the compact derivative's placement,
 equivalence, early sign-off and floorplan check, and the saturating
 count's model tests, unit test, bench and synthesized equivalence. It ran
-24 steps in 10 minutes 21 seconds on a clean checkout of commit 68960d5.
+24 steps in 9 minutes 23 seconds on a clean checkout of commit 0ce1325.
 
 ```
 make signoff
