@@ -1,7 +1,11 @@
 # Sign-off runs and CI
 
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
+# Sign-off runs without make's own variables: GRADE and ECO given on a make command line, and MAKEFLAGS that carries
+# them, would reach every make that sign-off starts, such as the saturating count's planted faults that rebuild the
+# layout with make final-sat-compact, and there they remove the GRADE and ECO target rules
+SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE -u ECO
+SIGNOFF_RUN := $(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j 4
 
 .PHONY: signoff-design signoff-bench signoff-function signoff-early ci
 
