@@ -104,9 +104,21 @@ spare_edit_COMMAND = sha256sum --quiet --check <(sed 's|  .*|  $(ECO_START)/fina
   echo "spare-edit: the start database is the released one ($$(cut -c1-16 $(SPARE_START_SUM)))"; \
   $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_edit.log flow/spare_edit.tcl > /dev/null \
   || { grep -v "STA-0440" $(LAYOUT_DIR)/spare_edit.log | tail -25; exit 1; }; grep -E "^spare-edit:|saved after" $(LAYOUT_DIR)/spare_edit.log
-spare_trim_COMMAND = python3 flow/spare_wires.py trim --input $(LAYOUT_DIR)/spare_edit.def --edits $(LAYOUT_DIR)/spare_edit.txt \
-  --output $(LAYOUT_DIR)/spare_trim.def --report $(LAYOUT_DIR)/spare_trim.txt --anchors $(LAYOUT_DIR)/spare_anchors.txt \
+# The trim runs again under four other string-hash seeds and must give the same files: a pick that followed a set's
+# order once moved an anchor between M2 and M3 from one run to the next
+SPARE_TRIM = python3 flow/spare_wires.py trim --input $(LAYOUT_DIR)/spare_edit.def --edits $(LAYOUT_DIR)/spare_edit.txt \
   --top-layer $(SPARE_TOP_LAYER)
+spare_trim_COMMAND = PYTHONHASHSEED=0 $(SPARE_TRIM) --output $(LAYOUT_DIR)/spare_trim.def --report $(LAYOUT_DIR)/spare_trim.txt \
+  --anchors $(LAYOUT_DIR)/spare_anchors.txt || exit 1; \
+  mkdir -p $(LAYOUT_DIR)/spare_trim_seeds; \
+  for seed in 1 2 3 4; do \
+    PYTHONHASHSEED=$$seed $(SPARE_TRIM) --output $(LAYOUT_DIR)/spare_trim_seeds/spare_trim.def \
+      --report $(LAYOUT_DIR)/spare_trim_seeds/spare_trim.txt --anchors $(LAYOUT_DIR)/spare_trim_seeds/spare_anchors.txt > /dev/null || exit 1; \
+    for file in spare_trim.def spare_trim.txt spare_anchors.txt; do \
+      cmp -s $(LAYOUT_DIR)/$$file $(LAYOUT_DIR)/spare_trim_seeds/$$file \
+      || { echo "spare-trim: $$file differs under string-hash seed $$seed"; exit 1; }; \
+    done; \
+  done; echo "spare-trim: the same files under string-hash seeds 0 to 4"
 spare_route_COMMAND = $(SPARE_ENV) $(PNR) -log $(LAYOUT_DIR)/spare_route.log flow/spare_route.tcl > /dev/null \
   || { grep -v "STA-0440" $(LAYOUT_DIR)/spare_route.log | tail -25; exit 1; }; grep -E "^spare-route:|saved after" $(LAYOUT_DIR)/spare_route.log
 spare_splice_COMMAND = python3 flow/spare_wires.py splice --input $(LAYOUT_DIR)/spare_trim.def --routed $(LAYOUT_DIR)/spare_route.def \

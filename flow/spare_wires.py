@@ -329,7 +329,11 @@ def command_trim(args):
         candidates = [node for node in kept_wiring[net] if node[0] in args.anchor_layers]
         if not candidates:
             sys.exit(f"spare-trim: {net} has no wiring on {' or '.join(args.anchor_layers)} to join")
-        layer, (x, y) = min(candidates, key=lambda node: sum(abs(node[1][0] - cx) + abs(node[1][1] - cy) for cx, cy in centers))
+        # The wiring is a set, whose order changes from run to run with Python's string hashing, so a tie in
+        # distance, such as a via's two ends, goes by a fixed rule: the higher layer, then the lower x, then the lower y
+        layer, (x, y) = min(candidates, key=lambda node: (
+            sum(abs(node[1][0] - cx) + abs(node[1][1] - cy) for cx, cy in centers),
+            -args.anchor_layers.index(node[0]), node[1][0], node[1][1]))
         distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centers)
         anchors.append(f"anchor {net} {layer} {x} {y} {distance}")
     with open(args.anchors, "w") as out:
