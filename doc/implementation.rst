@@ -1396,7 +1396,10 @@ each again only when the content of its inputs changes:
        and gained), ``spare_scan.txt``, ``spare_properties.txt``
    * - ``spare_trim``
      - removes the old wiring of the pins that left their nets, up to M3,
-       and picks where each extended net's branch joins its wiring
+       and picks where each extended net's branch joins its wiring: the
+       node nearest the new pins, and on a tie the higher layer, then the
+       lower x and y; it runs again under four other string-hash seeds
+       and stops if any file differs
      - ``spare_trim.def``, ``spare_anchors.txt``
    * - ``spare_route``
      - routes the new nets and branches on M2 and M3 in a scratch database

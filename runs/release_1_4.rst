@@ -1,5 +1,346 @@
-Release 1.4, first attempt
-==========================
+Release 1.4
+===========
+
+Release 1.4 is one uninterrupted ``make signoff`` of the six levels from a
+fresh clone into an empty build folder, then ``signoff run --release`` on
+each configuration. The six levels are the five of release 1.3 and
+``hurley_ssbi_compact_sat``, the saturating count made from the compact
+derivative's spare cells (``runs/eco_clip_saturate.rst``).
+
+It is not made. Two attempts have run, and each found a fault in make at
+the sixth level that the earlier runs of that level, made step by step,
+had hidden. There is no tag ``v1.4``.
+
+- ``release_1_4_second`` (below): ``make signoff`` from a fresh clone of
+  6243587 ended with the sixth level's faults check at 12 of 14, because
+  make's own variables reached the planted faults' make commands (fixed
+  in 1764176), and with that level's layout different from the one
+  signed off before, because a pick in the wiring script followed a set's
+  order (fixed in 4adc718).
+- ``release_1_4_first`` (`The first attempt`_): ``make signoff`` from a
+  fresh clone of 5f86bc7 stopped at the sixth level, whose synthesized
+  netlist make had not built (fixed in 52e2ba1).
+
+In both attempts the five released levels rebuilt byte-identical to
+release 1.3, with every recorded sign-off figure equal and every own
+check passing.
+
+The second attempt
+------------------
+
+Setup
+~~~~~
+
+Commit 6243587 was cloned afresh into a new checkout beside the working
+one, with ``build`` a link to an empty folder outside the checkout. The
+run used the 15-core machine with four threads for each tool and four
+sign-off jobs. It ran with an empty environment but for the search path,
+``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and a ``HOME`` in an empty
+folder. One script started ``make signoff`` and, once it had ended, the
+six ``--release`` runs one after another. Nothing else ran on the machine
+during ``make signoff``; the checks of the two fixes ran beside the
+``--release`` runs, as given below.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` ran from 07:21:59 to 10:36:07 (3 hours 14 minutes
+8 seconds) and ended with exit status 2 at the sixth level's whole
+sign-off. The result lines::
+
+   SIGNOFF OPEN hurley_ssbi (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   window-drc PASS: 15 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   SIGNOFF OPEN hurley_ssbi_1g2 (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   window-drc PASS: 15 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   SIGNOFF OPEN hurley_ssbi_clip (not signed off): 30 passed; open: gatesim; not applicable: antenna, rebuilt, levels
+   window-drc PASS: 80 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   compare-lef PASS: build/clip_count/handoff/hurley_ssbi.lef has the same outline, pins and blockages
+   SIGNOFF OPEN hurley_ssbi_1g2_clip (not signed off): 29 passed; open: gatesim; not applicable: antenna, rebuilt, levels, faults
+   window-drc PASS: 73 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   compare-lef PASS: build/1g2/clip_count/handoff/hurley_ssbi.lef has the same outline, pins and blockages
+   SIGNOFF OPEN hurley_ssbi_compact (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   window-drc PASS: 44 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   own-checks: 12 passed, 0 failed
+   SIGNOFF FAIL hurley_ssbi_compact_sat (not signed off): 29 passed; failed: faults; open: gatesim; not applicable: antenna, rebuilt, levels
+
+The equivalence checker's full verdict lines are kept in
+``tools/logs/run_records.rst``. The time of each level, from the files
+that each step wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Minutes
+     - Where the time went
+   * - ``hurley_ssbi``
+     - 07:21:59
+     - 07:40:40
+     - 18.7
+     - layout to GDS 1.4, sign-off 13.4, own checks 3.5
+   * - ``hurley_ssbi_1g2``
+     - 07:40:40
+     - 07:59:17
+     - 18.6
+     - layout 1.1, sign-off 14.3, own checks 3.1
+   * - ``hurley_ssbi_clip``
+     - 07:59:17
+     - 08:50:28
+     - 51.2
+     - ECO layout 0.6, sign-off 15.2, own checks 34 (80 windows), equivalence
+       and hand-off read
+   * - ``hurley_ssbi_1g2_clip``
+     - 08:50:28
+     - 09:42:49
+     - 52.4
+     - ECO layout 0.8, sign-off 13.3, own checks 37 (73 windows), equivalence
+       and hand-off read
+   * - ``hurley_ssbi_compact``
+     - 09:42:49
+     - 10:18:25
+     - 35.6
+     - layout 1.3, sign-off 12.8, own checks and hand-off read 21.5
+       (44 windows)
+   * - ``hurley_ssbi_compact_sat``
+     - 10:18:25
+     - 10:36:07
+     - 17.7
+     - ECO steps 0.7, synthesis, sign-off 16.8 (failed); the rest not run
+
+The own checks and the equivalence proof of an ECO level overlap in time,
+so their minutes are not given apart.
+
+The sixth level's faults check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``faults`` check passed 12 of 14. The two planted faults that
+rebuild the layout with make failed to run::
+
+   error spare_map_wrong_bit: the fault's build failed, which is no catch (...): make[3]: *** No rule to make target 'final-sat-compact'.  Stop.
+   error spare_scan_buffer_left: the command fails without the fault: make[3]: *** No rule to make target 'final-sat-compact'.  Stop.
+
+The cause: ``make signoff`` starts each level's sign-off from a make
+called with ``GRADE=compact ECO=sat`` on its command line. Make passes
+such variables on to every command in the environment and in
+``MAKEFLAGS``, so the planted faults' ``make final-sat-compact`` ran with
+``ECO`` already set, and the Makefile defines the ``-sat`` and
+``-compact`` target rules only where ``GRADE`` and ``ECO`` are empty.
+Reproduced with ``make -n``, both set gave the same error; ``GRADE``
+alone did too, and ``ECO`` alone stopped on a missing level
+``hurley_ssbi_sat``. The level's earlier sign-off runs had been started from a shell,
+where neither is set, and so had the first attempt's ``--release`` run,
+which caught all 14.
+
+The fix, 1764176, starts every sign-off run that make makes through
+``env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE -u ECO``. To check it,
+``signoff run --only faults`` ran on the clone's build with
+``GRADE=compact``, ``ECO=sat``, ``MAKELEVEL=2`` and ``MAKEFLAGS`` holding
+both, through that prefix, beside the ``--release`` runs::
+
+   PASS  faults       14 of 14 items passed, 536 s
+        pass spare_map_wrong_bit: caught by equiv:registers: 16 of 4314 registers' next states differ from the synthesised netlist: ...
+        pass spare_scan_buffer_left: the command exited with 2 and printed 'scan flops changed their clock, scan enable or scan source'
+
+The sixth level's layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth level's layout was not the one signed off before. Its
+``final.def`` read 40da092018b11267 against f675e822471f3512 in
+``eco_saturate_second`` and in the first attempt, and its GDS without
+times 5a58a44debcc138c against 3227d6fbe41b5be9; ``final.v`` and
+``final_physical.v`` were equal (a5d36ca0bfdba360, 71fee0d2bbe341f6).
+The spare-cell steps' inputs and first files were equal, down to
+``spare_trim.def``. ``spare_anchors.txt`` differed in two of its nine
+lines: the branches of nets ``_0143_`` and ``_0881_`` were to join their
+old wiring on M2 where the earlier builds had M3, at the same point. The
+router then routed those branches otherwise.
+
+The cause is in the trim script. It picks the node of a net's wiring
+nearest the new pins with ``min`` over a list made from a set of
+(layer, point) nodes. Where a via joins M2 and M3, both nodes lie at the
+same distance, and the first in the set's order wins. Python orders such
+a set by string hashes that change from run to run. Run by hand on this
+clone's ``spare_edit.def`` under string-hash seeds 0 to 7, the old script
+gave the earlier anchors under seeds 0 and 1 and this run's under 2 to 7.
+
+The fix, 4adc718, breaks a tie by a fixed rule: the higher layer, then
+the lower x, then the lower y. Under seeds 0 to 7, 11 and 99 it gives the
+earlier anchors (d5d36281c937) and the earlier ``spare_trim.def`` every
+time. The make step now runs the trim again under seeds 1 to 4 and stops
+if any of its three files differs from the seed 0 run. That check was run
+on the same inputs with the old script and stopped::
+
+   spare-trim: spare_anchors.txt differs under string-hash seed 2
+
+and with the new one passed::
+
+   spare-trim: the same files under string-hash seeds 0 to 4
+
+The splice step was run by hand under four seeds on the first attempt's
+files and gave its files unchanged each time. The other five levels'
+layouts, made by other scripts, rebuilt byte-identical in three builds.
+
+The different layout passed every check of sign-off that reads a layout,
+with figures equal to ``eco_saturate_second``'s to the digits that the
+README gives: setup +76.0 ps at SS, hold +13.35 ps at FF, drop 1.03%,
+41.2 mW, 27,133 placed cells. The differences: wire length 133,514.5 um
+against 133,515.2, M2 22,377.8 um against 22,377.1, M3 41,989.9 um
+against 41,991.4, 258,251 vias against 258,247, hold at SS +35.22 ps
+against +35.25, and core_clk's clock arrival within 0.003 ps. The
+control mutants read 85%, as in the first attempt.
+
+signoff run --release
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml -j 4 -v --release`` then ran on each of
+the six configurations, one at a time, each into its own folder under
+``build/release``, on the clone as ``make signoff`` had left it. Each
+exited with 1::
+
+   SIGNOFF FAIL hurley_ssbi (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_1g2 (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_clip (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL hurley_ssbi_1g2_clip (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_compact (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_compact_sat (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - Time
+     - Beside it
+   * - ``hurley_ssbi``
+     - 10:36:21
+     - 12 min 31 s
+     - nothing
+   * - ``hurley_ssbi_1g2``
+     - 10:48:52
+     - 12 min 21 s
+     - nothing
+   * - ``hurley_ssbi_clip``
+     - 11:01:13
+     - 17 min 42 s
+     - the faults check of the make fix, 11:08:25 to 11:17:21
+   * - ``hurley_ssbi_1g2_clip``
+     - 11:18:55
+     - 14 min 28 s
+     - the trim script's seed runs, a few seconds each
+   * - ``hurley_ssbi_compact``
+     - 11:33:23
+     - 13 min 37 s
+     - nothing
+   * - ``hurley_ssbi_compact_sat``
+     - 11:47:00
+     - 24 min 35 s
+     - nothing
+
+The six took 1 hour 35 minutes 14 seconds. At every level the one failing
+check is ``gatesim``, with the same two items as in release 1.3 and the
+first attempt: the loading run with ``test_mode`` high from reset, on the
+synthesized and on the final netlist (``synth/test=loading`` and
+``final/test=loading``, each ``sample_ready still low 110 cycles after
+core_rst_n``). ``signoff/pending`` lists them with reasons that start with
+``tool:``. The simulator's generated code in each of the six runs'
+gate-level build folders holds the settle-only term
+``VdfgRegularize_h3c88b5b3_0_3`` that ``runs/gatesim_test_mode.rst``
+traces. The own check ``test-mode-netlist`` passed at every level.
+
+The sixth level's ``--release`` run, started from a shell, caught all 14
+planted faults, and ``record`` passed 17 of 17. It signed off the
+layout that ``make signoff`` had made (``final.def`` 40da092018b11267).
+Every figure of each ``--release`` run equals that of the same level's
+whole sign-off in ``make signoff``, but the bench's simulation time.
+
+Rebuild against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five released levels rebuilt byte-identical to release 1.3, with the
+same checksums as in the first attempt (the table under `The first
+attempt`_): synthesized netlist, ``final.def``, ``final.v``,
+``final_physical.v`` and GDS without its times. At each, the 15 figures
+that ``runs/signoff.csv`` records equal the whole sign-off's to the digits
+recorded, and at ``hurley_ssbi`` all 94 figures equal those of the working
+build's whole sign-off but the bench's simulation time. The figure table
+of the first attempt holds for these five levels unchanged.
+
+After the fixes, in the same clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the ``--release`` runs had ended, the clone was moved to 4adc718
+(``git pull``: both fixes and a line of documentation) and ``make
+signoff-sat-compact`` ran from 12:11:40 to 12:50:33 (38 minutes
+53 seconds) with exit status 0, with nothing beside it. The trim step
+ran again, as its script had changed, and passed its seed check; the
+anchors went back to the earlier ones and the later steps rebuilt the
+earlier layout::
+
+   spare-trim: the same files under string-hash seeds 0 to 4
+   SIGNOFF OPEN hurley_ssbi_compact_sat (not signed off): 30 passed; open: gatesim; not applicable: antenna, rebuilt, levels
+   window-drc PASS: 5 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   bench: test=clip_saturate_long   680.45  BENCH PASS
+   own-checks: 14 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   compare-lef PASS: build/compact/clip_saturate/handoff/hurley_ssbi.lef has the same outline, pins and blockages
+
+The whole sign-off, started by make, caught all 14 planted faults. The
+level's files equal those of ``eco_saturate_second``: ``final.def``
+f675e822471f3512, ``final.v`` a5d36ca0bfdba360, ``final_physical.v``
+71fee0d2bbe341f6, GDS without times 3227d6fbe41b5be9; the synthesized
+netlist is a901df904cb7eaba. The mask report is byte-identical to
+``runs/eco_clip_saturate_masks.txt``: V1, M2, V2 and M3 differ, and every
+base layer, M1 and V3 up are equal. Every one of the 99 figures equals
+``eco_saturate_second``'s but two: the bench's simulation time, and the
+control mutants at 85% (17 of 20) against 90%, with mutant 102 a
+survivor as in the first attempt.
+
+This run is not part of a release: it ran on a clone that had already
+been built, after a change to make and to the wiring script.
+
+Time of a release
+~~~~~~~~~~~~~~~~~
+
+Measured here, with nothing else running:
+
+- ``make signoff`` to the end of the sixth level's sign-off: 3 hours
+  14 minutes 8 seconds;
+- the sixth level's remaining steps: about 16 minutes (own checks from
+  12:34:47, the long run 680 s, equivalence and hand-off read to
+  12:50:33);
+- the six ``--release`` runs: 1 hour 35 minutes 14 seconds.
+
+Together about 5 hours 6 minutes, against about 5 hours 51 minutes in the
+first attempt. The difference lies mostly in the own window checks of
+the ECO levels and in the sign-off runs, which took 12 to 25 minutes
+here against 14 to 26.
+
+Still open
+~~~~~~~~~~
+
+- Release 1.4 itself: an uninterrupted ``make signoff`` of the six levels
+  from a fresh clone of 4adc718 or later, the six ``--release`` runs,
+  README figures from that run, and the tag ``v1.4``.
+- The control mutants of ``hurley_ssbi_compact_sat`` read 85% in every
+  run of both attempts and 90% in ``eco_saturate_second``, as mutant
+  102's proof settles in time or not.
+- The gate-level test-mode items of every level (tool).
+- The rest of the README's open list.
+
+The first attempt
+-----------------
 
 Run ``release_1_4_first`` was to be release 1.4: one uninterrupted
 ``make signoff`` of the six levels from a fresh clone, then ``signoff run
@@ -19,7 +360,7 @@ their own checks passing. The layout of the sixth equals that of its run
 ``eco_saturate_second``.
 
 Setup
------
+~~~~~
 
 Commit 5f86bc7 was cloned afresh into a new checkout beside the working
 one, with ``build`` a link to an empty folder outside the checkout. The
@@ -29,7 +370,7 @@ sign-off jobs. It ran with an empty environment but for the search path,
 folder.
 
 make signoff
-------------
+~~~~~~~~~~~~
 
 ``make signoff`` ran from 01:29:18 to 05:07:13 (3 hours 37 minutes
 55 seconds), with nothing else running on the machine. It ended with exit
@@ -105,7 +446,7 @@ The time of each level, from the files that each step wrote:
      - ECO steps 0.2, sign-off 20 (failed); the rest not run
 
 The sixth level's sign-off failed
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's ``size`` and ``equiv`` checks failed with ``files.synth: there
 is no file build/compact/clip_saturate/synth/hurley_ssbi.v``. The
@@ -125,7 +466,7 @@ prerequisites of ``signoff-full`` at every level. At each level it is the
 file that the configuration names as ``files.synth``.
 
 After the fix, in the same clone
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clone was moved to 52e2ba1 (``git pull``, a change to
 ``signoff/signoff.mk`` alone). ``make synth-sat-compact`` then built the
@@ -148,7 +489,7 @@ It lists V1, M2, V2 and M3 as differing, and every base layer, M1 and V3
 up as equal.
 
 signoff run --release
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/LEVEL.toml -j 4 -v --release`` then ran on each of
 the six configurations, one at a time, each into its own folder under
@@ -212,7 +553,7 @@ whole sign-off in ``make signoff``, but the bench's simulation time. At
 the sixth level the comparison is with ``eco_saturate_second``.
 
 Rebuild against release 1.3
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The five released levels rebuilt byte-identical to release 1.3. The GDS
 files are compared without their BGNLIB and BGNSTR times
@@ -264,7 +605,7 @@ The sixth level's files equal those of its run ``eco_saturate_second``:
 3227d6fbe41b5be9.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 At each of the five released levels, every figure that
 ``runs/signoff.csv`` records (15 a level) equals the whole sign-off run's
@@ -354,7 +695,7 @@ check counts as a survivor after about a minute. Its cause was not traced
 further. The bar is 70%.
 
 Time of a release
------------------
+~~~~~~~~~~~~~~~~~
 
 Measured here, a release of the six levels takes:
 
@@ -371,7 +712,7 @@ to 17 minutes for the same levels in the earlier session. No change to
 shorten the release was made or tried in this attempt.
 
 Still open
-----------
+~~~~~~~~~~
 
 - Release 1.4 itself: an uninterrupted ``make signoff`` of the six levels
   from a fresh clone of 52e2ba1 or later, the six ``--release`` runs,

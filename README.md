@@ -37,16 +37,19 @@ The figures of the five released levels come from the release 1.3 run,
 one uninterrupted `make signoff` of a fresh clone of commit 10c40ec (tag
 `v1.3` stands on the commit that adds the record; the commits between
 change only records and documents), as `runs/release_1_3.rst` records.
-The first attempt at release 1.4 (run `release_1_4_first`, a fresh clone
-of commit 5f86bc7, `runs/release_1_4.rst`) rebuilt those five levels
-byte-identical to release 1.3, with every recorded sign-off figure equal
-and every own check passing. The figures of the sixth level,
-`hurley_ssbi_compact_sat`, come from its whole sign-off run
-`eco_saturate_second` of commit 5e44675 (`runs/eco_clip_saturate.rst`);
-the attempt rebuilt its layout byte-identical to that run and passed its
-14 own checks. That attempt is not a release: its `make signoff` stopped at
-the sixth level's sign-off on a missing make prerequisite, fixed in commit
-52e2ba1, so there is no tag `v1.4` yet.
+Two attempts at release 1.4 (runs `release_1_4_first` and
+`release_1_4_second`, fresh clones of commits 5f86bc7 and 6243587,
+`runs/release_1_4.rst`) rebuilt those five levels byte-identical to
+release 1.3, with every recorded sign-off figure equal and every own check
+passing. The figures of the sixth level, `hurley_ssbi_compact_sat`, come
+from its whole sign-off run `eco_saturate_second` of commit 5e44675
+(`runs/eco_clip_saturate.rst`). Neither attempt is a release, and there is
+no tag `v1.4` yet: each `make signoff` stopped at the sixth level on a
+fault in make that the level's earlier step-by-step runs had hidden. The
+first found no synthesized netlist (fixed in 52e2ba1). The second ran
+the level's planted faults with make's own variables, so two of 14 could
+not build (fixed in 1764176), and rebuilt its ECO route otherwise, since a
+pick in the wiring script followed a set's order (fixed in 4adc718).
 
 | Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` | `hurley_ssbi_compact` | `hurley_ssbi_compact_sat` |
 |---|---|---|---|---|---|---|---|
@@ -118,14 +121,14 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
   before any parasitics are read, 2.4 ps late on the derivative's third
   layout, and its extraction reads up to 2.1 ps more hold than sign-off's;
   the flow was not changed (`runs/compact.rst`)
-- release 1.4, which adds `hurley_ssbi_compact_sat`, is not made: its
-  first attempt stopped at the sixth level's sign-off, where make had not
-  built the level's synthesized netlist (fixed in 52e2ba1); it needs an
-  uninterrupted `make signoff` from a fresh clone of 52e2ba1 or later and
-  the six `--release` runs (`runs/release_1_4.rst`)
+- release 1.4, which adds `hurley_ssbi_compact_sat`, is not made: both
+  attempts stopped at the sixth level on faults in make, now fixed; it
+  needs an uninterrupted `make signoff` from a fresh clone of 4adc718 or
+  later and the six `--release` runs (`runs/release_1_4.rst`)
 - the control mutants of `hurley_ssbi_compact_sat` read 90% in
-  `eco_saturate_second` and 85% in both runs of the release 1.4 attempt,
-  where one mutant's proof did not settle (`runs/release_1_4.rst`)
+  `eco_saturate_second` and 85% in every run of the two release 1.4
+  attempts, where one mutant's proof did not settle
+  (`runs/release_1_4.rst`)
 - the saturating count's old wiring is trimmed on M2 and M3 alone, which
   leaves 35 dead ends above them; sign-off's frozen check can't hold M1,
   because it counts each new VIA12 as M1 wiring, so the mask report holds
@@ -173,10 +176,10 @@ included, and signs them off one at a time with the own checks, the ECO
 levels with their equivalence proof, hand-off read and abstract
 comparison, the derivative with its hand-off read and spare check, and
 the saturating count with its mask report and long run as well. In the
-first release 1.4 attempt, with nothing beside it, it took 3 hours
-37 minutes to the end of the sixth level's sign-off, where it stopped on
-the missing prerequisite since fixed; that level's remaining steps took
-another 21 minutes, beside other runs (`runs/release_1_4.rst`). Any target takes a level suffix: `make signoff-clip-1g2`,
+second release 1.4 attempt, with nothing beside it, it took 3 hours
+14 minutes to the end of the sixth level's sign-off; that level's
+remaining steps took about 21 minutes in the first attempt
+(`runs/release_1_4.rst`). Any target takes a level suffix: `make signoff-clip-1g2`,
 `make handoff-compact`, `make signoff-sat-compact`. Every stage runs again
 only when the content of its inputs changes.
 
