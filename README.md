@@ -165,7 +165,7 @@ sign-off of both grades, the patched copy's model tests, bench and
 synthesized equivalence, the compact derivative's placement,
 equivalence, early sign-off and floorplan check, and the saturating
 count's model tests, unit test, bench and synthesized equivalence. It ran
-24 steps in 9 minutes 23 seconds on a clean checkout of commit 0ce1325.
+24 steps in 8 minutes 34 seconds on a clean checkout of commit 6f8c93b.
 
 ```
 make signoff
