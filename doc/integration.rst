@@ -276,7 +276,9 @@ The block was closed to these budgets:
      - 1,250 and 0
    * - ``scan_en``, ``test_mode``
      - both
-     - 500 and 0 on core_clk, 1,250 and 0 on fab_clk
+     - 500 and 0 on core_clk, 1,250 and 0 on fab_clk, held constant by
+       case analysis in each mode, so no path is timed from them. The
+       switch of ``scan_en`` before a capture cycle is not timed.
      -
    * - every port, shift mode
      - its clock
@@ -394,7 +396,7 @@ chain of odd length (3 and 6 here) returns its input inverted at
      - held high
      - 100 MHz each
 
-``test_mode`` opens every clock gate and bypasses both reset
+``test_mode`` opens every clock gate and bypasses the three reset
 synchronizers, so that ``core_rst_n`` reaches the synchronous resets and
 the gating of ``sample_ready`` and ``decision_valid`` directly. You must
 hold ``core_rst_n`` high while the chains shift. Both stages of each reset
@@ -924,7 +926,8 @@ the change uses. The Liberty views and constraints change only in their
 figures below 0.1 ps. Your software must treat CLIPPED_SYMBOLS as a
 saturating count that a write clears: read it once per control interval,
 and write any value to 0x014 after the read, so that the next read counts
-from the clear.
+from the clear. A symbol counted between the read and the clearing write
+is in neither read.
 
 Spare cells. 307 cells stay spare: 286 gates and flops and the 21 tie
 cells. The change uses, all in group 20 at x = 26.8 to 30.4 um and

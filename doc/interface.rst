@@ -132,9 +132,16 @@ Ports
      - chain outputs, tied low in the RTL
 
 Both streaming ports use a valid and ready handshake. A beat transfers in a
-cycle in which both are high. The engine never makes ``sample_ready`` depend
-on ``sample_valid`` in the same cycle, and ``decision_valid``, once high,
+cycle in which both are high, and a beat is accepted in the cycle in which
+it transfers. The engine never makes ``sample_ready`` depend on
+``sample_valid`` in the same cycle, and ``decision_valid``, once high,
 stays high with the same data until the beat is taken.
+
+The source must not wait for ``sample_ready`` before it raises
+``sample_valid``. After a core reset, ``sample_ready`` rises only in the
+cycle after the first ``sample_valid``, because the ingress clock runs
+only while ``sample_valid`` is high, a beat is held or the core is in
+reset.
 
 Registers
 ---------
@@ -142,7 +149,7 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
 (``ahb_hsize`` = 2) to word-aligned addresses are supported. Any other size,
 an unaligned address or an address outside the map below ends with a
-two-cycle ERROR response and no effect. Every OKAY transfer to a register
+two-cycle ERROR response, with no wait state before it, and no effect. Every OKAY transfer to a register
 or table takes wait states while it crosses to the core_clk domain.
 
 .. list-table::
@@ -166,7 +173,11 @@ or table takes wait states while it crosses to the core_clk domain.
      - [0] slot 0 busy; [1] slot 1 busy; [4] copy in use by slot 0;
        [5] copy in use by slot 1; [8] slot 0 has an incoming symbol;
        [9] slot 1 has an incoming symbol; [12] copy of slot 0's incoming
-       symbol; [13] copy of slot 1's incoming symbol
+       symbol; [13] copy of slot 1's incoming symbol. A slot is busy, or
+       has an incoming symbol, from the cycle in which the symbol's first
+       beat leaves the skid buffer. [4] and [5] are valid while their slot
+       is busy, and [12] and [13] while it has an incoming symbol.
+       Otherwise they keep their last value.
    * - 0x008
      - SYMBOLS_IN
      - read
@@ -203,7 +214,11 @@ or table takes wait states while it crosses to the core_clk domain.
        and unused
 
 Bits not named read as zero and are ignored on writes. A write to a
-read-only register ends OKAY and changes nothing. A table word is
+read-only register ends OKAY and changes nothing. Each counter takes a
+pulse registered at its event and once more in the register bank.
+SYMBOLS_IN and SYMBOLS_OUT can be read with the new value 3 core_clk
+cycles after the transfer of the beat that they count, and INPUT_ERRORS
+3 cycles after the counted beat leaves the skid buffer. A table word is
 always written whole, so to change one bit-loading copy you must write the
 other copy and the coefficient back with their current values.
 
@@ -294,7 +309,8 @@ the clear. That edge falls somewhere in the write's wait states, so a
 clipped symbol whose last beat leaves the ingress during the write may be
 counted before the clear, lost with it, or counted after it. A write that
 ends with ERROR because of a core reset never reaches the register, so it
-does not clear the count.
+does not clear the count. A symbol counted between the read and the
+clearing write is in neither read.
 
 A read while the count moves, and an access in the first cycle after each
 reset, behave as for the other counters below.

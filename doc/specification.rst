@@ -104,9 +104,10 @@ FFT pass, once the write of its last beat has been issued. A slot takes
 load beats from the cycle after its final slice issues, or at once when it
 is empty.
 
-A slot is busy from the first beat of its symbol until that symbol's final
-slice has issued its last bin. A first beat that arrives for a busy slot
-makes an incoming symbol. A first beat for a slot that already holds an
+A slot is busy from the cycle in which its symbol's first beat leaves the
+skid buffer until that symbol's final slice has issued its last bin. A
+first beat that leaves the skid buffer for a busy slot makes an incoming
+symbol. A first beat for a slot that already holds an
 incoming symbol waits in the skid buffer until the old symbol's final slice
 has ended.
 
@@ -449,8 +450,10 @@ request that falls before the access starts is dropped, and one that falls
 later completes in the memory without an answer. A coefficient write takes
 effect at the next slice that reads the word, so a symbol whose slices
 overlap a write may use either value in each of its slices. The bit-loading
-copy in use by a slot is never changed by the hardware; software writes the
-inactive copy and then switches the selection.
+copy in use by a slot is never changed by the hardware. Software writes a
+copy that STATUS shows in no busy slot and no incoming symbol, and then
+switches the selection. After a switch, the old copy stays in use until
+STATUS no longer shows it.
 
 The kit's simulation models of both macros do not match their LEF pins, so
 the project has its own models with the LEF pin names, which sign-off
@@ -479,7 +482,10 @@ Clocks, resets and modes
      - 10 ns
      - AHB-Lite front end and its half of the handshake
 
-The two clocks are asynchronous. An AHB-Lite transfer to a register or a
+The two clocks are asynchronous. The register handshake needs core_clk to
+run at least as fast as fab_clk: the acknowledge of an access that
+``fab_rst_n`` cuts must reach the front end before its next request
+rises. An AHB-Lite transfer to a register or a
 table crosses by a four-phase request and acknowledge handshake through
 two-stage synchronizers. Address, direction and write data are held while
 the request is high, and read data while the acknowledge is high. The
@@ -488,20 +494,26 @@ without a crossing.
 
 Both resets are active low. ``fab_rst_n`` is the fabric's HRESETn, released
 synchronously to fab_clk, and it resets the front end directly as a
-synchronous reset. ``core_rst_n`` is asynchronous. A reset synchronizer
-releases it in the core_clk domain, and its output is registered once more
-before it drives synchronous resets and clock-gate enables. A second
-synchronizer, asserted asynchronously, marks the core as in reset on the
-fab_clk side, and two further fab_clk registers carry that mark to the
-front end, so that the front end sees it change only on its own clock.
-The reset synchronizers are the only registers with an asynchronous reset.
-In ``test_mode`` they pass their reset pin through.
+synchronous reset. ``core_rst_n`` is asynchronous and has three reset
+synchronizers. The first, ``u_core_reset_sync``, releases it in the
+core_clk domain, and its output is registered once more before it drives
+synchronous resets and clock-gate enables. The second,
+``u_fab_reset_sync``, asserted asynchronously, marks the core as in reset
+on the fab_clk side, and two further fab_clk registers carry that mark to
+the front end, so that the front end sees it change only on its own clock.
+The third, ``u_port_reset_sync``, releases it in the core_clk domain once
+more and gates ``sample_ready`` and ``decision_valid``, so that both fall
+as soon as ``core_rst_n`` falls. The reset synchronizers are the only
+registers with an asynchronous reset. In ``test_mode`` they pass their
+reset pin through.
 
 At power-up both resets must be asserted while both clocks run, and either
 may then be released first. The halves of the handshake hold registers
 that only their own domain's reset clears, so a core that leaves reset
 while the front end has never been reset, or while fab_clk is stopped, may
-wait on or take a request that no transfer raised.
+wait on or take a request that no transfer raised. Outside reset,
+fab_clk may stop between AHB-Lite transfers, and core_clk while no symbol
+is in flight and no transfer is pending.
 
 A reset of one domain alone has these effects.
 

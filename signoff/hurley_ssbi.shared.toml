@@ -65,7 +65,7 @@ reason = "read data, held while the acknowledge is high and taken once the synch
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the engine reset, asserted asynchronously and released by u_core_reset_sync on core_clk and u_fab_reset_sync on fab_clk"
+reason = "the engine reset, asserted asynchronously and released by u_core_reset_sync and u_port_reset_sync on core_clk and u_fab_reset_sync on fab_clk"
 
 # Coverage points that no input reaches
 [[coverage.exclude]]
