@@ -887,8 +887,8 @@ edge). The change is made in metal alone, from eight of the derivative's
 spare cells, so the base layers that you have ordered for the derivative
 serve it. ``make handoff-sat-compact`` builds its views in
 ``build/compact/clip_saturate/handoff/`` with the file names above, and
-``make handoff-read-sat-compact`` reads them back. Figures come from the
-run ``eco_saturate_second`` in ``runs/eco_clip_saturate.rst``.
+``make handoff-read-sat-compact`` reads them back. Figures come from
+release 1.4 (``runs/release_1_4.rst``).
 
 Masks. Four masks differ from release 1.3's GDS: V1, M2, V2 and M3.
 ``masks.txt`` in the hand-off compares the two GDS files layer by layer,

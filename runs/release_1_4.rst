@@ -1,29 +1,419 @@
 Release 1.4
 ===========
 
-Release 1.4 is one uninterrupted ``make signoff`` of the six levels from a
-fresh clone into an empty build folder, then ``signoff run --release`` on
-each configuration. The six levels are the five of release 1.3 and
-``hurley_ssbi_compact_sat``, the saturating count made from the compact
-derivative's spare cells (``runs/eco_clip_saturate.rst``).
+Release 1.4 is run ``release_1_4``: one uninterrupted ``make signoff`` of
+the six levels from a fresh clone of commit 87054a8 into an empty build
+folder, then ``signoff run --release`` on each configuration. The six
+levels are the five of release 1.3 and ``hurley_ssbi_compact_sat``, the
+saturating count made from the compact derivative's spare cells
+(``runs/eco_clip_saturate.rst``). The tag ``v1.4`` stands on the commit
+that adds this record. The commits between 87054a8 and it change
+documents and records, and in the sign-off configuration only the reason
+text of the ``core_rst_n`` crossing, which no check reads.
 
-It is not made. Two attempts have run, and each found a fault in make at
-the sixth level that the earlier runs of that level, made step by step,
-had hidden. There is no tag ``v1.4``.
+Two attempts came before it, and each found a fault in make at the sixth
+level that the earlier runs of that level, made step by step, had hidden:
 
-- ``release_1_4_second`` (below): ``make signoff`` from a fresh clone of
-  6243587 ended with the sixth level's faults check at 12 of 14, because
-  make's own variables reached the planted faults' make commands (fixed
-  in 1764176), and with that level's layout different from the one
-  signed off before, because a pick in the wiring script followed a set's
-  order (fixed in 4adc718).
+- ``release_1_4_second`` (`The second attempt`_): ``make signoff`` from a
+  fresh clone of 6243587 ended with the sixth level's faults check at 12
+  of 14, because make's own variables reached the planted faults' make
+  commands (fixed in 1764176), and with that level's layout different
+  from the one signed off before, because a pick in the wiring script
+  followed a set's order (fixed in 4adc718).
 - ``release_1_4_first`` (`The first attempt`_): ``make signoff`` from a
   fresh clone of 5f86bc7 stopped at the sixth level, whose synthesized
   netlist make had not built (fixed in 52e2ba1).
 
-In both attempts the five released levels rebuilt byte-identical to
-release 1.3, with every recorded sign-off figure equal and every own
-check passing.
+The release
+-----------
+
+Setup
+~~~~~
+
+Commit 87054a8 was cloned afresh into a new checkout beside the working
+one, on a machine that had been replaced since the second attempt (15
+cores, 48 GB), with ``build`` a link to an empty folder outside the
+checkout. The run used four threads for each tool and four sign-off jobs.
+It ran with an empty environment but for the search path, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and a ``HOME`` in an empty folder. One script
+started ``make signoff`` and, once it had ended, the six ``--release``
+runs one after another. Beside ``make signoff`` ran only edits of
+documents and short reads of its files; the table of the ``--release``
+runs gives what ran beside them.
+
+Commit 87054a8 differs from the second attempt's fixes (4adc718) in
+records, the README and one line of sign-off input: the fan-out check's
+pattern list, which now also names the scheduler's ``pass_valid`` and
+``pass_region`` (`The fan-out check`_).
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` ran from 22:43:23 to 02:36:11 (3 hours 52 minutes
+48 seconds) and ended with exit status 0. The result lines::
+
+   SIGNOFF OPEN hurley_ssbi (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   window-drc PASS: 15 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   SIGNOFF OPEN hurley_ssbi_1g2 (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   window-drc PASS: 15 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   SIGNOFF OPEN hurley_ssbi_clip (not signed off): 30 passed; open: gatesim; not applicable: antenna, rebuilt, levels
+   window-drc PASS: 80 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   compare-lef PASS: build/clip_count/handoff/hurley_ssbi.lef has the same outline, pins and blockages
+   SIGNOFF OPEN hurley_ssbi_1g2_clip (not signed off): 29 passed; open: gatesim; not applicable: antenna, rebuilt, levels, faults
+   window-drc PASS: 73 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   own-checks: 10 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   compare-lef PASS: build/1g2/clip_count/handoff/hurley_ssbi.lef has the same outline, pins and blockages
+   SIGNOFF OPEN hurley_ssbi_compact (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   window-drc PASS: 44 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   own-checks: 12 passed, 0 failed
+   spare-trim: the same files under string-hash seeds 0 to 4
+   SIGNOFF OPEN hurley_ssbi_compact_sat (not signed off): 30 passed; open: gatesim; not applicable: antenna, rebuilt, levels
+   window-drc PASS: 5 windows outside sign-off's draw, no marker beyond the 15 stock rules
+   bench: test=clip_saturate_long   690.68  BENCH PASS
+   own-checks: 14 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)
+   read-handoff PASS: 10 sessions, 10 warnings, no error, 168 ports within 1.0 ps of the block, 3 steps by rule folded-latency
+   compare-lef PASS: build/compact/clip_saturate/handoff/hurley_ssbi.lef has the same outline, pins and blockages
+
+The sixth level's whole sign-off, started by make, caught all 14 planted
+faults. Its mask report is byte-identical to
+``runs/eco_clip_saturate_masks.txt``: V1, M2, V2 and M3 differ, and every
+base layer, M1 and V3 up are equal. The equivalence checker's full
+verdict lines are kept in ``tools/logs/run_records.rst``.
+
+The time of each level, to the minute, from make's progress lines and
+the times of the files that each step wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Minutes
+     - Whole sign-off (minutes)
+   * - ``hurley_ssbi``
+     - 22:43
+     - 23:02
+     - 19
+     - 13.6
+   * - ``hurley_ssbi_1g2``
+     - 23:02
+     - 23:20
+     - 18
+     - 13.3
+   * - ``hurley_ssbi_clip``
+     - 23:20
+     - 00:17
+     - 57
+     - 15.8
+   * - ``hurley_ssbi_1g2_clip``
+     - 00:17
+     - 01:13
+     - 56
+     - 14.3
+   * - ``hurley_ssbi_compact``
+     - 01:13
+     - 01:55
+     - 42
+     - 14.9
+   * - ``hurley_ssbi_compact_sat``
+     - 01:55
+     - 02:36
+     - 41
+     - 23.9
+
+Layout to GDS took under two minutes at every level. The rest of each
+level is its whole sign-off, its own checks, among which the window
+checks of the ECO levels take the most, and at the ECO levels the
+equivalence proof and the hand-off read.
+
+Rebuild against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level rebuilt byte-identical to the files that its figures came
+from: the five released levels to release 1.3 (the table under `The first
+attempt`_), and ``hurley_ssbi_compact_sat`` to ``eco_saturate_second``.
+SHA-256, first 16 digits, the GDS without its write times
+(``make layout-checksums``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.def``
+     - ``final.v``
+     - ``final_physical.v``
+     - GDS
+   * - ``hurley_ssbi``
+     - dd584c7d09415d77
+     - ba29576ca59e3b8d
+     - ac8a09ae8ae014d8
+     - 21f58952c37eeafd
+   * - ``hurley_ssbi_1g2``
+     - 803eb204ab284327
+     - 45fd4d0f215a74e6
+     - a21bc4160bc4b9ec
+     - ceb77f58eaa2cf89
+   * - ``hurley_ssbi_clip``
+     - 120b2d01bd0c75f1
+     - 08e63737c864dadc
+     - fce907018da09317
+     - 930b181289f02797
+   * - ``hurley_ssbi_1g2_clip``
+     - e35b3736ab1065fc
+     - ccef20653ea12736
+     - d6a37a5970e1a39d
+     - f38c8438c1f361c0
+   * - ``hurley_ssbi_compact``
+     - cce2be97aec30111
+     - f428fd295fa8c224
+     - fcf7b75313507326
+     - 0891745606793f0c
+   * - ``hurley_ssbi_compact_sat``
+     - f675e822471f3512
+     - a5d36ca0bfdba360
+     - 71fee0d2bbe341f6
+     - 3227d6fbe41b5be9
+
+The synthesized netlists are b244cabc5b72f1e0 (1.0 GHz), 27d575c4d9ee4b6a
+(1.2 GHz), 9b601e53a1263e7b (the patched copy at 1.0 GHz, which the
+derivative shares), 9aa820aee46fb58d (the patched copy at 1.2 GHz) and
+a901df904cb7eaba (the saturating count), each as recorded before.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The figures of ``make signoff``'s whole sign-off runs, read from their
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hurley_ssbi``
+     - ``_1g2``
+     - ``_clip``
+     - ``_1g2_clip``
+     - ``_compact``
+     - ``_compact_sat``
+   * - setup, func SS (ps)
+     - +81.0
+     - +27.5
+     - +74.2
+     - +7.5
+     - +76.0
+     - +76.0
+   * - hold, func FF (ps)
+     - +12.1
+     - +12.45
+     - +12.1
+     - +12.35
+     - +13.35
+     - +13.35
+   * - setup, shift SS (ps)
+     - +810.3
+     - +647.7
+     - +807.3
+     - +647.7
+     - +810.0
+     - +810.0
+   * - port skew (ps)
+     - 8.6
+     - 6.6
+     - 8.4
+     - 6.3
+     - 8.6
+     - 8.6
+   * - power on the workload at TT (mW)
+     - 41.2
+     - 49.6
+     - 41.3
+     - 49.6
+     - 41.2
+     - 41.2
+   * - static drop (%)
+     - 1.09
+     - 1.30
+     - 1.09
+     - 1.30
+     - 1.03
+     - 1.03
+   * - placed cells
+     - 26,804
+     - 26,849
+     - 27,150
+     - 27,142
+     - 27,133
+     - 27,133
+   * - utilisation (%)
+     - 61.8
+     - 62.6
+     - 62.2
+     - 62.9
+     - 74.5
+     - 74.5
+   * - mutants, all and control (%)
+     - 93.3 and 85.0
+     - 93.3 and 85.0
+     - 93.3 and 90.0
+     - 93.3 and 90.0
+     - 93.3 and 90.0
+     - 93.3 and 85.0
+
+Each equals the same level's figure in release 1.3, or for the sixth
+level in ``eco_saturate_second``, but the control mutants of
+``hurley_ssbi_compact_sat``: 85% (17 of 20), with mutant 102 a survivor
+as in both attempts, against 90% in ``eco_saturate_second``. The bar is
+70%.
+
+The fan-out check
+~~~~~~~~~~~~~~~~~
+
+The fan-out check's pattern list names, since 87054a8, the scheduler's
+``pass_valid`` and ``pass_region`` beside ``pass_stage``, ``pass_type``
+and ``pass_index``. In ``bank_addressing``, ``pass_valid`` loads the read
+enable of each of the four banks and ``pass_region`` the top address bit
+of each bank's read address; both also enter the delay line's first
+stage. The scheduler's other outputs, ``pass_slot``, ``pass_zero``,
+``pass_first``, ``pass_final`` and ``pass_copy``, load one register each,
+in the delay line's first stage or among the slicer's issue registers, and
+stay off the list. The 15 patterns name 299 registers at every level, and
+at every level none of the 100 worst setup paths starts at one of them.
+The worst setup path to an endpoint that starts at either new register
+lies far below the hundredth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 100 worst (ps)
+     - ``pass_region``: rank, slack (ps)
+     - ``pass_valid``: rank, slack (ps)
+   * - ``hurley_ssbi``
+     - 81.0 to 111.0
+     - 4,314, 773.2
+     - 6,677, 856.8
+   * - ``hurley_ssbi_1g2``
+     - 27.5 to 45.6
+     - 4,291, 613.6
+     - 7,009, 695.6
+   * - ``hurley_ssbi_clip``
+     - 74.2 to 107.0
+     - 4,386, 774.2
+     - 6,819, 856.8
+   * - ``hurley_ssbi_1g2_clip``
+     - 7.5 to 44.6
+     - 4,344, 611.5
+     - 7,123, 695.5
+   * - ``hurley_ssbi_compact``
+     - 76.0 to 105.9
+     - 4,299, 759.9
+     - 6,298, 851.6
+   * - ``hurley_ssbi_compact_sat``
+     - 76.0 to 105.9
+     - 4,299, 759.9
+     - 6,300, 851.6
+
+No layout changed for it.
+
+signoff run --release
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml -j 4 -v --release`` then ran on each of
+the six configurations, one at a time, each into its own folder under
+``build/release``, on the clone as ``make signoff`` had left it. Each
+exited with 1::
+
+   SIGNOFF FAIL hurley_ssbi (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_1g2 (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_clip (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL hurley_ssbi_1g2_clip (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_compact (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hurley_ssbi_compact_sat (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - Time
+     - Beside it
+   * - ``hurley_ssbi``
+     - 02:36:25
+     - 13 min 51 s
+     - CI on a clean clone of f3c941b (02:41:00 to 02:52:27), and
+       ``signoff run --only lock`` on the working checkout (under a second)
+   * - ``hurley_ssbi_1g2``
+     - 02:50:16
+     - 13 min 29 s
+     - CI, to 02:52:27
+   * - ``hurley_ssbi_clip``
+     - 03:03:45
+     - 16 min 47 s
+     - nothing
+   * - ``hurley_ssbi_1g2_clip``
+     - 03:20:32
+     - 13 min 52 s
+     - nothing
+   * - ``hurley_ssbi_compact``
+     - 03:34:24
+     - 14 min 40 s
+     - nothing
+   * - ``hurley_ssbi_compact_sat``
+     - 03:49:04
+     - 25 min 53 s
+     - nothing
+
+The six took 1 hour 38 minutes 32 seconds. At every level the one failing
+check is ``gatesim``, with the same two items as in release 1.3 and both
+attempts: the loading run with ``test_mode`` high from reset, on the
+synthesized and on the final netlist (``synth/test=loading`` and
+``final/test=loading``, each ``sample_ready still low 110 cycles after
+core_rst_n``). ``signoff/pending`` lists them with reasons that start with
+``tool:``. The simulator's generated code in each of the six runs'
+gate-level build folders holds the settle-only term
+``VdfgRegularize_h3c88b5b3_0_3`` that ``runs/gatesim_test_mode.rst``
+traces. The own check ``test-mode-netlist`` passed at every level in
+``make signoff``.
+
+``record`` passed 17 of 17 at every level, against ``runs/signoff.csv``.
+The sixth level's run caught all 14 planted faults. Every figure of each
+``--release`` run (94 at the three levels without an ECO, 99 at the
+three ECO levels) equals that of the same level's whole sign-off in
+``make signoff``, but the bench's simulation time.
+
+Time of the release
+~~~~~~~~~~~~~~~~~~~
+
+Measured here:
+
+- ``make signoff`` of the six levels: 3 hours 52 minutes 48 seconds,
+  with nothing beside it;
+- the six ``--release`` runs: 1 hour 38 minutes 32 seconds, the first two
+  partly beside CI.
+
+Together 5 hours 31 minutes 34 seconds from the start of ``make signoff``
+to the end of the last ``--release`` run, against about 5 hours 6
+minutes in the second attempt, whose make run stopped at the sixth level.
+No change to shorten the release was made.
+
+Still open
+~~~~~~~~~~
+
+- The gate-level test-mode items of every level (tool).
+- The control mutants of ``hurley_ssbi_compact_sat`` read 85% here and in
+  both attempts, and 90% in ``eco_saturate_second``, as mutant 102's
+  proof settles in time or not. The bar is 70%.
+- The rest of the README's open list.
 
 The second attempt
 ------------------
@@ -327,8 +717,8 @@ first attempt. The difference lies mostly in the own window checks of
 the ECO levels and in the sign-off runs, which took 12 to 25 minutes
 here against 14 to 26.
 
-Still open
-~~~~~~~~~~
+Left open by the attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 1.4 itself: an uninterrupted ``make signoff`` of the six levels
   from a fresh clone of 4adc718 or later, the six ``--release`` runs,
@@ -711,8 +1101,8 @@ of a six-hour window. Sign-off runs took 14 to 26 minutes here, against 15
 to 17 minutes for the same levels in the earlier session. No change to
 shorten the release was made or tried in this attempt.
 
-Still open
-~~~~~~~~~~
+Left open by the attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 1.4 itself: an uninterrupted ``make signoff`` of the six levels
   from a fresh clone of 52e2ba1 or later, the six ``--release`` runs,

@@ -66,3 +66,9 @@ release_1_4_second (1.2 GHz ECO),final,7.5,0.0,-,-,12.4,-,0,4067.4
 release_1_4_second (compact derivative),final,76.0,0.0,-,-,13.4,0,0,4019.4
 release_1_4_second (saturating count; faults check 12 of 14 under make, ECO route from the unordered anchor pick),final,76.0,0.0,-,-,13.4,0,0,4019.4
 release_1_4_second (saturating count again after the two fixes, make signoff-sat-compact at 4adc718; not a release run),final,76.0,0.0,-,-,13.4,0,0,4019.4
+release_1_4 (make signoff from a fresh clone of 87054a8; 1.0 GHz block),final,81.0,0.0,-,-,12.1,0,0,3976.1
+release_1_4 (1.2 GHz grade),final,27.5,0.0,-,-,12.4,0,0,4039.1
+release_1_4 (1.0 GHz ECO),final,74.2,0.0,-,-,12.1,-,0,4007.2
+release_1_4 (1.2 GHz ECO),final,7.5,0.0,-,-,12.4,-,0,4067.4
+release_1_4 (compact derivative),final,76.0,0.0,-,-,13.4,0,0,4019.4
+release_1_4 (saturating count),final,76.0,0.0,-,-,13.4,0,0,4019.4

@@ -33,34 +33,27 @@ equal their grades' in outline, pins and blockages.
 
 ## Targets and results
 
-The figures of the five released levels come from the release 1.3 run,
-one uninterrupted `make signoff` of a fresh clone of commit 10c40ec (tag
-`v1.3` stands on the commit that adds the record; the commits between
-change only records and documents), as `runs/release_1_3.rst` records.
-Two attempts at release 1.4 (runs `release_1_4_first` and
-`release_1_4_second`, fresh clones of commits 5f86bc7 and 6243587,
-`runs/release_1_4.rst`) rebuilt those five levels byte-identical to
-release 1.3, with every recorded sign-off figure equal and every own check
-passing. The figures of the sixth level, `hurley_ssbi_compact_sat`, come
-from its whole sign-off run `eco_saturate_second` of commit 5e44675
-(`runs/eco_clip_saturate.rst`). Neither attempt is a release, and there is
-no tag `v1.4` yet: each `make signoff` stopped at the sixth level on a
-fault in make that the level's earlier step-by-step runs had hidden. The
-first found no synthesized netlist (fixed in 52e2ba1). The second ran
-the level's planted faults with make's own variables, so two of 14 could
-not build (fixed in 1764176), and rebuilt its ECO route otherwise, since a
-pick in the wiring script followed a set's order (fixed in 4adc718).
+The figures of all six levels come from the release 1.4 run
+`release_1_4`, one uninterrupted `make signoff` of a fresh clone of
+commit 87054a8 and the six `signoff run --release` runs, as
+`runs/release_1_4.rst` records. Tag `v1.4` stands on the commit that adds
+the record; the commits between change documents and records, and in the
+sign-off configuration only the reason text of one crossing. The five
+levels of release 1.3 rebuilt byte-identical to it, and
+`hurley_ssbi_compact_sat` to its sign-off run `eco_saturate_second`
+(`runs/eco_clip_saturate.rst`), with every figure below equal but that
+level's control mutants.
 
 | Target | Limit | `hurley_ssbi` | `hurley_ssbi_1g2` | `hurley_ssbi_clip` | `hurley_ssbi_1g2_clip` | `hurley_ssbi_compact` | `hurley_ssbi_compact_sat` |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 28 passed | OPEN, 29 passed |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 28 passed | OPEN, 30 passed | OPEN, 29 passed | OPEN, 28 passed | OPEN, 30 passed |
 | Symbol interval and latency (cycles) | 832 and 1,400 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 | 829 and 1,064 |
 | Setup, func SS (ps) | at least 0 | +81.0 | +27.5 | +74.2 | +7.5 | +76.0 | +76.0 |
 | Hold, FF (ps) | at least 10 | +12.1 | +12.4 | +12.1 | +12.35 | +13.4 | +13.4 |
 | Static drop, VDD and VSS (%) | at most 3 | 1.09 and 0.98 | 1.30 and 1.18 | 1.09 and 0.98 | 1.30 and 1.18 | 1.03 and 1.03 | 1.03 and 1.03 |
 | SLVT share (%) | at most 28 | 0 | 3.1 | 0 | 3.2 | 0 | 0 |
 | Coverage, lines and branches (%) | at least 90 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 | 100 and 100 |
-| Mutants, all and control (%) | 85 and 70 | 93.3 and 85.0 | 93.3 and 85.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 |
+| Mutants, all and control (%) | 85 and 70 | 93.3 and 85.0 | 93.3 and 85.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 90.0 | 93.3 and 85.0 |
 | Die (um2) | at most 8,917; derivative 7,500 | 8,916 | 8,916 | 8,916 | 8,916 | 7,474.5 | 7,474.5 |
 | Cells moved, cells added | 0, at most 940; saturating count 0, 0 | | | 0, 435 | 0, 381 | | 0, 0 (8 spares used) |
 | Placed cells | | 26,804 | 26,849 | 27,150 | 27,142 | 27,133 (26,818 without spares) | 27,133 |
@@ -73,8 +66,8 @@ the synthesized and the final netlist of every level through a fault of
 the simulator (`runs/gatesim_test_mode.rst`). Its items stand in
 `signoff/pending` with `tool:` reasons, and the own check
 `test-mode-netlist` passes in their place. `signoff run --release` fails
-on them. The release 1.3 runs tried the check again with sign-off 1.6d
-on all five levels, and it failed the same way on each.
+on them. The release 1.4 runs tried the check again with sign-off 1.6d
+on all six levels, and it failed the same way on each.
 
 ## Closed and open
 
@@ -83,8 +76,9 @@ and both ECO layouts are routed, streamed and pass every other sign-off
 check in func and shift modes at SS, TT and FF; the ECO netlists are
 proved equal to the patched RTL, no start cell moved, and six planted
 faults of the counter are caught by the bench. The frozen layouts rebuild
-byte-identical to release 1.1 (`runs/release_1_2.rst`), and all four
-released levels to release 1.2 (`runs/release_1_3.rst`). The hand-off views
+byte-identical to release 1.1 (`runs/release_1_2.rst`), all four
+released levels to release 1.2 (`runs/release_1_3.rst`), and all six
+levels to the runs that their figures came from (`runs/release_1_4.rst`). The hand-off views
 of the four released levels are built by `make handoff` and read back by
 `make handoff-read` (with `-1g2`, `-clip`, `-clip-1g2`), with the cell
 views within 0.4 ps of the block.
@@ -121,14 +115,15 @@ Open, or resting on estimates (detail in `doc/verification.rst` and
   before any parasitics are read, 2.4 ps late on the derivative's third
   layout, and its extraction reads up to 2.1 ps more hold than sign-off's;
   the flow was not changed (`runs/compact.rst`)
-- release 1.4, which adds `hurley_ssbi_compact_sat`, is not made: both
-  attempts stopped at the sixth level on faults in make, now fixed; it
-  needs an uninterrupted `make signoff` from a fresh clone of 4adc718 or
-  later and the six `--release` runs (`runs/release_1_4.rst`)
-- the control mutants of `hurley_ssbi_compact_sat` read 90% in
-  `eco_saturate_second` and 85% in every run of the two release 1.4
-  attempts, where one mutant's proof did not settle
-  (`runs/release_1_4.rst`)
+- the control mutants of `hurley_ssbi_compact_sat` read 85% in release
+  1.4 and in both attempts before it, and 90% in `eco_saturate_second`,
+  as one mutant's proof settles or not (bar 70%;
+  `runs/release_1_4.rst`)
+- two comments in the locked sources give an old count of the reset
+  synchronizers: the RTL's note on `u_port_reset_sync` places it beside
+  the south ports, where the floorplan files it in the north band, and
+  the common constraints' note on `core_rst_n` names two synchronizers;
+  the specification names all three
 - the saturating count's old wiring is trimmed on M2 and M3 alone, which
   leaves 35 dead ends above them; sign-off's frozen check can't hold M1,
   because it counts each new VIA12 as M1 wiring, so the mask report holds
@@ -165,7 +160,8 @@ sign-off of both grades, the patched copy's model tests, bench and
 synthesized equivalence, the compact derivative's placement,
 equivalence, early sign-off and floorplan check, and the saturating
 count's model tests, unit test, bench and synthesized equivalence. It ran
-24 steps in 8 minutes 34 seconds on a clean checkout of commit 6f8c93b.
+24 steps in 11 minutes 27 seconds on a clean checkout of commit f3c941b,
+beside a sign-off run.
 
 ```
 make signoff
@@ -175,10 +171,8 @@ rebuilds every level from a clean checkout, ECOs and the derivative
 included, and signs them off one at a time with the own checks, the ECO
 levels with their equivalence proof, hand-off read and abstract
 comparison, the derivative with its hand-off read and spare check, and
-the saturating count with its mask report and long run as well. In the
-second release 1.4 attempt, with nothing beside it, it took 3 hours
-14 minutes to the end of the sixth level's sign-off; that level's
-remaining steps took about 21 minutes in the first attempt
+the saturating count with its mask report and long run as well. In
+release 1.4, with nothing beside it, it took 3 hours 53 minutes
 (`runs/release_1_4.rst`). Any target takes a level suffix: `make signoff-clip-1g2`,
 `make handoff-compact`, `make signoff-sat-compact`. Every stage runs again
 only when the content of its inputs changes.
