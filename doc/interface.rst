@@ -177,7 +177,7 @@ or table takes wait states while it crosses to the core_clk domain.
        has an incoming symbol, from the cycle in which the symbol's first
        beat leaves the skid buffer. [4] and [5] are valid while their slot
        is busy, and [12] and [13] while it has an incoming symbol.
-       Otherwise they keep their last value.
+       Otherwise their value is not defined.
    * - 0x008
      - SYMBOLS_IN
      - read
