@@ -173,3 +173,24 @@ the same two, with the same symptom from every start::
 
 The rows of ``signoff/pending`` stay. The compact derivative's builds
 show the same settle-only term (``runs/compact.rst``).
+
+Run again on all six levels
+---------------------------
+
+On 2026-12-25 the check was run once more with sign-off 1.6d and the
+simulator of ``tools/README.rst``, on the builds of release 1.4
+(``runs/release_1_4.rst``) of all six levels, in a clone of commit
+d0be34d, whose sources of the design, bench and layout equal those of
+87054a8::
+
+   signoff run signoff/LEVEL.toml --only gatesim -j 4 --out build/retry_gatesim/LEVEL
+
+Every level passed 22 of 24 items in 143 to 167 s and failed the same two
+from seeds 1, 2 and 3 and all ones, with the same message::
+
+   fail synth/test=loading: fails from seed1, seed2, seed3, ones: BENCH FAIL at 125.000 ns: sample_ready still low 110 cycles after core_rst_n rose in test mode
+   fail final/test=loading: fails from seed1, seed2, seed3, ones: BENCH FAIL at 125.000 ns: sample_ready still low 110 cycles after core_rst_n rose in test mode
+
+The rows of ``signoff/pending`` stay. Not run here: the own check
+``own-test-mode-netlist`` and the rest of the sign-off, since no netlist
+changed since release 1.4.

@@ -67,7 +67,9 @@ the simulator (`runs/gatesim_test_mode.rst`). Its items stand in
 `signoff/pending` with `tool:` reasons, and the own check
 `test-mode-netlist` passes in their place. `signoff run --release` fails
 on them. The release 1.4 runs tried the check again with sign-off 1.6d
-on all six levels, and it failed the same way on each.
+on all six levels, and it failed the same way on each, as it did again
+when run alone on the release 1.4 builds of all six levels on 2026-12-25
+(`runs/gatesim_test_mode.rst`).
 
 ## Closed and open
 
